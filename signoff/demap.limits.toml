@@ -1,0 +1,56 @@
+kind = "block"
+kit = "asap7"
+cells = 100000
+
+[limits]
+ir_drop_pct = 3
+
+[timing]
+max_delay_ns = 0.8889
+
+[[timing.clock]]
+name = "demap_clk"
+modes = ["func"]
+period_ns = 0.8889
+uncertainty_ns = [0.008, 0.025]
+
+[[timing.clock]]
+name = "dec_clk"
+modes = ["func"]
+period_ns = 1.0
+uncertainty_ns = [0.008, 0.025]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.025]
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 10
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+[power]
+macro_mw.fakeram7_256x32 = 1.6
+macro_mw.fakeram7_128x64 = 1.6
+macro_mw.fakeregfile_64x64 = 1.2
+
+[[goal]]
+figure = "bench_tone_rate_mtps"
+min = 4400
