@@ -1,0 +1,151 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had only the
+requirements and the plan. Each finding below came with a failing case, was
+checked against the plan and the kit's views, and was fixed in the plan and
+the specification. No requirement was eased. The last column names the test
+or run that covers the finding. Bench runs are named by their plusargs.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - CB2 QPSK at full rate: packing units into whole write groups makes
+       the last pairs of a symbol wait for the next symbol, about 105 cycles
+     - serious
+     - Units are written in the cycle they leave the demappers. The bank is
+       the unit's index mod 8, and the interleaver puts every read beat in
+       eight banks.
+     - latency script on CB2 QPSK, spread QPSK and a packet's last symbol
+       (bound 13); bench runs ``test=workload``, ``test=sqpsk``
+   * - R2
+     - ``dec_rst_n`` low for 100 ns mid-packet: the demap side kept
+       ``tone_ready`` high and resumed mid-codeword; a short pulse let the
+       pointers disagree
+     - serious
+     - Each reset pin is synchronized into both domains. A domain in reset
+       clears its part and closes its port. A minimum pulse of 5 ns is
+       stated, and data is dropped until the next configuration.
+     - ``test=reset_demap``, ``test=reset_dec`` (long and short pulses, a
+       transfer in the first cycle after each reset)
+   * - R3
+     - A registered ``llr_ready`` loses beat k when the decoder stalls at
+       the edge that shows it
+     - serious
+     - ``llr_ready`` drives the load enable of the output register and a
+       two-entry skid stage directly, with a 400 ps budget.
+     - ``test=stalls`` (two seeds); timing of the ``llr_ready`` path at
+       placement
+   * - R4
+     - SDFH clock-to-Q and setup at SS leave about 650 ps of logic a stage,
+       not 750
+     - serious
+     - The channel read is issued from the input stage, so 12 stages serve
+       with one in reserve and MRC and demap take 7.
+     - placed timing at SS with scan flops, clock gates, OCV and
+       uncertainty (runs table)
+   * - R5
+     - Four 28 um banks in a column do not fit a 128 um core with 14 um
+       channels
+     - serious
+     - Short channels between macros carry placement blockages. A lower
+       core takes the banks in columns of two.
+     - first floorplan at global route (runs table)
+   * - R6
+     - At CB2 a partner group spans two pair-buffer words, so one rotated
+       read returns the wrong tone
+     - minor
+     - The previous word is held and lanes are selected across two words.
+       Two bypass groups cover the half boundary.
+     - ``test=workload``, ``test=cb1``, front-end unit test of pairing at
+       every rotation
+   * - R7
+     - A configuration right behind a packet's last beat changes how the
+       tail is demapped
+     - minor
+     - Width, modulation, scale and keep bits travel with each beat.
+     - ``test=config``
+   * - R8
+     - Equalized input contradicts the maximum-ratio formula and flips the
+       Q LLR
+     - minor
+     - Tones are separated but not equalized (``r = h d + n``).
+     - model and bench channels use rotated complex gains
+   * - R9
+     - The 128x64 macros cannot face a crossbar between north and south
+     - minor
+     - The two macros sit side by side at mid-height, MY west and R0 east.
+     - first floorplan (layout check script: macro orientation)
+   * - R10
+     - ``set_max_delay -datapath_only`` does not read in the timer
+     - minor
+     - ``set_max_delay -ignore_clock_latency`` with ``set_false_path
+       -hold``, no clock groups.
+     - early sign-off run in CI
+   * - R11
+     - Macros on their own clock tree need about 7,000 hold buffers
+     - minor
+     - Macro clock pins hang on the register trees, aimed slightly early.
+     - hold at FF after the clock tree, hold buffer count
+
+Second review
+-------------
+
+A second reading of the plan found four more cases. Three held for the plan
+as written, and the specification closes them. The fourth does not hold
+under the way port budgets are measured.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - CB2 QPSK with ``llr_ready`` held low: a beat accepted while the slots
+       fill writes about 88 units over the oldest unread codeword, since
+       the pipeline cannot stall
+     - serious
+     - Ingress counts codeword slots from the synchronized read pointer and
+       accepts a beat only if its units and all in flight fit. The pipeline
+       never stalls.
+     - ``test=stalls`` (long stalls fill the slots, every beat checked)
+   * - S2
+     - A configuration with another codeword count right behind a packet
+       whose padding is still in flight makes the deinterleaver store the
+       padding as a new codeword
+     - serious
+     - Ingress marks padding with a keep bit on each unit and flags a
+       packet's first data beat. The deinterleaver reads no configuration.
+     - ``test=config`` (changed codeword counts, no gap)
+   * - S3
+     - ``dec_rst_n`` alone during second-half traffic: beats already in the
+       demap pipeline reach the cleared banks after the reset and shift the
+       next packet's codewords
+     - serious
+     - Either reset clears every valid bit from the input registers to the
+       bank write, as well as the deinterleaver.
+     - ``test=reset_dec`` (short pulse mid-traffic, then a packet checked
+       exactly)
+   * - S4
+     - Nothing limits ``dec_clk`` insertion delay, which revision B's 520 ps
+       output budget would need
+     - none
+     - Does not hold. Port budgets count from the mean clock arrival at the
+       port registers, so insertion delay cancels. What remains is
+       clock-to-output, buffers and wire to the south edge within 455 ps,
+       and the port registers' skew.
+     - timing of the placed base design with revision B's budgets

@@ -1,0 +1,365 @@
+vattern-demap specification
+===========================
+
+vattern-demap is the soft demapper of one spatial stream of an 802.11ay OFDM
+receiver. It takes the stream's data tones from the spatial detector, four a
+cycle, weights each by its channel, pairs each tone with its partner half a
+symbol later, demaps the pair jointly to max-log LLRs and hands the LLRs to
+the LDPC decoder in codeword order, on the decoder's clock. The block is one
+flat level, ``demap``, in ASAP7 at 1.125 GHz.
+
+This note is the specification. Ports, configuration fields and the outcome
+of every request that can meet another are tabled in the interface note. The
+reference model in ``model/`` is bit-exact to this note.
+
+Function
+--------
+
+Tones arrive separated but not equalized: for a data tone
+``r = h d + n``, with ``h`` the tone's complex gain. The block stores ``h``
+and a noise weight ``w`` for every tone of the packet, forms the
+maximum-ratio products of every tone, and demaps each pair of tones
+``(k, k + P)`` with ``P = N_SD / 2``.
+
+========================  ===========  ===========
+bonded width              CB1          CB2
+========================  ===========  ===========
+data tones ``N_SD``       336          734
+pairs ``P``               168          367
+beats a symbol ``G``      84           184
+tones in the last beat    4            2
+QPSK units a symbol       336          734
+SQPSK units a symbol      168          367
+========================  ===========  ===========
+
+Tone ``k`` of a symbol is in beat ``k div 4``, lane ``k mod 4``. A unit is
+two LLRs (12 bits). A QPSK pair gives two units and an SQPSK pair one.
+
+Word widths and arithmetic
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+All values are two's complement unless marked unsigned. ``>>>`` is an
+arithmetic shift right, so ``(x + 2^(n-1)) >>> n`` rounds half up.
+
+============  ======  ======================================================
+quantity      bits    definition
+============  ======  ======================================================
+``rI, rQ``    10      received tone, from the tone bus
+``hI, hQ``    10      channel gain, from the channel packet
+``w``         12 u    noise weight, 2048 = 1.0, from the channel packet
+``pI``        21      ``hI rI + hQ rQ`` (real part of ``conj(h) r``), exact
+``pQ``        21      ``hI rQ - hQ rI``, exact
+``m``         20 u    ``hI^2 + hQ^2``, exact
+``pr``        13      ``(p + 128) >>> 8`` for each axis
+``mr``        12 u    ``(m + 128) >> 8``
+``z``         11      ``(pr w + 1024) >>> 11``, saturated to -1023..1023
+``g``         10 u    ``(mr w + 1024) >> 11``, saturated to 0..1023
+============  ======  ======================================================
+
+``z`` and ``g`` are the tone's maximum-ratio products: ``z`` is about
+``conj(h) r w / 2^19`` and ``g`` about ``abs(h)^2 w / 2^19``.
+
+QPSK with static tone pairing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each pair carries four bits ``b0 b1 b2 b3``. The I axis carries ``b0 b1`` and
+the Q axis ``b2 b3``, each axis alike. With ``x0 = 2 b0 - 1`` and
+``x1 = 2 b1 - 1`` (for the Q axis, ``b2`` and ``b3``), the pairing matrix is
+the one of the DCM reference ("FPGA Based Dual Carrier Modulation Soft Mapper
+and Demapper for the MB-OFDM UWB Platform", Table 2)::
+
+    s1 = 2 x0 + x1        on tone k
+    s2 = x0 - 2 x1        on tone k + P
+
+A tone's axis value is ``s / 4`` of its gain, so ``s`` in {-3, -1, 1, 3}.
+For one axis, with ``z1, g1`` from tone ``k`` and ``z2, g2`` from tone
+``k + P`` (``z`` of that axis), the metric of a hypothesis ``(x0, x1)`` is::
+
+    M(x0, x1) = g1 s1^2 + g2 s2^2 - 8 (z1 s1 + z2 s2)
+
+It is 17 bits wide. The LLR of a bit is
+``L = min M over hypotheses with the bit 0 - min M over hypotheses with the bit 1``
+(18 bits), so a positive LLR favours a one. When ``g1 = g2`` the squared
+terms are equal for all four hypotheses (``s1^2 + s2^2 = 10``), and the
+LLRs reduce to ``L(b0) = 16 (2 z1 + z2)`` and ``L(b1) = 16 (z1 - 2 z2)``,
+which is the weighted linear combination of the reference's section IV. The
+reference model checks this identity.
+
+Spread QPSK
+~~~~~~~~~~~
+
+Tone ``k`` carries ``x = xI + j xQ`` (``xI = 2 bI - 1``) and tone ``k + P``
+carries ``conj(x)``. The pair is combined by maximum ratio::
+
+    L(bI) = 16 (z1I + z2I)
+    L(bQ) = 16 (z1Q - z2Q)
+
+Scaling and saturation
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every LLR leaves the demapper as a 6-bit value
+``sat((L * scale + 2^14) >>> 15)``, saturated to -31..31, with ``scale`` the
+packet's 8-bit unsigned LLR scale.
+
+Units and codewords
+~~~~~~~~~~~~~~~~~~~
+
+A QPSK pair ``p`` gives unit ``2p`` (I axis, LLRs of ``b0`` then ``b1``) and
+unit ``2p + 1`` (Q axis, ``b2`` then ``b3``). An SQPSK pair ``p`` gives unit
+``p`` (``bI`` then ``bQ``). In a unit the first LLR is in bits 5:0. Units are
+numbered in this pair order across the symbols of a packet, and each run of
+336 units is one codeword of 672 LLRs. A packet carries ``C`` codewords
+(1 to 63), so its last symbol ends with padding units, which are dropped.
+
+Interleaver
+~~~~~~~~~~~
+
+Within a codeword, the unit with pair-order index ``n = 21 c + r``
+(``c < 16``, ``r < 21``) takes codeword position ``m = 16 r + c``. The decoder
+receives positions in order, eight units (16 LLRs) a beat, 42 beats a
+codeword: beat ``b`` carries positions ``8b`` to ``8b + 7``, position
+``8b + i`` in ``llr_data[12i + 11 : 12i]``. So LLR ``j`` of a beat is in
+``llr_data[6j + 5 : 6j]``, and codeword LLR ``2m`` and ``2m + 1`` are unit
+``m``'s first and second.
+
+Packets
+-------
+
+The tone bus carries three kinds of packet (``tone_kind``). A packet of data
+is a configuration packet, then a channel packet, then data symbols.
+
+Configuration (kind 2) is one beat with ``tone_last`` set. Its fields are in
+the interface note: width, modulation, LLR scale and codewords ``C``. A
+well-formed configuration beat starts a new packet at any time. A packet
+still in progress is then abandoned.
+
+Channel (kind 1) is ``2G + 1`` beats. Beat ``2g`` holds ``h`` of tones
+``4g`` to ``4g + 3``, in the lanes as data tones are. Beat ``2g + 1`` holds
+their weights ``w`` in bits 11:0 of each lane. The last beat is a trailer,
+with ``tone_last`` set and its data ignored. It keeps the channel store's
+last write out of the cycle in which the first data read is issued. Lanes
+beyond ``N_SD`` are written and never read.
+
+Data (kind 0) is whole symbols of ``G`` beats, with ``tone_last`` on each
+symbol's last beat. A packet has ``ceil(336 C / U)`` symbols, with ``U`` the
+units a symbol. Lanes beyond ``N_SD`` in the last beat are ignored.
+
+Malformed input is accepted and dropped: a beat of the wrong kind for the
+packet's state, ``tone_last`` on a beat that is not a packet's or a symbol's
+last or missing from one that is, a configuration with ``C = 0``, kind 3, and
+data after a packet's last symbol or before any configuration. A packet that
+breaks the sequence is abandoned. Its whole codewords are delivered, its
+partial codeword is dropped, and the block drops beats until the next
+configuration. ``tone_ready`` is never lowered for a malformed beat.
+
+Units
+-----
+
+LANES is 4, one tone a lane a cycle: 4.5 G tones/s at 1.125 GHz against the
+3.6 G that two bonded channels need.
+
+=====================  =====================================================
+unit                   content
+=====================  =====================================================
+``demap_ingress``      input registers, packet decoder, configuration
+                       registers, tone and unit counters, slot credits,
+                       channel-store access
+``demap_chan_store``   four ``fakeram7_256x32``, tone ``k`` in macro
+                       ``k mod 4`` at address ``k div 4``, word
+                       ``{w, hQ, hI}`` (bits 31:20, 19:10, 9:0)
+``demap_mrc_lane``     one a lane: ``z`` and ``g`` in four stages
+``demap_pair_buf``     two ``fakeram7_128x64`` (lanes 0 and 1 in the west
+                       macro, 2 and 3 in the east), word ``{g, zQ, zI}`` a
+                       lane, two bypass groups, lane-alignment crossbar
+``demap_joint``        one a lane: metrics, minima and LLRs, scaling, in
+                       three stages
+``demap_deint``        eight ``fakeregfile_64x64`` banks, write crossbar,
+                       slot and pointer logic, read address generators,
+                       read crossbar, LLR output stage
+``demap_sram_*``,      the only modules that name kit cells or macros
+``demap_clock_gate``,
+``demap_sync``
+=====================  =====================================================
+
+Pipeline and latency
+~~~~~~~~~~~~~~~~~~~~
+
+Stages are numbered by the demap clock edge after the edge ``E0`` that
+accepts a beat into the input registers.
+
+=====  ===================================================================
+edge   action
+=====  ===================================================================
+E0     beat into the input registers, channel-store read issued with the
+       data group count as address (a read is issued every cycle in the
+       data state, so no pin reaches the macro)
+E1     lane register: tone and channel word
+E2     products ``hI rI``, ``hQ rQ``, ``hI rQ``, ``hQ rI``, ``hI^2``,
+       ``hQ^2``
+E3     ``p``, ``m``, rounded to ``pr``, ``mr``
+E4     ``pr w``, ``mr w``
+E5     ``z``, ``g`` rounded and saturated; pair-buffer read issued for a
+       second-half beat
+E6     alignment register: partner products selected and rotated; a
+       first-half beat's products written to the pair buffer
+E7     metrics
+E8     minima, LLRs before scaling (SQPSK selected here)
+E9     scaled and saturated LLRs
+E10    write crossbar register: bank, word, mask and data for each unit
+E11    bank write edge
+=====  ===================================================================
+
+A second tone accepted at E0 is in its bank at E11: 12 stages counted as
+the plan counts them (E0 to E11 inclusive), against the bound of 13. No
+stage waits for another beat, and no partial group is held back. MRC and
+demap take 7 of the 8 stages allowed.
+
+The latency script reads the RTL simulation and reports, for every
+second-half tone, the count of demap edges from its accepting edge to the
+write edge of its last unit, inclusive of both.
+
+Pair buffer
+~~~~~~~~~~~
+
+A first-half tone ``k`` is written at address ``k div 4``, lane ``k mod 4``.
+The second-half tone in lane ``l`` of beat ``b`` pairs with tone
+``4b + l - P``. At CB1 that is address ``b - 42``, lane ``l``. At CB2
+(``P mod 4 = 3``) lanes 0 to 2 pair with lanes 1 to 3 of address ``b - 92``
+and lane 3 with lane 0 of address ``b - 91``. So every second-half beat
+reads the higher address once, the previous beat's word is held in a
+register, and lanes are chosen across the two words (rotation by
+``P mod 4``). At CB2 beat 91 holds the last three first-half tones and the
+first second-half tone.
+
+A read is issued at E5 and a first-half write at E6, so the last first-half
+beat's write would fall in the cycle of the next beat's read. The last two
+first-half groups (CB1: 40 and 41, CB2: 90 and 91) are therefore held in two
+bypass registers and never written to the macro, and reads of those
+addresses take the registers. The next symbol's first writes come after the
+symbol's last read, so no other access can meet one.
+
+Deinterleaver
+~~~~~~~~~~~~~
+
+Banks hold four codeword slots. Unit ``n`` of the codeword in slot ``s``
+goes to bank ``n mod 8``, index ``j = n div 8`` (0 to 41), word
+``9 s + j div 5`` and field ``j mod 5`` (bits ``12f + 11 : 12f``, selected by
+the write mask). Any eight consecutive units fall in eight banks, so units
+are written in the cycle they leave the demappers, eight at most, and the
+running count carries over codeword and symbol ends. Each read beat falls in
+eight banks too: for beat ``b`` and output position ``i``, ``r = b div 2``,
+``c = 8 (b mod 2) + i`` and the bank is ``(5c + r) mod 8``, all different.
+
+Write and read pointers count codewords (three bits, Gray coded across the
+domains through ``demap_sync``). The write pointer moves after a slot's
+336th unit is written, and the read pointer after a slot's last bank read.
+The read side runs at 16 LLRs a decoder cycle against a mean of 8 LLRs a
+demap cycle written, so a codeword leaves whole, in 42 consecutive beats
+while ``llr_ready`` stays high.
+
+Flow control
+~~~~~~~~~~~~
+
+The pipeline never stalls. Ingress counts codeword slots: one is taken when
+a codeword's first unit is accepted, and given back when the synchronized
+read pointer passes it or when its packet is abandoned. A beat is accepted
+only when its units, and every unit still in flight, fit in taken slots or
+free ones. Because ``tone_ready`` is registered, the rule keeps room for two
+beats beyond the last one counted. Accepted data therefore survives any
+decoder stall, and ``tone_ready`` falls only while the slots are full or
+during reset.
+
+A packet's first data beat carries a start flag to the deinterleaver, which
+then starts its unit count at zero. A partial codeword of an abandoned packet
+is overwritten by the next packet.
+
+Width, modulation, scale, the start flag and the keep bit of every unit
+(clear for padding) travel with each beat from ingress, so a configuration
+right behind a packet's last beat cannot change how that beat is demapped or
+stored.
+
+Clocks, resets and test
+-----------------------
+
+==============  =========  ===========================================
+clock           period     domain
+==============  =========  ===========================================
+``demap_clk``   888.88 ps  ingress to the banks' write ports
+``dec_clk``     1000 ps    banks' read ports, read logic, LLR outputs
+==============  =========  ===========================================
+
+The clocks are asynchronous. They meet only at the banks and at the two Gray
+pointers, each crossing through a two-flop ``demap_sync``. In ``shift`` mode
+both clocks run at 10 ns with ``scan_en`` at 1.
+
+Each reset pin is synchronized into both domains straight from the pin (two
+flops, so no path crosses between the domains) and used as a synchronous
+reset, since ASAP7's scan flops have no asynchronous reset. A domain is in
+reset while it sees either reset. Then:
+
+- the demap domain clears every valid bit from the input registers to the
+  bank write, its pointers, synchronizers, slot count and configuration, and
+  holds ``tone_ready`` low;
+- the decoder domain clears the read pointer, its synchronizers, the read
+  pipeline and the output stage, and holds ``llr_valid`` low.
+
+A reset of either pin alone therefore empties the whole block. The minimum
+reset pulse is 5 ns low, which both synchronizers see for at least three
+cycles, so both pointers are zero before either domain leaves reset. A
+codeword that a reset cuts ends without ``llr_last``, and the decoder drops
+it. After a reset the demap side drops data until a configuration. A beat
+offered in the first cycle that ``tone_ready`` is high is accepted.
+
+Clock gates (``demap_clock_gate``, ICG with ``scan_en`` as test enable)
+cover each lane's MRC and demap pipeline, the pair-buffer and alignment
+registers, the configuration registers and the LLR output registers. Scan is
+full, eight chains, 0 to 6 on ``demap_clk`` and 7 on ``dec_clk``. Scan ports
+stand in the RTL with ``scan_out`` tied low until the chains are stitched.
+
+Floorplan
+---------
+
+The core is a 1.4:1 rectangle sized for 48% starting utilization of cells
+and macros. Macros take 3,999 um2 (four 351 um2 channel macros, two 361 um2
+pair macros, eight 234 um2 banks). The outline is
+``W = sqrt(1.4 A)``, ``H = W / 1.4`` with ``A = (cells + 3999) / 0.48``; the
+cell area comes from the first synthesis (see the README for the figure).
+
+Data flows west to east in four bands:
+
+1. Tone pins and input registers at the west edge, the packet decoder
+   behind them.
+2. The four channel macros flush with the north and south core edges, pins
+   facing their lanes; lanes 0 and 1 in the north half, 2 and 3 in the south.
+3. The two pair macros side by side at mid-height, west MY and east R0, pins
+   facing the alignment crossbar between them; the demappers east of them.
+4. The banks in pin-facing column pairs between the demappers and the east
+   edge, the write crossbar and slot logic in the channel between, the read
+   crossbar and LLR registers east of them, weighted to the southeast.
+
+A 15 x 15 um keep-out sits at the southeast corner. Short channels between
+macros are covered by placement blockages. Signals route on M1 to M7, and
+M8 and M9 carry power.
+
+===========  ================================================  ======
+edge         pins                                              count
+===========  ================================================  ======
+west         ``tone_*``                                        85
+east         ``llr_*``                                         100
+north        clocks, resets, ``scan_*``                        21
+south        none (revision B: ``llr_*`` on the east half)     0
+===========  ================================================  ======
+
+Budgets
+-------
+
+A stage has about 650 ps of logic: 888.88 ps less 25 ps of uncertainty,
+about 110 ps of derated SDFH clock-to-Q, 35 ps of setup, the 5% data derate
+and 30 to 40 ps of real skew.
+
+Port budgets count from the mean clock arrival at the port registers
+(``at_mean_arrival``). Tone inputs get 356 ps (40% of 888.88), LLR outputs
+400 ps and ``llr_ready`` 400 ps in (40% of 1000). Revision B raises them to
+445 ps and 520 ps. ``llr_ready`` drives the load enable of the output
+register and the two-entry skid stage directly, so its fan-out sits beside
+those registers and its budget stays at 400 ps in both revisions.
