@@ -251,11 +251,21 @@ eight banks too: for beat ``b`` and output position ``i``, ``r = b div 2``,
 ``c = 8 (b mod 2) + i`` and the bank is ``(5c + r) mod 8``, all different.
 
 Write and read pointers count codewords (three bits, Gray coded across the
-domains through ``demap_sync``). The write pointer moves after a slot's
-336th unit is written, and the read pointer after a slot's last bank read.
+domains through ``demap_sync``). The write pointer moves one demap cycle
+after the bank write edge of a slot's 336th unit (E12), as margin for skew
+between the pointer register and the banks. The read pointer moves when the
+slot's last beat enters the output stage, after its last bank read.
+
+Bank read data cannot be held, so the read pipeline (address, bank access,
+field select, crossbar, five decoder cycles) never stalls. A beat that
+reaches a full output stage is refused, the read counters step back to it,
+younger beats are dropped, and the banks are read again. No read is issued
+while the skid stage is full.
 The read side runs at 16 LLRs a decoder cycle against a mean of 8 LLRs a
 demap cycle written, so a codeword leaves whole, in 42 consecutive beats
-while ``llr_ready`` stays high.
+while ``llr_ready`` stays high. After ``llr_ready`` has been low, up to three
+empty cycles can appear inside a codeword, only in the first three cycles
+after it rises again.
 
 Flow control
 ~~~~~~~~~~~~
@@ -264,10 +274,13 @@ The pipeline never stalls. Ingress counts codeword slots: one is taken when
 a codeword's first unit is accepted, and given back when the synchronized
 read pointer passes it or when its packet is abandoned. A beat is accepted
 only when its units, and every unit still in flight, fit in taken slots or
-free ones. Because ``tone_ready`` is registered, the rule keeps room for two
-beats beyond the last one counted. Accepted data therefore survives any
-decoder stall, and ``tone_ready`` falls only while the slots are full or
-during reset.
+free ones. Slot counts are updated at E3 from keep bits formed at E1, so
+they lag the input register by three beats, and ``tone_ready`` must also
+cover the beat taken while it falls. ``tone_ready`` is therefore high out of
+reset while fewer than four slots are taken or the open codeword holds at
+most 296 units (room for five beats of eight units). Accepted data
+therefore survives any decoder stall, and ``tone_ready`` falls only while the
+slots are nearly full or during reset.
 
 A packet's first data beat carries a start flag to the deinterleaver, which
 then starts its unit count at zero. A partial codeword of an abandoned packet
@@ -299,7 +312,9 @@ reset while it sees either reset. Then:
 
 - the demap domain clears every valid bit from the input registers to the
   bank write, its pointers, synchronizers, slot count and configuration, and
-  holds ``tone_ready`` low;
+  holds ``tone_ready`` low (its reset is the OR of its two synchronizers,
+  registered once more for fan-out, while ``tone_ready`` is cleared from the
+  OR itself);
 - the decoder domain clears the read pointer, its synchronizers, the read
   pipeline and the output stage, and holds ``llr_valid`` low.
 
