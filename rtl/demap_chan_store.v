@@ -1,0 +1,48 @@
+// Channel store: gain and noise weight of every tone, one macro a lane.
+module demap_chan_store (
+    input  wire         clk,
+    input  wire         enable,
+    input  wire         write,
+    input  wire [7:0]   address,
+    input  wire [127:0] wdata,
+    output wire [127:0] rdata
+);
+
+    // Tone k sits in macro k mod 4 at address k div 4, word {w, hQ, hI}.
+    demap_sram_256x32 u_sram0 (
+        .clk   (clk),
+        .ce    (enable),
+        .we    (write),
+        .addr  (address),
+        .wdata (wdata[31:0]),
+        .rdata (rdata[31:0])
+    );
+
+    demap_sram_256x32 u_sram1 (
+        .clk   (clk),
+        .ce    (enable),
+        .we    (write),
+        .addr  (address),
+        .wdata (wdata[63:32]),
+        .rdata (rdata[63:32])
+    );
+
+    demap_sram_256x32 u_sram2 (
+        .clk   (clk),
+        .ce    (enable),
+        .we    (write),
+        .addr  (address),
+        .wdata (wdata[95:64]),
+        .rdata (rdata[95:64])
+    );
+
+    demap_sram_256x32 u_sram3 (
+        .clk   (clk),
+        .ce    (enable),
+        .we    (write),
+        .addr  (address),
+        .wdata (wdata[127:96]),
+        .rdata (rdata[127:96])
+    );
+
+endmodule

@@ -1,0 +1,16 @@
+// Clock gate of one register group, open in scan shift.
+module demap_clock_gate (
+  input  clk,
+  input  enable,
+  input  test_enable,
+  output gclk
+);
+
+  ICGx1_ASAP7_75t_R u_cell (
+    .CLK (clk),
+    .ENA (enable),
+    .SE  (test_enable),
+    .GCLK(gclk)
+  );
+
+endmodule
