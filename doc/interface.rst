@@ -94,7 +94,7 @@ A codeword is 42 beats, ``llr_first`` on the first and ``llr_last`` on the
 last. Beat ``b`` carries codeword positions ``8b`` to ``8b + 7``. With
 ``llr_ready`` high throughout, the 42 beats come on consecutive cycles.
 After ``llr_ready`` has been low, up to three empty cycles can appear inside
-a codeword, only in the first three cycles after it rises again.
+a codeword, within the first six cycles after it rises again.
 ``llr_ready`` may fall at any cycle, and the beat shown is then held.
 ``llr_valid`` does not wait for ``llr_ready``.
 

@@ -264,8 +264,8 @@ while the skid stage is full.
 The read side runs at 16 LLRs a decoder cycle against a mean of 8 LLRs a
 demap cycle written, so a codeword leaves whole, in 42 consecutive beats
 while ``llr_ready`` stays high. After ``llr_ready`` has been low, up to three
-empty cycles can appear inside a codeword, only in the first three cycles
-after it rises again.
+empty cycles can appear inside a codeword, within the first six cycles after
+it rises again, while the re-issued reads cross the five-cycle pipeline.
 
 Flow control
 ~~~~~~~~~~~~
