@@ -1,0 +1,83 @@
+SHELL := bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+# Every stage runs at this thread count, so that a run repeats exactly.
+THREADS ?= 8
+
+DESIGN := demap
+export FLOW_HOME ?= /opt/orfs/flow
+BUILD := build/$(DESIGN)
+STAMPS := $(BUILD)/stamps
+PYTHON ?= python3
+SIGNOFF ?= signoff
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+SIGNOFF_SDC_HELPER := /opt/signoff/sdc.tcl
+
+# SOURCES
+RTL_LIST := rtl/files.f
+RTL_FILES = $(shell sed -e 's|//.*||' $(RTL_LIST) 2>/dev/null)
+SDC_FUNC := constraints/demap_func.sdc
+SDC_COMMON := constraints/demap_common.sdc
+
+.PHONY: all synth place equiv equiv-synth early early-synth bench check-layout ci ci-steps FORCE
+all: place
+
+# CONTENT STAMPS
+# A stage depends on its stamp, which holds the sha256 of its inputs' contents
+# and of its settings. The stamp is written anew only when that sum changes,
+# so a stage reruns when the content of an input changes, not its date. A
+# stage declares its inputs as the stamp's prerequisites and its settings in
+# a private STAMP_SETTINGS.
+$(STAMPS)/%.sha: FORCE
+	@mkdir -p $(@D)
+	@{ printf '%s\n' "$(STAMP_SETTINGS)"; sha256sum $(filter-out FORCE,$^); } | sha256sum > $@.next
+	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; echo "inputs of $* changed"; fi
+
+FORCE:
+
+include tools/tools.mk
+include flow/layout.mk
+
+# STAGES
+synth: $(BUILD)/1_synth.v
+
+place: $(BUILD)/4_place.def $(BUILD)/4_place.v
+
+# CHECKS
+equiv: $(EQ_DIR)/place.pass
+
+equiv-synth: $(EQ_DIR)/synth.pass
+
+early: $(BUILD)/4_place.def
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --early $< --out $(BUILD)/early
+
+early-synth: $(BUILD)/1_synth.v
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --early $< --out $(BUILD)/early_synth
+
+BENCH_CHECKS ?= lock,design,bench,coverage,mutants
+bench:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --only $(BENCH_CHECKS) --out $(BUILD)/bench
+
+LAYOUT_CHECK_ARGS ?= $(BUILD)/4_place.def
+check-layout: $(BUILD)/4_place.def
+	$(PYTHON) flow/check_layout.py $(LAYOUT_CHECK_ARGS)
+
+# CI
+# Each step leaves a mark when it passes; .ci/run counts the marks.
+CI_STEPS := bench place equiv early check-layout
+CI_MARKS := $(BUILD)/ci
+
+ci: $(addprefix ci-,$(CI_STEPS))
+
+ci-steps:
+	@echo $(CI_STEPS)
+
+ci-equiv ci-early ci-check-layout: ci-place
+
+ci-%:
+	@mkdir -p $(CI_MARKS)
+	@rm -f $(CI_MARKS)/$*.pass
+	$(MAKE) --no-print-directory $*
+	@touch $(CI_MARKS)/$*.pass

@@ -1,0 +1,316 @@
+source flow/settings.tcl
+
+read_libraries
+read_verilog $netlist
+link_design $top
+read_constraints
+
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+proc um {value} { expr {double($value) / $::dbu} }
+proc dbu {value} { expr {round($value * $::dbu)} }
+proc snap_down {value step} { expr {floor($value / $step + 1e-9) * $step} }
+proc snap_up {value step} { expr {ceil($value / $step - 1e-9) * $step} }
+proc snap_near {value step} { expr {round($value / $step) * $step} }
+
+# OUTLINE
+# Cells and macros of the synthesized netlist fill the start utilization of a 1.4:1 core.
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set core_area [expr {($cell_area + $macro_area) / $start_utilization}]
+set core_width [snap_near [expr {sqrt($aspect_ratio * $core_area)}] $site_width]
+set core_height [snap_near [expr {$core_width / $aspect_ratio}] $row_height]
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, utilization %.2f%%" \
+  $cell_area $macro_area $core_width $core_height \
+  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+
+# The die is the core: pins sit on the core edge and no ring is drawn.
+initialize_floorplan -site $site \
+  -die_area [list 0 0 $core_width $core_height] \
+  -core_area [list 0 0 $core_width $core_height]
+source $platform_dir/openRoad/make_tracks.tcl
+
+# KEEP-OUT
+# Closed to cells and to wires on every layer.
+set keepout [list [expr {$core_width - $keepout_size}] 0 $core_width $keepout_size]
+proc box_dbu {box} { lmap value $box { dbu $value } }
+odb::dbBlockage_create $block {*}[box_dbu $keepout]
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer getType] eq "ROUTING"} { odb::dbObstruction_create $block $layer {*}[box_dbu $keepout] }
+}
+
+# MACROS
+proc macros_of {master pattern} {
+  set found {}
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] getName] eq $master && [string match $pattern* [$inst getName]]} {
+      lappend found [$inst getName]
+    }
+  }
+  if {$found eq {}} { error "no $master matches $pattern" }
+  return [lsort -dictionary $found]
+}
+
+proc master_size {master} {
+  set cell [[ord::get_db] findMaster $master]
+  list [um [$cell getWidth]] [um [$cell getHeight]]
+}
+
+set placed_macros {}
+proc put_macro {name x y orient} {
+  set x [snap_near $x $::site_width]
+  set y [snap_down $y $::m4_pitch]
+  place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
+  [$::block findInst $name] setPlacementStatus FIRM
+  lappend ::placed_macros $name
+}
+
+lassign [master_size fakeram7_256x32] chan_width chan_height
+lassign [master_size fakeram7_128x64] pair_width pair_height
+lassign [master_size fakeregfile_64x64] bank_width bank_height
+
+# Banks in pin-facing column pairs toward the east edge. A core of four banks' height takes a
+# column pair of four, two banks flush north and two flush south, with the LLR registers and the
+# revision B band in a strip of a keep-out and a channel beside it. A lower core takes four columns
+# of two at mid-height, the inner columns back to back, with the band under them.
+set bank_macros [macros_of fakeregfile_64x64 u_deint]
+if {$core_height >= 4 * $bank_height + 2 * $m4_pitch} {
+  set east_strip [expr {$keepout_size + $channel_min}]
+  set column_b [snap_down [expr {$core_width - $east_strip - $bank_width}] $site_width]
+  set column_a [snap_down [expr {$column_b - $bank_channel - $bank_width}] $site_width]
+  set bank_columns [list [list $column_a MY] [list $column_b R0]]
+  set north [snap_down [expr {$core_height - $bank_height}] $m4_pitch]
+  set bank_rows [list $north [snap_down [expr {$north - $bank_height}] $m4_pitch] \
+    [snap_up $bank_height $m4_pitch] 0]
+} else {
+  set east_strip $keepout_size
+  set column_d [snap_down [expr {$core_width - $east_strip - $bank_width}] $site_width]
+  set column_c [snap_down [expr {$column_d - $bank_channel - $bank_width}] $site_width]
+  set column_b [snap_down [expr {$column_c - $bank_width}] $site_width]
+  set column_a [snap_down [expr {$column_b - $bank_channel - $bank_width}] $site_width]
+  set bank_columns [list [list $column_a MY] [list $column_b R0] [list $column_c MY] [list $column_d R0]]
+  set upper [snap_down [expr {$core_height / 2}] $m4_pitch]
+  set bank_rows [list $upper [snap_down [expr {$upper - $bank_height}] $m4_pitch]]
+}
+set banks_per_column [llength $bank_rows]
+set bank_west_x [lindex $bank_columns 0 0]
+puts "floorplan: [llength $bank_columns] bank columns of $banks_per_column"
+foreach bank $bank_macros {
+  set index [lsearch -exact $bank_macros $bank]
+  lassign [lindex $bank_columns [expr {$index / $banks_per_column}]] x orient
+  put_macro $bank $x [lindex $bank_rows [expr {$index % $banks_per_column}]] $orient
+}
+
+# Pair buffer at mid-height, pins facing the alignment crossbar between the two macros; centred on
+# the core, or as far east as a channel of demapper rows before the banks allows. Where even that
+# would cut into the ingress rows at the west edge, the east macro backs onto the banks and the
+# crossbar channel takes the width that is left.
+set pair_east_x [snap_down [expr {min($core_width / 2 + $pair_channel / 2, \
+  $bank_west_x - $channel_min - $pair_width)}] $site_width]
+set pair_west_x [snap_down [expr {$pair_east_x - $pair_channel - $pair_width}] $site_width]
+if {$pair_west_x < $channel_min} {
+  set pair_west_x [snap_up $channel_min $site_width]
+  set pair_east_x [snap_down [expr {$bank_west_x - $pair_width}] $site_width]
+}
+set pair_y [expr {$core_height / 2 - $pair_height / 2}]
+put_macro [macros_of fakeram7_128x64 u_pair_buf*west] $pair_west_x $pair_y MY
+put_macro [macros_of fakeram7_128x64 u_pair_buf*east] $pair_east_x $pair_y R0
+
+# Channel store flush north (lanes 0, 1) and south (lanes 2, 3), pins west toward each lane, whose
+# tone bits come in from the west edge. The east macros keep a channel of demapper rows before the
+# banks and stay west of centre; each lane gets an equal share west of its macro, lanes 0 and 2
+# beside the ingress rows at the west edge.
+set chan_macros [macros_of fakeram7_256x32 u_chan_store]
+set chan_x1 [snap_down [expr {min($bank_west_x - $channel_min, $core_width / 2) - $chan_width}] $site_width]
+set lane_width [expr {($chan_x1 - $channel_min - $chan_width) / 2}]
+set chan_x0 [snap_down [expr {$channel_min + $lane_width}] $site_width]
+set chan_north [expr {$core_height - $chan_height}]
+put_macro [lindex $chan_macros 0] $chan_x0 $chan_north R0
+put_macro [lindex $chan_macros 1] $chan_x1 $chan_north R0
+put_macro [lindex $chan_macros 2] $chan_x0 0 R0
+put_macro [lindex $chan_macros 3] $chan_x1 0 R0
+
+# Revision B band: rows along the east half of the south edge, up to the keep-out, kept free for
+# the buffers of the LLR bus that revision B moves there. The blockage is soft: its rows keep their
+# taps, which check_placement refuses under a partial one (DPL-9532), and later buffers may use it.
+set revb [odb::dbBlockage_create $block \
+  {*}[box_dbu [list [expr {$core_width / 2}] 0 [lindex $keepout 0] $keepout_size]]]
+$revb setSoft
+
+# CHANNELS
+# A gap under the channel width beside a macro or the keep-out gets no tapped rows: block it.
+set obstacles [list $keepout]
+foreach name $placed_macros {
+  set box [[$block findInst $name] getBBox]
+  lappend obstacles [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+}
+set edges [list [list -1 0 0 $core_height] [list $core_width 0 [expr {$core_width + 1}] $core_height] \
+                [list 0 -1 $core_width 0] [list 0 $core_height $core_width [expr {$core_height + 1}]]]
+
+proc overlaps {a b} {
+  expr {[lindex $a 0] < [lindex $b 2] && [lindex $b 0] < [lindex $a 2] &&
+        [lindex $a 1] < [lindex $b 3] && [lindex $b 1] < [lindex $a 3]}
+}
+
+# The free box between two boxes that face each other across x or y, and how far apart they are.
+proc gap_between {a b} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  set low_y [expr {max($ay0, $by0)}]
+  set high_y [expr {min($ay1, $by1)}]
+  set low_x [expr {max($ax0, $bx0)}]
+  set high_x [expr {min($ax1, $bx1)}]
+  if {$high_y > $low_y} {
+    set x0 [expr {min($ax1, $bx1)}]
+    set x1 [expr {max($ax0, $bx0)}]
+    return [list [list $x0 $low_y $x1 $high_y] [expr {$x1 - $x0}]]
+  }
+  if {$high_x > $low_x} {
+    set y0 [expr {min($ay1, $by1)}]
+    set y1 [expr {max($ay0, $by0)}]
+    return [list [list $low_x $y0 $high_x $y1] [expr {$y1 - $y0}]]
+  }
+  return {}
+}
+
+# Slivers thinner than a row, left by the track grid, hold no cell and need no blockage.
+set channel_blockages 0
+set neighbours [concat $obstacles $edges]
+for {set i 0} {$i < [llength $obstacles]} {incr i} {
+  for {set j [expr {$i + 1}]} {$j < [llength $neighbours]} {incr j} {
+    set found [gap_between [lindex $obstacles $i] [lindex $neighbours $j]]
+    if {$found eq {}} continue
+    lassign $found gap width
+    if {$width < $row_height || $width >= $channel_min} continue
+    set crossed 0
+    foreach other $obstacles { if {[overlaps $gap $other]} { set crossed 1 } }
+    if {$crossed} continue
+    odb::dbBlockage_create $block {*}[box_dbu $gap]
+    incr channel_blockages
+  }
+}
+puts "floorplan: $channel_blockages channel blockages"
+
+# Rows stop at every hard blockage, so that no end cap or tap lands under one.
+proc cut_rows {box} {
+  lassign [box_dbu $box] x0 y0 x1 y1
+  foreach row [$::block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box yMax] <= $y0 || [$row_box yMin] >= $y1 || [$row_box xMax] <= $x0 || [$row_box xMin] >= $x1} continue
+    set site [$row getSite]
+    set step [$site getWidth]
+    set name [$row getName]
+    set orient [$row getOrient]
+    set row_y [$row_box yMin]
+    set row_x0 [$row_box xMin]
+    set row_x1 [$row_box xMax]
+    odb::dbRow_destroy $row
+    set west_sites [expr {($x0 - $row_x0) / $step}]
+    if {$west_sites > 0} {
+      odb::dbRow_create $::block ${name}_west $site $row_x0 $row_y $orient HORIZONTAL $west_sites $step
+    }
+    set east_x [expr {$row_x0 + (($x1 - $row_x0 + $step - 1) / $step) * $step}]
+    set east_sites [expr {($row_x1 - $east_x) / $step}]
+    if {$east_sites > 0} {
+      odb::dbRow_create $::block ${name}_east $site $east_x $row_y $orient HORIZONTAL $east_sites $step
+    }
+  }
+}
+foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} continue
+  set box [$blockage getBBox]
+  cut_rows [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+}
+
+# PINS
+# Tone pins down the west edge in bit order, lanes 0 and 1 north; LLR pins up the east edge from
+# the keep-out, so that the output registers sit in the southeast; the rest on the north edge.
+proc pin_at {name edge position} {
+  set offset 0.012
+  if {$edge in {west east}} {
+    set layer $::pin_layer_horizontal
+    set position [expr {$offset + [snap_near [expr {$position - $offset}] $::m4_pitch]}]
+    set location [list [expr {$edge eq "west" ? 0 : $::core_width}] $position]
+  } else {
+    set layer $::pin_layer_vertical
+    set position [expr {$offset + [snap_near [expr {$position - $offset}] $::m4_pitch]}]
+    set location [list $position $::core_height]
+  }
+  place_pin -pin_name $name -layer $layer -location $location -force_to_die_boundary
+}
+
+proc ports_like {pattern} {
+  set found {}
+  foreach bterm [$::block getBTerms] {
+    if {[$bterm getSigType] eq "SIGNAL" && [string match $pattern [$bterm getName]]} { lappend found [$bterm getName] }
+  }
+  return [lsort -dictionary $found]
+}
+
+set tone_data [ports_like tone_data*]
+set tone_control {}
+foreach name [ports_like tone_*] { if {$name ni $tone_data} { lappend tone_control $name } }
+set half [expr {[llength $tone_data] / 2}]
+set tone_pins [concat [lrange $tone_data 0 $half-1] $tone_control [lrange $tone_data $half end]]
+set pitch [expr {$core_height / [llength $tone_pins]}]
+foreach name $tone_pins {
+  pin_at $name west [expr {$core_height - ([lsearch -exact $tone_pins $name] + 0.5) * $pitch}]
+}
+
+set llr_data [ports_like llr_data*]
+set llr_pins {}
+foreach name [ports_like llr_*] { if {$name ni $llr_data} { lappend llr_pins $name } }
+lappend llr_pins {*}$llr_data
+set llr_pitch [expr {10 * $m4_pitch}]
+foreach name $llr_pins {
+  pin_at $name east [expr {$keepout_size + 1 + [lsearch -exact $llr_pins $name] * $llr_pitch}]
+}
+
+# Demap-clock chains take equal strips west of the banks, the decoder-clock chain the east strip.
+set chain_strip [expr {$bank_west_x / 7}]
+for {set chain 0} {$chain < 7} {incr chain} {
+  set x [expr {($chain + 0.5) * $chain_strip}]
+  pin_at "scan_in\[$chain\]" north [expr {$x - 0.5}]
+  pin_at "scan_out\[$chain\]" north [expr {$x + 0.5}]
+}
+set east_middle [expr {$core_width - $east_strip / 2}]
+pin_at {scan_in[7]} north [expr {$east_middle - 0.5}]
+pin_at {scan_out[7]} north [expr {$east_middle + 0.5}]
+set middle [expr {4 * $chain_strip}]
+pin_at demap_rst_n north [expr {$middle - 1.5}]
+pin_at demap_clk north $middle
+pin_at scan_en north [expr {$middle + 1.5}]
+pin_at dec_rst_n north [expr {$middle + 3.0}]
+pin_at dec_clk north [expr {$bank_west_x + $bank_width + $bank_channel / 2}]
+
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] eq "SIGNAL" && [$bterm getFirstPinPlacementStatus] eq "NONE"} {
+    error "floorplan: port [$bterm getName] has no edge"
+  }
+}
+
+# TAPS
+tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master
+
+# MACRO RULES
+set grid [[ord::get_db_tech] getManufacturingGrid]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  if {[$inst getOrient] ni {R0 MY} || [$inst getPlacementStatus] ne "FIRM" ||
+      [$box xMin] % $grid || [$box yMin] % $grid ||
+      [$box xMin] < 0 || [$box yMin] < 0 || [$box xMax] > [dbu $core_width] || [$box yMax] > [dbu $core_height]} {
+    error "floorplan: macro [$inst getName] is [$inst getOrient] at [um [$box xMin]] [um [$box yMin]]"
+  }
+}
+
+write_db $layout_dir/2_1_floorplan.odb
