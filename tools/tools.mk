@@ -1,0 +1,68 @@
+# TOOLS
+GATESYN ?= gatesyn
+LAYPNR ?= laypnr
+POPPY ?= poppy
+EQCHECK ?= eqcheck
+
+# LIBRARIES
+# Slow corner in all three flavors. The first file sets the units, and the
+# macros' typical views come last.
+KIT_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+CELL_LIBS := $(foreach flavor,RVT LVT SLVT, \
+    $(KIT_LIB_DIR)/asap7sc7p5t_SEQ_$(flavor)_SS_nldm_220123.lib \
+    $(KIT_LIB_DIR)/asap7sc7p5t_INVBUF_$(flavor)_SS_nldm_220122.lib.gz \
+    $(KIT_LIB_DIR)/asap7sc7p5t_SIMPLE_$(flavor)_SS_nldm_211120.lib.gz \
+    $(KIT_LIB_DIR)/asap7sc7p5t_AO_$(flavor)_SS_nldm_211120.lib.gz \
+    $(KIT_LIB_DIR)/asap7sc7p5t_OA_$(flavor)_SS_nldm_211120.lib.gz)
+MACRO_LIBS := $(foreach macro,fakeram7_256x32 fakeram7_128x64 fakeregfile_64x64,$(KIT_LIB_DIR)/$(macro).lib)
+SYNTH_LIBS := $(CELL_LIBS) $(MACRO_LIBS)
+
+# LAYOUT
+# A layout stage runs one Tcl script: $(PNR_RUN) -log LOG SCRIPT.
+PNR_RUN = $(LAYPNR) -no_init -no_splash -threads $(THREADS) -exit
+
+# SYNTHESIS
+$(STAMPS)/synth.sha: $(RTL_LIST) $(RTL_FILES) $(SDC_FUNC) $(SDC_COMMON) tools/synth.tcl $(SIGNOFF_SDC_HELPER) tools/tools.mk
+$(STAMPS)/synth.sha: private STAMP_SETTINGS = $(shell $(GATESYN) --version) $(SYNTH_LIBS)
+
+$(BUILD)/1_synth.v: $(STAMPS)/synth.sha
+	@mkdir -p $(@D)
+	rm -rf $(BUILD)/1_synth_stages
+	$(GATESYN) tools/synth.tcl $(RTL_LIST) $(SDC_FUNC) $(BUILD) $(THREADS) $(SYNTH_LIBS) > $(BUILD)/1_synth.log 2>&1 \
+	    || { tail -n 30 $(BUILD)/1_synth.log; exit 1; }
+	@! grep "Warning: \[SDC-" $(BUILD)/1_synth.log || { echo "the constraints do not read cleanly"; exit 1; }
+	@grep -h "FLOW-040\|PROOF-001" $(BUILD)/1_synth.log
+	@cat $(BUILD)/1_synth.figures
+
+# EQUIVALENCE
+# The reference is the RTL in word-level cells, without the scan outputs,
+# which the RTL ties low and layout stitches.
+EQ_DIR := $(BUILD)/equiv
+EQ_WALL_S ?= 1800
+EQ_JOB_FILES := tools/eqcheck/run.sh tools/eqcheck/demap.yaml tools/eqcheck/prepare_netlist.py tools/tools.mk
+
+$(STAMPS)/eqcheck-ref.sha: $(RTL_LIST) $(RTL_FILES) tools/tools.mk
+$(STAMPS)/eqcheck-ref.sha: private STAMP_SETTINGS = $(shell $(GATESYN) --version) $(SYNTH_LIBS)
+
+$(EQ_DIR)/ref/ref.v: $(STAMPS)/eqcheck-ref.sha
+	@mkdir -p $(@D)
+	$(GATESYN) ref --top demap $(addprefix --lib ,$(SYNTH_LIBS)) --remove-port scan_out \
+	    --findings $(EQ_DIR)/ref/ref.findings -o $@ -f $(RTL_LIST)
+
+$(STAMPS)/eqcheck-synth.sha: $(EQ_DIR)/ref/ref.v $(BUILD)/1_synth.v $(EQ_JOB_FILES)
+$(STAMPS)/eqcheck-synth.sha: private STAMP_SETTINGS = $(shell $(EQCHECK) --version) $(SYNTH_LIBS) $(EQ_WALL_S)
+
+$(EQ_DIR)/synth.pass: $(STAMPS)/eqcheck-synth.sha
+	rm -f $@
+	EQCHECK=$(EQCHECK) tools/eqcheck/run.sh $(EQ_DIR)/synth $(BUILD)/1_synth.v $(BUILD)/1_synth_stages \
+	    $(EQ_DIR)/ref $(THREADS) $(EQ_WALL_S) $(SYNTH_LIBS)
+	touch $@
+
+$(STAMPS)/eqcheck-place.sha: $(EQ_DIR)/ref/ref.v $(BUILD)/4_place.v $(BUILD)/1_synth.v $(EQ_JOB_FILES)
+$(STAMPS)/eqcheck-place.sha: private STAMP_SETTINGS = $(shell $(EQCHECK) --version) $(SYNTH_LIBS) $(EQ_WALL_S)
+
+$(EQ_DIR)/place.pass: $(STAMPS)/eqcheck-place.sha
+	rm -f $@
+	EQCHECK=$(EQCHECK) tools/eqcheck/run.sh $(EQ_DIR)/place $(BUILD)/4_place.v $(BUILD)/1_synth_stages \
+	    $(EQ_DIR)/ref $(THREADS) $(EQ_WALL_S) $(SYNTH_LIBS)
+	touch $@
