@@ -66,3 +66,24 @@ $(EQ_DIR)/place.pass: $(STAMPS)/eqcheck-place.sha
 	EQCHECK=$(EQCHECK) tools/eqcheck/run.sh $(EQ_DIR)/place $(BUILD)/4_place.v $(BUILD)/1_synth_stages \
 	    $(EQ_DIR)/ref $(THREADS) $(EQ_WALL_S) $(SYNTH_LIBS)
 	touch $@
+
+# SIMULATION
+# The unit benches and the top-level bench also run in the four-state
+# simulator; the drivers take its run command from FOUR_STATE.
+FOUR_STATE = $(POPPY) sim --threads 4
+BENCH_RUNS = $(shell $(PYTHON) -c "import json; print(' '.join(a.replace(' ', ',') for a in json.load(open('design.json'))['bench']['plusargs']))")
+ICG_MODEL := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+unit:
+	FOUR_STATE="$(FOUR_STATE)" tests/unit/deint/run.sh
+	FOUR_STATE="$(FOUR_STATE)" tests/unit/front/run.sh both 1
+	FOUR_STATE="$(FOUR_STATE)" $(PYTHON) tests/unit/lane/run.py --seeds 1,7
+
+bench-four-state:
+	@mkdir -p build/bench_four_state
+	@status=0; for run in $(BENCH_RUNS); do \
+	    $(FOUR_STATE) -f rtl/files.f tb/macros/*.v $(ICG_MODEL) tb/demap_tb.sv --top demap_tb --seed 1 \
+	        $$(echo $$run | tr ',' ' ') +period_ns=0.8889 > build/bench_four_state/$$run.log 2>&1; \
+	    if tail -n 1 build/bench_four_state/$$run.log | grep -q "^BENCH PASS"; then echo "PASS $$run"; \
+	    else echo "FAIL $$run, see build/bench_four_state/$$run.log"; status=1; fi; \
+	done; exit $$status
