@@ -21,7 +21,7 @@ RTL_FILES = $(shell sed -e 's|//.*||' $(RTL_LIST) 2>/dev/null)
 SDC_FUNC := constraints/demap_func.sdc
 SDC_COMMON := constraints/demap_common.sdc
 
-.PHONY: all synth place equiv equiv-synth early early-synth bench check-layout ci ci-steps FORCE
+.PHONY: runs-picture unit bench-four-state all synth place equiv equiv-synth early early-synth bench check-layout ci ci-steps FORCE
 all: place
 
 # CONTENT STAMPS
@@ -81,3 +81,7 @@ ci-%:
 	@rm -f $(CI_MARKS)/$*.pass
 	$(MAKE) --no-print-directory $*
 	@touch $(CI_MARKS)/$*.pass
+
+# PICTURE FOR THE RECORD
+runs-picture: $(BUILD)/4_place.png
+	convert $< -resize 700x -colors 64 runs/demap_place.png

@@ -337,24 +337,38 @@ Floorplan
 The core is a 1.4:1 rectangle sized for 48% starting utilization of cells
 and macros. Macros take 3,999 um2 (four 351 um2 channel macros, two 361 um2
 pair macros, eight 234 um2 banks). The outline is
-``W = sqrt(1.4 A)``, ``H = W / 1.4`` with ``A = (cells + 3999) / 0.48``; the
-cell area comes from the first synthesis (see the README for the figure).
+``W = sqrt(1.4 A)``, ``H = W / 1.4`` with ``A = (cells + 3999) / 0.48``.
+The first synthesis gave 3,921 um2 of cells, so ``A`` is 16,500 um2 and the
+core is 152.01 x 108.54 um. The die equals the core.
+
+The first synthesis also gave 27,733 instances, against about 50,000 in the
+first estimate of the plan, which had counted on 7,000 um2 of cells. The
+planned size is corrected to about 32,000 placed instances: the synthesized
+cells, about 4,000 taps aside, plus placement repair, the clock trees and
+hold buffers. The design was neither padded nor cut.
 
 Data flows west to east in four bands:
 
 1. Tone pins and input registers at the west edge, the packet decoder
    behind them.
-2. The four channel macros flush with the north and south core edges, pins
-   facing their lanes; lanes 0 and 1 in the north half, 2 and 3 in the south.
+2. The four channel macros flush with the north and south core edges, R0
+   with their pins facing west to the lanes that read them; lanes 0 and 1 in
+   the north half, 2 and 3 in the south.
 3. The two pair macros side by side at mid-height, west MY and east R0, pins
    facing the alignment crossbar between them; the demappers east of them.
-4. The banks in pin-facing column pairs between the demappers and the east
-   edge, the write crossbar and slot logic in the channel between, the read
-   crossbar and LLR registers east of them, weighted to the southeast.
+4. The banks between the demappers and the east edge. The core is under
+   112 um tall, so a column of four does not fit the channel rule (review
+   finding R5), and the banks stand in four columns of two at mid-height,
+   MY and R0 in pin-facing pairs. The write crossbar and slot logic sit in
+   the channels, the read crossbar and LLR registers east of the banks,
+   weighted to the southeast.
 
-A 15 x 15 um keep-out sits at the southeast corner. Short channels between
-macros are covered by placement blockages. Signals route on M1 to M7, and
-M8 and M9 carry power.
+A 15 x 15 um keep-out sits at the southeast corner, blocked for placement
+and for routing on every layer. Channels between macros are 14 um wide, or
+covered by a placement blockage where narrower. A soft placement blockage
+15 um tall along the east half of the south edge keeps room for revision B's
+buffers, and that stretch of edge has no pins. Signals route on M2 to M7
+(M1 is left to the cells), and M8 and M9 carry power.
 
 ===========  ================================================  ======
 edge         pins                                              count
