@@ -66,3 +66,68 @@ $(BUILD)/4_place.odb $(BUILD)/4_place.def $(BUILD)/4_place.v $(BUILD)/4_place_ti
 $(BUILD)/4_place.png: $(BUILD)/4_place.def flow/picture.tcl flow/settings.tcl
 	LAYOUT_DIR=$(BUILD) QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/picture.tcl \
 	    > $(BUILD)/4_place_picture.log 2>&1 || { tail -n 20 $(BUILD)/4_place_picture.log; exit 1; }
+
+.PHONY: cts route-global route final gds picture-final
+
+cts: $(BUILD)/5_cts.odb
+
+route-global: $(BUILD)/6_1_route_global.odb
+
+route: $(BUILD)/6_2_route.odb
+
+final: $(BUILD)/6_final.def $(BUILD)/6_final.v
+
+gds: $(BUILD)/6_final.gds
+
+picture-final: $(BUILD)/6_final.png
+
+# CLOCK TREE
+$(STAMPS)/cts.sha: $(BUILD)/4_place.odb flow/cts.tcl $(LAYOUT_COMMON)
+$(STAMPS)/cts.sha: private STAMP_SETTINGS = $(THREADS)
+
+$(BUILD)/5_cts.odb: $(STAMPS)/cts.sha
+	$(call layout_stage,flow/cts.tcl,$(BUILD)/5_cts.log)
+
+# ROUTING
+$(STAMPS)/route_global.sha: $(BUILD)/5_cts.odb flow/route_global.tcl $(LAYOUT_COMMON)
+$(STAMPS)/route_global.sha: private STAMP_SETTINGS = $(THREADS)
+
+$(BUILD)/6_1_route_global.odb: $(STAMPS)/route_global.sha
+	$(call layout_stage,flow/route_global.tcl,$(BUILD)/6_1_route_global.log)
+
+$(STAMPS)/route_detail.sha: $(BUILD)/6_1_route_global.odb flow/route_detail.tcl $(LAYOUT_COMMON)
+$(STAMPS)/route_detail.sha: private STAMP_SETTINGS = $(THREADS)
+
+$(BUILD)/6_2_route.odb: $(STAMPS)/route_detail.sha
+	$(call layout_stage,flow/route_detail.tcl,$(BUILD)/6_2_route.log)
+
+# FILL AND FINAL VIEWS
+$(STAMPS)/finish.sha: $(BUILD)/6_2_route.odb flow/finish.tcl $(LAYOUT_COMMON)
+$(STAMPS)/finish.sha: private STAMP_SETTINGS = $(THREADS)
+
+$(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v &: $(STAMPS)/finish.sha
+	$(call layout_stage,flow/finish.tcl,$(BUILD)/6_final.log)
+
+# GDS
+# KLayout streams the final DEF with the cells' own layouts. The kit has no layout for the macros,
+# which stay empty cells.
+KLAYOUT_PYTHON ?= $(PYTHON_EXE)
+
+$(BUILD)/6_final.gds: $(BUILD)/6_final.def flow/gds.py
+	$(KLAYOUT_PYTHON) flow/gds.py $< $@ > $(BUILD)/6_final_gds.log 2>&1 || { tail -n 20 $(BUILD)/6_final_gds.log; exit 1; }
+	@grep -h "^gds: " $(BUILD)/6_final_gds.log
+
+$(BUILD)/6_final.png: $(BUILD)/6_final.def flow/picture.tcl flow/settings.tcl
+	LAYOUT_DIR=$(BUILD) PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/picture.tcl \
+	    > $(BUILD)/6_final_picture.log 2>&1 || { tail -n 20 $(BUILD)/6_final_picture.log; exit 1; }
+
+# PORT PATHS IN BOTH REVISIONS
+# The placed base design timed with its own port budgets and with revision B's.
+.PHONY: time-ports
+time-ports: $(BUILD)/4_place.odb
+	LAYOUT_DIR=$(BUILD) LAYOUT_SDC=$(SDC_FUNC) LAYOUT_THREADS=$(THREADS) PORT_REPORT=$(BUILD)/4_place_ports_base.rpt \
+	    $(PNR_RUN) -log $(BUILD)/time_ports_base.log flow/time_ports.tcl > /dev/null
+	LAYOUT_DIR=$(BUILD) LAYOUT_SDC=constraints/demap_func_revb.sdc LAYOUT_THREADS=$(THREADS) PORT_REPORT=$(BUILD)/4_place_ports_revb.rpt \
+	    $(PNR_RUN) -log $(BUILD)/time_ports_revb.log flow/time_ports.tcl > /dev/null
+	@grep -ah "^time_ports: " $(BUILD)/time_ports_base.log | sed 's/^/base /'
+	@grep -ah "^time_ports: " $(BUILD)/time_ports_revb.log | sed 's/^/revision B /'
