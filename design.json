@@ -61,7 +61,8 @@
       "+test=config",
       "+test=reset_demap",
       "+test=reset_dec",
-      "+test=malformed"
+      "+test=malformed",
+      "+test=abandon"
     ]
   },
   "spec": "doc/plan.rst",

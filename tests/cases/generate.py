@@ -362,6 +362,43 @@ def malformed():
     return case
 
 
+def abandon():
+    case = Case("abandon", 109, watchdog_us=10)
+    channel = 2 * dm.groups(dm.CB1) + 2
+
+    def good():
+        case.packet(dm.CB1, dm.QPSK, 60, 1)
+
+    # The beats after a malformed one complete the packet as if nothing had happened, and all
+    # of them must be dropped, so a decoder that ignores the malformed beat shows more codewords.
+
+    # data beat among the channel beats
+    beats = case.packet_beats(dm.CB1, dm.QPSK, 70, 3)
+    beats.insert(21, beats[channel])
+    case.beats(beats)
+    good()
+
+    # kind 3 after the first whole codeword
+    beats = case.packet_beats(dm.CB1, dm.QPSK, 44, 3)
+    beats.insert(channel + 84 + 30, (dm.KIND_RESERVED, 0, case.filler()))
+    case.beats(beats)
+    good()
+
+    # channel beat among the data beats of the third symbol, after the first whole codeword
+    beats = case.packet_beats(dm.CB1, dm.SQPSK, 150, 2)
+    beats.insert(channel + 2 * 84 + 12, (dm.KIND_CHANNEL, 0, case.filler()))
+    case.beats(beats)
+    good()
+
+    # whole symbol after the packet's last, where a configuration is expected
+    case.config(dm.CB2, dm.SQPSK, 100, 1)
+    beats, response = case.channel(dm.CB2)
+    case.beats(beats)
+    case.beats(case.symbols(dm.CB2, dm.SQPSK, response, 2))
+    good()
+    return case
+
+
 CASES = {
     "workload": workload,
     "sqpsk": sqpsk,
@@ -371,6 +408,7 @@ CASES = {
     "reset_demap": lambda: reset("reset_demap", 106, PIN_DEMAP),
     "reset_dec": lambda: reset("reset_dec", 108, PIN_DEC),
     "malformed": malformed,
+    "abandon": abandon,
 }
 
 
