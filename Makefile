@@ -39,6 +39,7 @@ FORCE:
 
 include tools/tools.mk
 include flow/layout.mk
+include scripts/checks.mk
 
 # STAGES
 synth: $(BUILD)/1_synth.v

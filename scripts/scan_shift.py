@@ -1,0 +1,360 @@
+#!/usr/bin/env python3
+import argparse
+import glob
+import os
+import shlex
+import subprocess
+import sys
+from collections import defaultdict
+
+import netlist
+
+CHAIN_CLOCKS = ["demap_clk"] * 7 + ["dec_clk"]
+HALF_PERIOD_NS = 5.0          # shift runs both clocks at 10 ns
+DEC_OFFSET_NS = 2.5           # the clocks are asynchronous, so their edges are kept apart
+EXTRA_SHIFTS = 8              # known bits seen at scan_out beyond the longest chain, per phase
+SEQUENTIAL = ("SDF", "DFF", "DHL", "DLL")
+
+
+def fail(message):
+    print(f"FAIL scan_shift: {message}")
+    sys.exit(1)
+
+
+# CONNECTIVITY
+class Graph:
+    def __init__(self, module):
+        self.module = module
+        self.directions = netlist.pin_directions({master for master, _ in module.instances.values()})
+        self.loads = defaultdict(list)
+        self.driver = {}
+        self.pin_net = {}
+        for name, (master, pins) in module.instances.items():
+            for pin, bits in pins.items():
+                if pin not in self.directions[master]:
+                    raise netlist.NetlistError(f"{master} {name} has no pin {pin}")
+                direction, use = self.directions[master][pin]
+                if use in ("POWER", "GROUND"):
+                    continue
+                for bit in bits:
+                    net = module.root(bit)
+                    if len(bits) == 1:
+                        self.pin_net[(name, pin)] = net
+                    if direction == "OUTPUT":
+                        self.driver[net] = (name, pin)
+                    else:
+                        self.loads[net].append((name, pin))
+        for bit, direction in module.ports.items():
+            net = module.root(bit)
+            if direction == "input":
+                self.driver[net] = ("port", bit)
+            else:
+                self.loads[net].append(("port", bit))
+
+    def master(self, inst):
+        return self.module.instances[inst][0]
+
+    def signal_pins(self, inst, direction):
+        pins = self.directions[self.master(inst)]
+        return [pin for pin, (d, use) in pins.items() if d == direction and use in ("SIGNAL", "CLOCK")]
+
+    def repeater(self, inst):
+        """(input pin, output pin, inverts) of a buffer or an inverter, else None."""
+        inputs = self.signal_pins(inst, "INPUT")
+        outputs = self.signal_pins(inst, "OUTPUT")
+        if len(inputs) != 1 or len(outputs) != 1:
+            return None
+        master = self.master(inst)
+        if master.startswith(("INV", "CKINV")):
+            return inputs[0], outputs[0], 1
+        if master.startswith(("BUF", "HB")):
+            return inputs[0], outputs[0], 0
+        return None
+
+    def scan_loads(self, net, parity, depth=0):
+        """Scan inputs and scan outputs that a net reaches through buffers and inverters."""
+        reached = []
+        for owner, pin in self.loads.get(net, []):
+            if owner == "port":
+                if pin.startswith("scan_out["):
+                    reached.append(("port", pin, parity))
+            elif pin == "SI" and self.master(owner).startswith("SDF"):
+                reached.append(("flop", owner, parity))
+            elif depth < 32:
+                single = self.repeater(owner)
+                if single and single[0] == pin:
+                    output = self.pin_net.get((owner, single[1]))
+                    reached.extend(self.scan_loads(output, parity ^ single[2], depth + 1))
+        return reached
+
+    def clock_root(self, inst):
+        net = self.pin_net.get((inst, "CLK"))
+        for _ in range(64):
+            owner, pin = self.driver.get(net, (None, None))
+            if owner == "port":
+                return pin
+            if owner is None:
+                return None
+            if self.master(owner).startswith("ICG"):
+                net = self.pin_net.get((owner, "CLK"))
+                continue
+            single = self.repeater(owner)
+            if single is None:
+                return None
+            net = self.pin_net.get((owner, single[0]))
+        return None
+
+
+# CHAINS
+def trace_chains(graph):
+    """Each chain as [(flop, inversions from scan_in to its SI)], and the inversions to scan_out."""
+    chains = []
+    faults = []
+    flop_count = sum(1 for master, _ in graph.module.instances.values() if master.startswith("SDF"))
+    for index, clock in enumerate(CHAIN_CLOCKS):
+        start = f"scan_in[{index}]"
+        if start not in graph.module.ports:
+            fail(f"the netlist has no port {start}")
+        net = graph.module.root(start)
+        parity = 0
+        chain = []
+        out_parity = None
+        while True:
+            if len(chain) > flop_count:
+                faults.append(f"chain {index} loops")
+                break
+            reached = graph.scan_loads(net, parity)
+            if len(reached) != 1:
+                where = chain[-1][0] if chain else start
+                names = ", ".join(name for _, name, _ in reached[:3])
+                faults.append(f"chain {index} {'forks' if reached else 'stops'} after {where} ({len(chain)} flops)"
+                              + (f" into {names}" if names else ""))
+                break
+            kind, name, parity = reached[0]
+            if kind == "port":
+                if name != f"scan_out[{index}]":
+                    faults.append(f"chain {index} ends at {name}")
+                out_parity = parity
+                break
+            chain.append((name, parity))
+            net = graph.pin_net.get((name, "QN"))
+            parity ^= 1
+        wrong = [flop for flop, _ in chain if graph.clock_root(flop) != clock]
+        if wrong:
+            faults.append(f"chain {index} holds {len(wrong)} flops not clocked by {clock}, such as {wrong[0]}")
+        chains.append((chain, out_parity))
+
+    seen = {}
+    for index, (chain, _) in enumerate(chains):
+        for flop, _ in chain:
+            if flop in seen:
+                faults.append(f"{flop} is on chains {seen[flop]} and {index}")
+            seen[flop] = index
+    off_chain = [name for name, (master, _) in graph.module.instances.items()
+                 if master.startswith(SEQUENTIAL) and name not in seen]
+    if off_chain:
+        faults.append(f"{len(off_chain)} registers on no chain, such as {off_chain[0]}")
+    return chains, faults
+
+
+# BENCH
+def port_connections(module):
+    """Every port of the design: shift inputs driven, the rest held unknown."""
+    widths = defaultdict(int)
+    for bit, direction in module.ports.items():
+        widths[(bit.split("[")[0], direction)] += 1
+    driven = {"demap_clk": "demap_clk", "dec_clk": "dec_clk", "scan_en": "1'b1", "scan_in": "scan_in",
+              "scan_out": "scan_out"}
+    lines = []
+    for (name, direction), width in sorted(widths.items()):
+        if name in driven:
+            value = driven[name]
+        elif direction == "input":
+            value = f"{width}'bx" if width > 1 else "1'bx"
+        else:
+            value = ""
+        lines.append(f"    .{name}({value})")
+    return ",\n".join(lines)
+
+
+def bench(module, chains, depth):
+    lengths = ", ".join(str(len(chain)) for chain, _ in chains)
+    inverts = ", ".join(str(parity) for _, parity in chains)
+    flop_checks = []
+    for index, (chain, _) in enumerate(chains):
+        for position, (flop, parity) in enumerate(chain):
+            flop_checks.append(f"    check_flop({index}, {position}, dut.\\{flop} .QN, 1'b{parity ^ 1});")
+    shifts = max(len(chain) for chain, _ in chains) + EXTRA_SHIFTS
+    return f"""`timescale 1ns/1ps
+
+module scan_shift_tb;
+
+  localparam int CHAINS = 8;
+  localparam int DEPTH = {depth};
+  localparam int SHIFTS = {shifts};
+  localparam int LENGTH [CHAINS] = '{{{lengths}}};
+  localparam bit OUT_INVERTS [CHAINS] = '{{{inverts}}};
+  localparam int DEC_CHAIN = 7;
+
+  logic demap_clk = 1'b0;
+  logic dec_clk = 1'b0;
+  logic [7:0] scan_in = 8'bx;
+  wire [7:0] scan_out;
+
+  demap dut (
+{port_connections(module)}
+  );
+
+  // SHIFT STATE
+  int edges [CHAINS];
+  bit history [CHAINS][DEPTH];
+  logic [15:0] lfsr [CHAINS];
+  int errors = 0;
+  int known_checks = 0;
+
+  function automatic logic expected_out(int chain);
+    int k = edges[chain] - LENGTH[chain];
+    if (k < 0) return 1'bx;
+    return history[chain][k] ^ OUT_INVERTS[chain];
+  endfunction
+
+  task automatic report(string what);
+    errors++;
+    if (errors <= 8) $display("scan_shift: %s", what);
+  endtask
+
+  task automatic check_out(int chain);
+    logic expected = expected_out(chain);
+    if (scan_out[chain] !== expected)
+      report($sformatf("chain %0d after %0d edges: scan_out %b, expected %b", chain, edges[chain], scan_out[chain], expected));
+    else if (expected !== 1'bx)
+      known_checks++;
+  endtask
+
+  task automatic drive_in(int chain);
+    bit value = lfsr[chain][0];
+    lfsr[chain] = {{lfsr[chain][14:0], lfsr[chain][15] ^ lfsr[chain][13] ^ lfsr[chain][12] ^ lfsr[chain][10]}};
+    history[chain][edges[chain]] = value;
+    scan_in[chain] = value;
+  endtask
+
+  task automatic check_flop(int chain, int position, logic qn, logic inverts);
+    int k = edges[chain] - 1 - position;
+    logic expected = k < 0 ? 1'bx : history[chain][k] ^ inverts;
+    if (qn !== expected)
+      report($sformatf("chain %0d flop %0d holds %b, expected %b", chain, position, qn, expected));
+  endtask
+
+  // CLOCK CYCLES
+  // Each chain's scan_in moves and its scan_out is judged while its clock is low.
+  task automatic demap_cycles(int count, bit all_chains);
+    repeat (count) begin
+      for (int chain = 0; chain < CHAINS; chain++) begin
+        if (chain != DEC_CHAIN || all_chains) check_out(chain);
+        if (chain != DEC_CHAIN) drive_in(chain);
+      end
+      #({HALF_PERIOD_NS});
+      demap_clk = 1'b1;
+      for (int chain = 0; chain < CHAINS; chain++) if (chain != DEC_CHAIN) edges[chain]++;
+      #({HALF_PERIOD_NS});
+      demap_clk = 1'b0;
+    end
+  endtask
+
+  task automatic dec_cycles(int count, bit all_chains);
+    repeat (count) begin
+      for (int chain = 0; chain < CHAINS; chain++) if (chain == DEC_CHAIN || all_chains) check_out(chain);
+      drive_in(DEC_CHAIN);
+      #({HALF_PERIOD_NS});
+      dec_clk = 1'b1;
+      edges[DEC_CHAIN]++;
+      #({HALF_PERIOD_NS});
+      dec_clk = 1'b0;
+    end
+  endtask
+
+  initial begin
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      edges[chain] = 0;
+      lfsr[chain] = 16'hace1 ^ (16'h1f35 * (chain + 1));
+    end
+
+    // Both clocks, then each alone: a flop on the other clock breaks the pattern.
+    fork
+      demap_cycles(SHIFTS, 1'b0);
+      begin
+        #({DEC_OFFSET_NS});
+        dec_cycles(SHIFTS, 1'b0);
+      end
+    join
+    #({HALF_PERIOD_NS});
+    demap_cycles(SHIFTS, 1'b1);
+    dec_cycles(SHIFTS, 1'b1);
+    for (int chain = 0; chain < CHAINS; chain++) check_out(chain);
+
+    // FLOPS IN CHAIN ORDER
+{chr(10).join(flop_checks)}
+
+    $display("scan_shift: %0d known scan_out bits checked, %0d errors", known_checks, errors);
+    if (errors == 0 && known_checks > 0)
+      $display("SCAN PASS");
+    else
+      $error("SCAN FAIL");
+    $finish;
+  end
+
+endmodule
+"""
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("netlist")
+    parser.add_argument("--out", default="build/own_checks/scan_shift")
+    parser.add_argument("--macros", default="tb/macros/*.v")
+    args = parser.parse_args()
+
+    command = shlex.split(os.environ.get("CHECK_SIM", ""))
+    if not command:
+        fail("CHECK_SIM must name the four-state simulator command (top module and sources follow it)")
+    if not os.path.isfile(args.netlist):
+        fail(f"no netlist {args.netlist}")
+    macros = sorted(glob.glob(args.macros))
+    if not macros:
+        fail(f"no macro models match {args.macros}")
+
+    try:
+        module = netlist.read(args.netlist, "demap")
+        graph = Graph(module)
+        chains, faults = trace_chains(graph)
+    except netlist.NetlistError as error:
+        fail(str(error))
+    lengths = [len(chain) for chain, _ in chains]
+    print(f"scan_shift: {args.netlist}, chains of {lengths} flops, "
+          f"scan_out inverted on chains {[i for i, (_, p) in enumerate(chains) if p]}")
+    if faults:
+        print(f"FIGURE scan_chain_lengths {','.join(map(str, lengths))}")
+        fail("; ".join(faults[:6]))
+
+    # SIMULATION
+    os.makedirs(args.out, exist_ok=True)
+    depth = 2 * (max(lengths) + EXTRA_SHIFTS)
+    bench_path = os.path.join(args.out, "scan_shift_tb.sv")
+    with open(bench_path, "w") as out:
+        out.write(bench(module, chains, depth))
+    sources = [bench_path, args.netlist] + macros + netlist.cell_models(os.path.join(args.out, "models"))
+    log_path = os.path.join(args.out, "scan_shift.log")
+    with open(log_path, "w") as log:
+        result = subprocess.run(command + ["scan_shift_tb"] + sources, stdout=log, stderr=subprocess.STDOUT)
+    log_text = open(log_path).read()
+    for line in log_text.splitlines():
+        if line.startswith("scan_shift:"):
+            print(line)
+    print(f"FIGURE scan_chain_lengths {','.join(map(str, lengths))}")
+    if result.returncode != 0 or "SCAN PASS" not in [line.strip() for line in log_text.splitlines()]:
+        fail(f"the shift simulation failed (exit {result.returncode}), see {log_path}")
+    print(f"PASS scan_shift: {len(lengths)} chains, {sum(lengths)} flops, shifted with both clocks and with each alone")
+
+
+if __name__ == "__main__":
+    main()
