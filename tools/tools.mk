@@ -87,3 +87,7 @@ bench-four-state:
 	    if tail -n 1 build/bench_four_state/$$run.log | grep -q "^BENCH PASS"; then echo "PASS $$run"; \
 	    else echo "FAIL $$run, see build/bench_four_state/$$run.log"; status=1; fi; \
 	done; exit $$status
+
+# OWN CHECKS
+# The scripts append the top module and the sources.
+CHECK_SIM = $(POPPY) sim -nospecify --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) --timescale 1ns/1ps --top
