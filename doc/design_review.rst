@@ -137,9 +137,13 @@ under the way port budgets are measured.
        next packet's codewords
      - serious
      - Either reset clears every valid bit from the input registers to the
-       bank write, as well as the deinterleaver.
-     - ``test=reset_dec`` (short pulse mid-traffic, then a packet checked
-       exactly)
+       bank write, as well as the deinterleaver. The first data beat of the
+       next packet also restarts the unit count, so a stale unit could not
+       shift the next packet even if one got through; with the pipeline
+       clear removed in a scratch copy, the run below still passed.
+     - ``test=reset_dec`` and ``test=reset_demap``: every reset falls while
+       second-half beats are in the demap pipeline (the bench fails
+       otherwise), short and long pulses, then a packet checked exactly
    * - S4
      - Nothing limits ``dec_clk`` insertion delay, which revision B's 520 ps
        output budget would need

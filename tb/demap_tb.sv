@@ -317,6 +317,17 @@ module demap_tb;
   int reset_line = 0;
   int reset_minimum = 0;
 
+  // A reset is meant to cut second-half beats in the demap pipeline, so the
+  // driver tracks where in its symbol each data beat falls.
+  bit sent_cb2 = 1'b0;
+  int symbol_beat = 0;
+  int since_second_half = 1000;         // demap cycles since a second-half beat was taken
+  int resets_in_flight = 0;
+
+  always @(negedge demap_clk)
+    if (since_second_half < 1000)
+      since_second_half++;
+
   function automatic logic [3:0] op_of(int line);
     return stim[line][111:108];
   endfunction
@@ -338,10 +349,17 @@ module demap_tb;
     return reset_line != 0 && expected_codeword >= reset_minimum && beat_index >= 4 && beat_index <= 30;
   endfunction
 
+  // while beats flow, wait until second-half beats are in the pipeline
+  function automatic bit reset_due_in_flight();
+    return reset_due() && since_second_half <= 6;
+  endfunction
+
   task automatic pulse_reset(int line);
     real pulse_ns;
     pulse_ns = real'(stim[line][15:0]) / 1000.0;
     tone_valid = 1'b0;
+    if (since_second_half <= 6)
+      resets_in_flight++;
     if (stim[line][84])
       dec_rst_n = 1'b0;
     else
@@ -361,7 +379,7 @@ module demap_tb;
       tone_valid = 1'b0;
       @(negedge demap_clk);
     end
-    if (reset_due()) begin
+    if (reset_due_in_flight()) begin
       interrupted = 1'b1;
       return;
     end
@@ -373,6 +391,14 @@ module demap_tb;
       @(negedge demap_clk);
 
     // accepted at the coming edge
+    if (stim[line][83:82] == 2'd2) begin
+      sent_cb2 = stim[line][0];
+      symbol_beat = 0;
+    end else if (stim[line][83:82] == 2'd0) begin
+      if (symbol_beat >= (sent_cb2 ? 91 : 42))
+        since_second_half = 0;
+      symbol_beat = stim[line][81] ? 0 : symbol_beat + 1;
+    end
     last_claimed = int'(stim[line][95:84]);
     if (stim[line][98:96] != 0) begin
       if (first_data_time < 0.0)
@@ -475,8 +501,8 @@ module demap_tb;
       @(negedge dec_clk);
     repeat (300) @(negedge dec_clk);
 
-    $display("checked %0d codewords, %0d beats; %0d resets, %0d codewords cut; tone_ready low %0d cycles",
-             codewords_checked, beats_checked, resets_done, cuts, backpressure_cycles);
+    $display("checked %0d codewords, %0d beats; %0d resets (%0d with second-half beats in flight), %0d codewords cut; tone_ready low %0d cycles",
+             codewords_checked, beats_checked, resets_done, resets_in_flight, cuts, backpressure_cycles);
     if (print_figure) begin
       rate = real'(data_tones) * 1000.0 / (last_data_time - first_data_time + period_ns);
       $display("FIGURE tone_rate_mtps %0d", int'(rate));
@@ -485,6 +511,8 @@ module demap_tb;
       fail("not every expected codeword was checked");
     if (cuts != resets_done)
       fail($sformatf("%0d resets cut %0d codewords", resets_done, cuts));
+    if (resets_in_flight != resets_done)
+      fail($sformatf("%0d of %0d resets came with no second-half beat in flight", resets_done - resets_in_flight, resets_done));
     if (expect_backpressure && backpressure_cycles == 0)
       fail("tone_ready never fell");
     if (errors == 0)
