@@ -379,6 +379,22 @@ north        clocks, resets, ``scan_*``                        21
 south        none (revision B: ``llr_*`` on the east half)     0
 ===========  ================================================  ======
 
+Power grid
+----------
+
+Rails on M1 and M2 follow the rows. Straps on M5 (0.12 um, 5.4 um pitch) and
+M6 (0.288 um) cross the macros' M4 supply pins, M7 straps (0.544 um,
+10.8 um pitch) join them to an M8/M9 mesh of 1.6 um straps at 10.8 um pitch,
+and the M9 straps are the block's supply pins. The M6 to M7 and M8 to M9 vias
+use widened cut pitches, since the generator's default arrays break the
+via spacing rules there.
+
+The chip feeds the block from bumps on a 50 um grid, VDD and VSS
+alternating, starting 25 um from the southwest corner. Each bump's 16 um pad
+lands on the one or two M9 straps of its net beneath it, and those points
+are the feed points for the static drop (3% a rail, with 1.6 mW for each
+256x32 and 128x64 macro and 1.2 mW for each bank).
+
 Budgets
 -------
 

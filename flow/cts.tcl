@@ -26,11 +26,11 @@ clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer -max_skew $
 report_cts
 
 # MACROS ON THE REGISTER TREE
-# Each macro clock pin gets a tree buffer of its own, so that its load stays off the shared tree,
-# fed from a net of its clock's tree that no clock gate lies behind. The feed is first the input
-# net of the nearest tree buffer, then the one nearby whose arrival brings the pin closest to
-# macro_clock_lead ahead of the registers' mean at SS. Early macro clocks ease the 50 ps of hold
-# at every macro input and give the read data more of the cycle.
+# Each macro clock pin gets a tree buffer of its own at the pin, so that its load stays off the
+# shared tree. The buffer hangs on the net one level above the nearest leaf buffer that clocks
+# registers, with no clock gate in between, and so clocks the macro about one stage ahead of the
+# registers. That eases the 50 ps of hold at every macro input and gives the read data more of
+# the cycle.
 proc tree_buffers {root} {
   set found {}
   set nets [list $root]
@@ -49,6 +49,18 @@ proc tree_buffers {root} {
   return $found
 }
 
+proc clocks_registers {buffer} {
+  foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [string match SDF* [[[$iterm getInst] getMaster] getName]]} { return 1 }
+  }
+  return 0
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { return [$iterm getInst] } }
+  return {}
+}
+
 proc centre {object} {
   set box [$object getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -60,56 +72,44 @@ proc distance {a b} {
   expr {abs($ax - $bx) + abs($ay - $by)}
 }
 
-set trees {}
-set macro_buffers {}
+set leaves_of {}
 foreach entry $macro_clocks {
   lassign $entry iterm root
-  if {![dict exists $trees $root]} { dict set trees $root [tree_buffers $root] }
-  set nearest [lindex [lsort -real -index 0 [lmap buffer [dict get $trees $root] {
-    list [distance $buffer $iterm] $buffer }]] 0 1]
-  $iterm connect [[$nearest findITerm A] getNet]
-  set buffer [insert_buffer -buffer_cell $clock_buffer -load_pins [get_pins [$iterm getName]] \
-    -buffer_name macro_clkbuf -net_name macro_clknet]
-  lappend macro_buffers [list $iterm [$block findInst [get_full_name $buffer]] $nearest $root]
-}
-
-read_constraints_after_tree
-estimate_parasitics -placement
-
-foreach entry $macro_buffers {
-  lassign $entry iterm buffer feed root
-  set clock [[lindex [$root getBTerms] 0] getName]
-  set target [expr {[mean_clock_arrival $clock $setup_corner] - $macro_clock_lead}]
-  set buffer_delay [expr {[clock_arrival [get_pins [$iterm getName]] $setup_corner] -
-                          [clock_arrival [get_pins [$feed getName]/A] $setup_corner]}]
-  set best {}
-  set best_miss 1e30
-  foreach candidate [dict get $trees $root] {
-    if {[distance $candidate $buffer] > [expr {$macro_feed_reach * $dbu}]} continue
-    set arrival [clock_arrival [get_pins [$candidate getName]/A] $setup_corner]
-    set miss [expr {abs($arrival + $buffer_delay - $target)}]
-    if {$miss < $best_miss} {
-      set best $candidate
-      set best_miss $miss
-    }
+  if {![dict exists $leaves_of $root]} {
+    dict set leaves_of $root [lmap buffer [tree_buffers $root] {
+      if {[clocks_registers $buffer]} { set buffer } else continue }]
   }
-  if {$best eq {} || $best eq $feed} continue
-  set input [$buffer findITerm A]
-  $input disconnect
-  $input connect [[$best findITerm A] getNet]
+  set leaf [lindex [lsort -real -index 0 [lmap buffer [dict get $leaves_of $root] {
+    list [distance $buffer $iterm] $buffer }]] 0 1]
+  set feed [[$leaf findITerm A] getNet]
+  set parent [driver_of $feed]
+  if {$parent ne {} && [[$parent getMaster] getName] eq $clock_buffer} {
+    set feed [[$parent findITerm A] getNet]
+  }
+  $iterm connect $feed
+  lassign [centre $iterm] pin_x pin_y
+  insert_buffer -buffer_cell $clock_buffer -load_pins [get_pins [$iterm getName]] \
+    -location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]] \
+    -buffer_name macro_clkbuf -net_name macro_clknet
 }
 
 # TIMING BEHIND THE TREE
+read_constraints_after_tree
 estimate_parasitics -placement
-report_clock_tree cts_tree
-report_clock_slacks cts_tree
+report_clock_tree "cts before repair"
+report_clock_slacks "cts before repair"
 
 # REPAIR
-# Setup is repaired at SS, then hold at FF and SS; hold buffers are counted by instance.
+# Setup is repaired at SS, then hold at FF and SS. Both passes add hold buffers, which the repair
+# names hold*. Hold repair pads only the ends under the margin: by default it also pads ends that
+# meet it narrowly, which here cost 240 more buffers and 20 ps of setup.
+proc hold_buffer_count {} {
+  llength [lsearch -all [lmap inst [$::block getInsts] { $inst getName }] hold*]
+}
+set placed_hold_buffers [hold_buffer_count]
 repair_timing -setup -setup_margin $setup_margin
-set before_hold [llength [$block getInsts]]
-repair_timing -hold -hold_margin $hold_margin
-set hold_buffers [expr {[llength [$block getInsts]] - $before_hold}]
+repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+set hold_buffers [expr {[hold_buffer_count] - $placed_hold_buffers}]
 detailed_placement
 check_placement
 check_supplies

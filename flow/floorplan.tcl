@@ -89,17 +89,17 @@ if {$core_height >= 4 * $bank_height + 2 * $m4_pitch} {
   set column_a [snap_down [expr {$column_b - $bank_channel - $bank_width}] $site_width]
   set bank_columns [list [list $column_a MY] [list $column_b R0]]
   set north [snap_down [expr {$core_height - $bank_height}] $m4_pitch]
-  set bank_rows [list $north [snap_down [expr {$north - $bank_height}] $m4_pitch] \
-    [snap_up $bank_height $m4_pitch] 0]
+  set bank_rows [list $north [snap_down [expr {$north - $bank_height - $macro_gap}] $m4_pitch] \
+    [snap_up [expr {$bank_height + $macro_gap}] $m4_pitch] 0]
 } else {
   set east_strip $keepout_size
   set column_d [snap_down [expr {$core_width - $east_strip - $bank_width}] $site_width]
   set column_c [snap_down [expr {$column_d - $bank_channel - $bank_width}] $site_width]
-  set column_b [snap_down [expr {$column_c - $bank_width}] $site_width]
+  set column_b [snap_down [expr {$column_c - $bank_width - $macro_gap}] $site_width]
   set column_a [snap_down [expr {$column_b - $bank_channel - $bank_width}] $site_width]
   set bank_columns [list [list $column_a MY] [list $column_b R0] [list $column_c MY] [list $column_d R0]]
   set upper [snap_down [expr {$core_height / 2}] $m4_pitch]
-  set bank_rows [list $upper [snap_down [expr {$upper - $bank_height}] $m4_pitch]]
+  set bank_rows [list $upper [snap_down [expr {$upper - $bank_height - $macro_gap}] $m4_pitch]]
 }
 set banks_per_column [llength $bank_rows]
 set bank_west_x [lindex $bank_columns 0 0]
@@ -119,7 +119,7 @@ set pair_east_x [snap_down [expr {min($core_width / 2 + $pair_channel / 2, \
 set pair_west_x [snap_down [expr {$pair_east_x - $pair_channel - $pair_width}] $site_width]
 if {$pair_west_x < $channel_min} {
   set pair_west_x [snap_up $channel_min $site_width]
-  set pair_east_x [snap_down [expr {$bank_west_x - $pair_width}] $site_width]
+  set pair_east_x [snap_down [expr {$bank_west_x - $pair_width - $macro_gap}] $site_width]
 }
 set pair_y [expr {$core_height / 2 - $pair_height / 2}]
 put_macro [macros_of fakeram7_128x64 u_pair_buf*west] $pair_west_x $pair_y MY

@@ -109,12 +109,19 @@ $(BUILD)/6_final.odb $(BUILD)/6_final.def $(BUILD)/6_final.v &: $(STAMPS)/finish
 	$(call layout_stage,flow/finish.tcl,$(BUILD)/6_final.log)
 
 # GDS
-# KLayout streams the final DEF with the cells' own layouts. The kit has no layout for the macros,
-# which stay empty cells.
+# KLayout streams the final DEF with the platform's layer map and the cells' own layouts. The kit
+# has no layout for the three macros, which stay empty cells.
 KLAYOUT_PYTHON ?= $(PYTHON_EXE)
+KIT_DIR := $(FLOW_HOME)/platforms/asap7
+GDS_LEFS := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef \
+    $(foreach flavor,L R SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(flavor)_1x_220121a.lef) \
+    $(foreach macro,fakeram7_256x32 fakeram7_128x64 fakeregfile_64x64,$(KIT_DIR)/lef/$(macro).lef)
+GDS_CELLS := $(foreach flavor,L R SL,$(KIT_DIR)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
 
 $(BUILD)/6_final.gds: $(BUILD)/6_final.def flow/gds.py
-	$(KLAYOUT_PYTHON) flow/gds.py $< $@ > $(BUILD)/6_final_gds.log 2>&1 || { tail -n 20 $(BUILD)/6_final_gds.log; exit 1; }
+	$(KLAYOUT_PYTHON) flow/gds.py $< $@ --top $(DESIGN) --tech $(KIT_DIR)/KLayout/asap7.lyt \
+	    --lef $(GDS_LEFS) --cells $(GDS_CELLS) --allow-empty 'fake.*' \
+	    > $(BUILD)/6_final_gds.log 2>&1 || { tail -n 20 $(BUILD)/6_final_gds.log; exit 1; }
 	@grep -h "^gds: " $(BUILD)/6_final_gds.log
 
 $(BUILD)/6_final.png: $(BUILD)/6_final.def flow/picture.tcl flow/settings.tcl

@@ -78,6 +78,7 @@ set m4_pitch 0.048                  ;# macro pins on M4 land on tracks at this s
 set start_utilization 0.48
 set aspect_ratio 1.4
 set channel_min 14.0                ;# narrower rows beside a macro get no tap
+set macro_gap 0.08                  ;# abutting macros break M4's 0.072 um wide-metal spacing
 set keepout_size 15.0               ;# process monitor, southeast corner
 set pair_channel $channel_min       ;# alignment crossbar between the pair macros
 set bank_channel $channel_min       ;# slot, mask and crossbar ends between bank columns
@@ -130,11 +131,9 @@ proc read_corner_stage {odb} {
 
 # CLOCK TREE
 set clock_wire_layer M5             ;# 19 ohm/um against the platform's 51 for clock wires
-set clock_buffer BUFx12_ASAP7_75t_L
+set clock_buffer BUFx12_ASAP7_75t_L ;# root, trunk and leaves alike
 set clock_max_skew 40.0             ;# ps, the tree and a reserve for routing
 set macro_clock_pins {clk wclk rclk}
-set macro_clock_lead 25.0           ;# ps ahead of the registers' mean at SS
-set macro_feed_reach 30.0           ;# um from a macro's clock buffer to the tree buffers that may feed it
 set hold_margin 5.0                 ;# ps
 
 # The constraints are read again once the tree stands, so that port budgets count from its mean
@@ -159,7 +158,7 @@ proc read_constraints_after_tree {} {
 # STAGE FIGURES
 # Worst and total setup slack at SS and worst hold slack at FF and SS, for each clock.
 proc report_clock_slacks {stage} {
-  foreach clock {demap_clk dec_clk} {
+  foreach clock [lmap found [all_clocks] { get_name $found }] {
     set figures {}
     foreach {check corner} [list max $::setup_corner min $::hold_corner min $::setup_corner] {
       set worst 1e30
@@ -173,7 +172,7 @@ proc report_clock_slacks {stage} {
       }
       lappend figures $worst $total
     }
-    lassign $figures setup_worst setup_total hold_worst hold_total slow_hold_worst slow_hold_total
+    lassign $figures setup_worst setup_total hold_worst hold_total slow_hold_worst
     puts [format "%s: %s setup WNS %.1f ps, TNS %.1f ps at %s; hold WNS %.1f ps, TNS %.1f ps at %s, WNS %.1f ps at %s" \
       $stage $clock $setup_worst $setup_total $::setup_corner $hold_worst $hold_total $::hold_corner \
       $slow_hold_worst $::setup_corner]
@@ -203,7 +202,13 @@ proc report_clock_tree {stage} {
   foreach pin [get_fanout -from $inputs -flat -endpoints_only -trace_arcs enabled] { lappend port_registers [get_full_name [$pin instance]] }
   foreach pin [get_fanin -to $outputs -flat -startpoints_only -trace_arcs enabled] { lappend port_registers [get_full_name [$pin instance]] }
   set port_registers [lsort -unique $port_registers]
-  foreach clock {demap_clk dec_clk} {
+  set macro_clocks {}
+  foreach master $::macro_masters {
+    foreach pin [get_pins -of_objects [get_cells -filter "ref_name == $master" *]] {
+      if {[get_name [get_property $pin liberty_port]] in $::macro_clock_pins} { lappend macro_clocks $pin }
+    }
+  }
+  foreach clock [lmap found [all_clocks] { get_name $found }] {
     foreach corner [list $::setup_corner $::hold_corner] {
       set registers {}
       foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
@@ -225,8 +230,7 @@ proc report_clock_tree {stage} {
         incr port_count
       }
       set macro_offsets {}
-      foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ fake*"]] {
-        if {[get_name [get_property $pin liberty_port]] ni $::macro_clock_pins} continue
+      foreach pin $macro_clocks {
         set arrival [clock_arrival $pin $corner $clock]
         if {$arrival ne {}} { lappend macro_offsets [expr {$arrival - $mean}] }
       }
@@ -240,3 +244,14 @@ proc report_clock_tree {stage} {
     }
   }
 }
+
+# ROUTING
+set routing_layer_adjustment 0.25   ;# share of each signal layer's tracks held back in global route
+set route_setup_margin 10.0         ;# ps kept for detailed routing
+set detail_bottom_layer M1
+set detail_top_layer M7
+
+# FILL
+# Each flavour's fillers, since a gap takes the flavour of its neighbours.
+set fill_cells {}
+foreach vt $vt_tags { lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }

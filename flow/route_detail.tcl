@@ -1,0 +1,22 @@
+source flow/settings.tcl
+
+set ::clock_tree_built 1
+read_corner_stage 6_1_route_global.odb
+set block [ord::get_db_block]
+
+# DETAILED ROUTE
+# The guides of the global route are kept in the database.
+set violation_report $layout_dir/6_2_route_drc.rpt
+detailed_route -output_drc $violation_report -verbose 1 \
+  -bottom_routing_layer $detail_bottom_layer -top_routing_layer $detail_top_layer
+set violations [detailed_route_num_drvs]
+set faults [check_wiring]
+puts "route_detail: $violations violations, $faults wiring faults"
+
+# RESULTS
+# The database is written ahead of extraction, which drops the router's patches.
+write_db $layout_dir/6_2_route.odb
+
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+report_clock_tree route_detail
+report_clock_slacks route_detail
