@@ -21,7 +21,7 @@ RTL_FILES = $(shell sed -e 's|//.*||' $(RTL_LIST) 2>/dev/null)
 SDC_FUNC := constraints/demap_func.sdc
 SDC_COMMON := constraints/demap_common.sdc
 
-.PHONY: runs-picture unit bench-four-state all synth place equiv equiv-synth early early-synth bench check-layout ci ci-steps FORCE
+.PHONY: signoff latency runs-picture unit bench-four-state all synth place equiv equiv-synth early early-synth bench check-layout ci ci-steps FORCE
 all: place
 
 # CONTENT STAMPS
@@ -86,3 +86,14 @@ ci-%:
 # PICTURE FOR THE RECORD
 runs-picture: $(BUILD)/4_place.png
 	convert $< -resize 700x -colors 64 runs/demap_place.png
+
+# SIGN-OFF
+# The whole run from a clean checkout: layout to GDS, the sign-off command,
+# then the project's own checks. Outside CI.
+
+signoff: $(BUILD)/6_final.def $(BUILD)/6_final.gds $(BUILD)/6_final.v
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS)
+	$(MAKE) --no-print-directory own-checks-final utilization latency
+
+latency:
+	$(PYTHON) tests/latency/latency.py

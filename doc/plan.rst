@@ -383,17 +383,23 @@ Power grid
 ----------
 
 Rails on M1 and M2 follow the rows. Straps on M5 (0.12 um, 5.4 um pitch) and
-M6 (0.288 um) cross the macros' M4 supply pins, M7 straps (0.544 um,
-10.8 um pitch) join them to an M8/M9 mesh of 1.6 um straps at 10.8 um pitch,
-and the M9 straps are the block's supply pins. The M6 to M7 and M8 to M9 vias
-use widened cut pitches, since the generator's default arrays break the
+M6 (0.288 um) cross the core, M7 straps (0.544 um, 10.8 um pitch) join them to
+an M8/M9 mesh of 2.0 um straps at 10.8 um pitch, and the M9 straps are the
+block's supply pins. Over each macro, M5 straps at 1.08 um pitch cross its M4
+supply pins, because the core's 5.4 um pitch gave a bank only one strap of
+each net, and the macros draw the most current. The M6 to M7 and M8 to M9
+vias use widened cut pitches, since the generator's default arrays break the
 via spacing rules there.
 
-The chip feeds the block from bumps on a 50 um grid, VDD and VSS
-alternating, starting 25 um from the southwest corner. Each bump's 16 um pad
-lands on the one or two M9 straps of its net beneath it, and those points
-are the feed points for the static drop (3% a rail, with 1.6 mW for each
-256x32 and 128x64 macro and 1.2 mW for each bank).
+The chip feeds the block from bumps, each rail on its own 50 um grid, VDD
+starting 25 um and VSS 50 um from the southwest corner. Each bump's 16 um pad
+lands on the M9 straps of its net beneath it, and points every 1.6 um along
+those straps under the pad are the feed points for the static drop (3% a
+rail). The sign-off adds the specification's macro power (1.6 mW for each
+256x32 and 128x64 macro, 1.2 mW for each bank) to what the macros' Liberty
+views already draw, so the macros count for about 85 mW in the workload,
+against the 19 mW that the specification assumes. The drop figures are
+therefore pessimistic estimates.
 
 Budgets
 -------
