@@ -84,8 +84,8 @@ ci-%:
 	@touch $(CI_MARKS)/$*.pass
 
 # PICTURE FOR THE RECORD
-runs-picture: $(BUILD)/4_place.png
-	convert $< -resize 700x -colors 64 runs/demap_place.png
+runs-picture: $(BUILD)/6_final.png
+	convert $< -resize 700x -colors 64 runs/demap_final.png
 
 # SIGN-OFF
 # The whole run from a clean checkout: layout to GDS, the sign-off command,

@@ -414,3 +414,12 @@ Port budgets count from the mean clock arrival at the port registers
 445 ps and 520 ps. ``llr_ready`` drives the load enable of the output
 register and the two-entry skid stage directly, so its fan-out sits beside
 those registers and its budget stays at 400 ps in both revisions.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 37f6863. From here on an RTL change needs a
+reason from a report, a review or a failing test, written in its commit
+message. The frozen netlist's outline at 48% starting utilization and 1.4:1
+is 152.01 x 108.54 um (16,499 um2).
+
