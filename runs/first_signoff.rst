@@ -3,9 +3,11 @@ First full sign-off
 
 The routed block (floorplan C with 0.08 um between abutting macros, both
 clock trees, global and detailed routing, fill and GDS) went through the
-whole sign-off run twice. The first run failed only the static drop and the
-record. The second, after the power grid and feed-point changes below,
-failed only the record, which a run with ``--record`` then wrote.
+whole sign-off run four times. The first run failed only the static drop
+and the record. The second, after the power grid and feed-point changes
+below, failed only the record. A run with ``--record`` wrote
+``runs/signoff.csv``, and a plain run of the committed tree (commit cc844a8)
+then gave SIGNOFF PASS.
 
 Static drop
 -----------
@@ -76,6 +78,47 @@ static drop, worst rail         12.17%            2.91%
 router violations               0                 0
 placed cells                    29,917            29,913
 ==============================  ================  ================
+
+Final run
+---------
+
+Commit cc844a8, ``signoff run signoff/demap.toml -j 10``, 8 minutes 17 s::
+
+    N/A   frozen       the configuration freezes nothing
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 36 s
+    PASS  size         2 of 2 items passed, 42 s
+    PASS  structure    6 of 6 items passed, 47 s
+    PASS  design       14 of 14 items passed, 47 s
+    PASS  grid         7 of 7 items passed, 65 s
+    PASS  crossings    5 of 5 items passed, 112 s
+    PASS  equiv        6 of 6 items passed, 139 s
+    PASS  parasitics   3 of 3 items passed, 143 s
+    PASS  electrical   13 of 13 items passed, 144 s
+    PASS  slack        36 of 36 items passed, 151 s
+    PASS  corners      11 of 11 items passed, 157 s
+    PASS  coverage     3 of 3 items passed, 165 s
+    PASS  lvs          7 of 7 items passed, 201 s
+    PASS  bench        14 of 14 items passed, 248 s
+    PASS  clocks       16 of 16 items passed, 338 s
+    PASS  constrained  19 of 19 items passed, 338 s
+    PASS  exceptions   3 of 3 items passed, 338 s
+    PASS  sdc          23 of 23 items passed, 338 s
+    PASS  routing      6 of 6 items passed, 365 s
+    PASS  macros       15 of 15 items passed, 405 s
+    PASS  power        4 of 4 items passed, 410 s
+    PASS  gatesim      20 of 20 items passed, 416 s
+    PASS  rtl          7 of 7 items passed, 433 s
+    PASS  drc          3 of 3 items passed, 446 s
+    PASS  ir           2 of 2 items passed, 474 s
+    PASS  mutants      2 of 2 items passed, 489 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        1 of 1 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS demap: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
 Not checked
 -----------
