@@ -61,3 +61,20 @@ Not yet run
 -----------
 
 Detailed routing, the clock trees and hold, and static IR drop.
+
+Flow checks seen to fail
+------------------------
+
+The flow stops on the four faults that CI must catch. Each was planted in a
+scratch copy of the placed database or constraints (commit 0f33894):
+
+=====================================  ==========================================================
+fault                                  the flow stopped with
+=====================================  ==========================================================
+``llr_ready``'s input delay removed     ``constraints: check_setup finds gaps`` (1 input port
+                                       missing set_input_delay), in scan stitching
+a pair macro's VDD pin disconnected    ``supplies: u_pair_buf.u_sram_west.u_macro/VDD is not
+                                       connected``, in detailed placement
+one bank moved onto another            ``DPL-0033`` from check_placement, in detailed placement
+a constraint that matches nothing      the synthesis recipe fails on the SDC warning
+=====================================  ==========================================================
