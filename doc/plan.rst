@@ -379,6 +379,22 @@ north        clocks, resets, ``scan_*``                        21
 south        none (revision B: ``llr_*`` on the east half)     0
 ===========  ================================================  ======
 
+Clock trees
+-----------
+
+Each clock has its own tree of one buffer type (BUFx12 in LVT), built with
+wire priced as M5 (the platform's default clock wire resistance is about
+three times that) and a skew bound of 40 ps, half the 80 ps target. The
+macros' clock pins are taken off the clock nets before the tree is built,
+because the tree builder would otherwise put them on a tree of their own,
+late against the flops, and their 50 ps hold would then cost over a thousand
+buffers. After the tree each macro pin gets a buffer of its own, fed from
+the net one level above the nearest leaf buffer that clocks registers, so
+the macros are clocked one stage early (8 to 27 ps ahead of the registers'
+mean at SS). The constraints are read again with the tree built, so that the
+port budgets count from the measured mean arrival, and timing is repaired
+for setup at SS and for hold at FF and SS.
+
 Power grid
 ----------
 
