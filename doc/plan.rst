@@ -390,7 +390,7 @@ because the tree builder would otherwise put them on a tree of their own,
 late against the flops, and their 50 ps hold would then cost over a thousand
 buffers. After the tree each macro pin gets a buffer of its own, fed from
 the net one level above the nearest leaf buffer that clocks registers, so
-the macros are clocked one stage early (8 to 27 ps ahead of the registers'
+the macros are clocked one stage early (7 to 27 ps ahead of the registers'
 mean at SS). The constraints are read again with the tree built, so that the
 port budgets count from the measured mean arrival, and timing is repaired
 for setup at SS and for hold at FF and SS.
