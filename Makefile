@@ -21,7 +21,7 @@ RTL_FILES = $(shell sed -e 's|//.*||' $(RTL_LIST) 2>/dev/null)
 SDC_FUNC := constraints/demap_func.sdc
 SDC_COMMON := constraints/demap_common.sdc
 
-.PHONY: signoff latency runs-picture unit bench-four-state all synth place equiv equiv-synth early early-synth bench check-layout ci ci-steps FORCE
+.PHONY: handoff signoff latency runs-picture unit bench-four-state all synth place equiv equiv-synth early early-synth bench check-layout ci ci-steps FORCE
 all: place
 
 # CONTENT STAMPS
@@ -40,6 +40,7 @@ FORCE:
 include tools/tools.mk
 include flow/layout.mk
 include scripts/checks.mk
+include flow/handoff.mk
 
 # STAGES
 synth: $(BUILD)/1_synth.v
