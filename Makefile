@@ -9,6 +9,7 @@ THREADS ?= 8
 DESIGN := demap
 export FLOW_HOME ?= /opt/orfs/flow
 BUILD := build/$(DESIGN)
+REVB := build/demap_revb
 STAMPS := $(BUILD)/stamps
 PYTHON ?= python3
 SIGNOFF ?= signoff
@@ -21,7 +22,7 @@ RTL_FILES = $(shell sed -e 's|//.*||' $(RTL_LIST) 2>/dev/null)
 SDC_FUNC := constraints/demap_func.sdc
 SDC_COMMON := constraints/demap_common.sdc
 
-.PHONY: handoff signoff latency runs-picture unit bench-four-state all synth place equiv equiv-synth early early-synth bench check-layout ci ci-steps FORCE
+.PHONY: revb handoff signoff latency runs-picture unit bench-four-state all synth place equiv equiv-synth early early-synth bench check-layout ci ci-steps FORCE
 all: place
 
 # CONTENT STAMPS
@@ -41,11 +42,14 @@ include tools/tools.mk
 include flow/layout.mk
 include scripts/checks.mk
 include flow/handoff.mk
+include eco/revb.mk
 
 # STAGES
 synth: $(BUILD)/1_synth.v
 
 place: $(BUILD)/4_place.def $(BUILD)/4_place.v
+
+revb: $(REVB)/6_final.gds $(REVB)/6_final.v $(REVB)/6_final.png
 
 # CHECKS
 equiv: $(EQ_DIR)/place.pass
@@ -92,9 +96,12 @@ runs-picture: $(BUILD)/6_final.png
 # The whole run from a clean checkout: layout to GDS, the sign-off command,
 # then the project's own checks. Outside CI.
 
-signoff: $(BUILD)/6_final.def $(BUILD)/6_final.gds $(BUILD)/6_final.v
+signoff: $(BUILD)/6_final.def $(BUILD)/6_final.gds $(BUILD)/6_final.v revb
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D variant=revb -j $(THREADS)
 	$(MAKE) --no-print-directory own-checks-final utilization latency
+	$(MAKE) --no-print-directory scan-shift xcheck slvt-share clock-tree OWN_CHECKS=build/own_checks/revb \
+	    CHECK_NETLIST=$(REVB)/6_final.v CHECK_DB=$(REVB)/6_final.odb
 
 latency:
 	$(PYTHON) tests/latency/latency.py

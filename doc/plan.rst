@@ -431,6 +431,29 @@ Port budgets count from the mean clock arrival at the port registers
 register and the two-entry skid stage directly, so its fan-out sits beside
 those registers and its budget stays at 400 ps in both revisions.
 
+Revision B
+----------
+
+Revision B moves the LLR bus to the east half of the south edge, beside the
+keep-out, and raises the tone input delay to 445 ps and the LLR output delay
+to 520 ps (``llr_ready`` keeps 400 ps). It is an ECO on the base routed
+database: the RTL, the clock tree, the macros, the outline and every other
+pin stay as they are, and at most 3% of the placed cells are added or moved.
+
+The 100 LLR pins go on M5 along the south edge, 0.48 um apart, from 1 um west
+of the keep-out westward in the base's order (``llr_first`` nearest the
+keep-out, ``llr_data[95]`` furthest), skipping tracks beside the M5 supply
+straps. The port buffers move beside their pins into the band that the base
+floorplan keeps free. The output registers stay by the east edge, since
+moving them would move clock sinks; the longer wires to the south pins get
+slew buffers. Registers, clock nets and their drivers are held untouched
+while repair runs.
+
+The ECO has its own sign-off configuration (``-D variant=revb``) with the
+same limits, revision B's port budgets, a ``[frozen]`` table that keeps the
+clock tree, outline, logic and the pins other than the LLR bus, and a goal
+that holds added and moved cells to 3%.
+
 RTL freeze
 ----------
 
