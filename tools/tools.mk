@@ -91,3 +91,14 @@ bench-four-state:
 # OWN CHECKS
 # The scripts append the top module and the sources.
 CHECK_SIM = $(POPPY) sim -nospecify --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) --timescale 1ns/1ps --top
+
+# EQUIVALENCE OF REVISION B
+# The ECO netlist against the unchanged RTL, in the same job as the base netlists.
+$(REVB)/equiv.pass: $(EQ_DIR)/ref/ref.v $(REVB)/6_final.v $(BUILD)/1_synth.v $(EQ_JOB_FILES)
+	rm -f $@
+	EQCHECK=$(EQCHECK) tools/eqcheck/run.sh $(REVB)/equiv $(REVB)/6_final.v $(BUILD)/1_synth_stages \
+	    $(EQ_DIR)/ref $(THREADS) $(EQ_WALL_S) $(SYNTH_LIBS)
+	touch $@
+
+.PHONY: revb-equiv
+revb-equiv: $(REVB)/equiv.pass
