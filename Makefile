@@ -89,8 +89,9 @@ ci-%:
 	@touch $(CI_MARKS)/$*.pass
 
 # PICTURE FOR THE RECORD
-runs-picture: $(BUILD)/6_final.png
-	convert $< -resize 700x -colors 64 runs/demap_final.png
+runs-picture: $(BUILD)/6_final.png $(REVB)/6_final.png
+	convert $(BUILD)/6_final.png -resize 700x -colors 64 runs/demap_final.png
+	convert $(REVB)/6_final.png -resize 700x -colors 64 runs/demap_revb_final.png
 
 # SIGN-OFF
 # The whole run from a clean checkout: layout to GDS, the sign-off command,
