@@ -1,7 +1,9 @@
 # REVISION B
 # The I/O ECO runs on a copy of the base routed database in its own folder. Its first stage moves
-# the LLR pins and buffers, repairs and routes globally; detailed routing and the finish are the
-# base flow's own stages, run there with revision B's constraints.
+# the LLR pins and buffers, repairs and routes globally. The detailed route then routes only the
+# nets that the ECO changed, from the DEF, with every other wire held; their wiring is spliced
+# into the ECO's DEF. The finish is the base flow's own stage, run there with revision B's
+# constraints.
 REVB_WORK := build/eco_work
 REVB_STAMPS := $(REVB)/stamps
 REVB_SDC := constraints/demap_func_revb.sdc
@@ -10,7 +12,7 @@ REVB_COMMON := flow/settings.tcl eco/revb.mk $(REVB_SDC) $(SDC_COMMON) $(SIGNOFF
 
 # The ECO is held at 8 threads whatever THREADS says, so that it repeats exactly.
 REVB_THREADS := 8
-REVB_LAYOUT := $(REVB)/6_1_route_global.odb $(REVB)/6_2_route.odb $(REVB)/6_final.odb
+REVB_LAYOUT := $(REVB)/6_1_route_global.odb $(REVB)/6_2_route_eco_nets.def $(REVB)/6_2_route.odb $(REVB)/6_final.odb
 $(REVB_LAYOUT): private override THREADS := $(REVB_THREADS)
 
 .PHONY: revb-route-global
@@ -33,17 +35,27 @@ endef
 $(REVB_STAMPS)/eco.sha: $(BUILD)/6_final.odb eco/revb.tcl $(REVB_COMMON)
 $(REVB_STAMPS)/eco.sha: private STAMP_SETTINGS = $(REVB_THREADS)
 
-$(REVB)/6_1_route_global.odb: $(REVB_STAMPS)/eco.sha
+$(REVB)/6_1_route_global.odb $(REVB)/6_1_route_global.def $(REVB)/6_1_eco_nets.txt &: $(REVB_STAMPS)/eco.sha
 	@mkdir -p $(REVB_WORK)
 	cp $(BUILD)/6_final.odb $(REVB_WORK)/6_final.odb
 	$(call revb_stage,eco/revb.tcl,$(REVB)/6_1_eco.log)
 
-# DETAILED ROUTE
-$(REVB_STAMPS)/route_detail.sha: $(REVB)/6_1_route_global.odb flow/route_detail.tcl $(REVB_COMMON)
+# DETAILED ROUTE OF THE CHANGED NETS
+$(REVB_STAMPS)/route_detail.sha: $(REVB)/6_1_route_global.def $(REVB)/6_1_eco_nets.txt eco/route_detail.tcl \
+    $(REVB_COMMON)
 $(REVB_STAMPS)/route_detail.sha: private STAMP_SETTINGS = $(REVB_THREADS)
 
-$(REVB)/6_2_route.odb: $(REVB_STAMPS)/route_detail.sha
-	$(call revb_stage,flow/route_detail.tcl,$(REVB)/6_2_route.log)
+$(REVB)/6_2_route_eco_nets.def: $(REVB_STAMPS)/route_detail.sha
+	$(call revb_stage,eco/route_detail.tcl,$(REVB)/6_2_route.log)
+
+# SPLICE AND ROUTED DATABASE
+$(REVB)/6_2_route.def: $(REVB)/6_1_route_global.def $(REVB)/6_2_route_eco_nets.def $(REVB)/6_1_eco_nets.txt \
+    eco/splice_routes.py
+	$(PYTHON) eco/splice_routes.py $(REVB)/6_1_route_global.def $(REVB)/6_2_route_eco_nets.def \
+	    $(REVB)/6_1_eco_nets.txt $@
+
+$(REVB)/6_2_route.odb: $(REVB)/6_2_route.def eco/route_import.tcl
+	$(call revb_stage,eco/route_import.tcl,$(REVB)/6_2_route_import.log)
 
 # FILL AND FINAL VIEWS
 $(REVB_STAMPS)/finish.sha: $(REVB)/6_2_route.odb flow/finish.tcl $(REVB_COMMON)

@@ -277,5 +277,10 @@ foreach {group pins budget} [list \
 report_design_area
 
 # RESULTS
+# The detailed route runs from the DEF and routes only the nets listed here.
 foreach object $held { $object setDoNotTouch 0 }
 write_db $layout_dir/6_1_route_global.odb
+write_def $layout_dir/6_1_route_global.def
+set channel [open $layout_dir/6_1_eco_nets.txt w]
+puts $channel [join [lsort [dict keys $touched]] \n]
+close $channel

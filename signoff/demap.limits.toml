@@ -54,3 +54,7 @@ macro_mw.fakeregfile_64x64 = 1.2
 [[goal]]
 figure = "bench_tone_rate_mtps"
 min = 4400
+
+[[goal]]
+figure = "die_area_um2"
+max = 16500
