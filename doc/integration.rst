@@ -81,3 +81,23 @@ Placement
 
 A 15 x 15 um keep-out at the southeast corner is blocked on every layer for
 the chip's process monitor. Nothing of the block's crosses it.
+
+Scan
+----
+
+Scan is full, in eight chains that hold every register. A chain shifts one
+bit on each rising edge of its clock while ``scan_en`` is 1. The block has
+no test-mode pin of its own, and ``scan_en`` is also the test enable of
+every clock gate, so the gated registers shift with the rest. The two clocks
+can shift together or one at a time, because no chain crosses between them.
+
+The shift run on each final netlist changes ``scan_in`` and samples
+``scan_out`` while the chain's clock is low. It holds every other input,
+the reset pins included, unknown, so these can be left at any value during
+shift. The scan flops have only an inverted output, and whether a chain
+returns its bits inverted at ``scan_out`` is given in the tables below. The
+sign-off run writes them from each revision's final netlist.
+
+.. include:: scan_chains_base.rst
+
+.. include:: scan_chains_revb.rst

@@ -17,8 +17,13 @@ own-checks-final:
 	    CHECK_NETLIST=$(BUILD)/6_final.v CHECK_DB=$(BUILD)/6_final.odb
 
 # NETLIST CHECKS
+# With SCAN_TABLE set, a passing shift also writes the chain table for the integration notes.
+SCAN_TABLE ?=
+SCAN_REVISION ?=
+
 scan-shift: $(CHECK_NETLIST) scripts/scan_shift.py scripts/netlist.py
-	$(CHECK_ENV) $(PYTHON) scripts/scan_shift.py $< --out $(OWN_CHECKS)/scan_shift/$(basename $(notdir $<))
+	$(CHECK_ENV) $(PYTHON) scripts/scan_shift.py $< --out $(OWN_CHECKS)/scan_shift/$(basename $(notdir $<)) \
+	    $(if $(SCAN_TABLE),--table $(SCAN_TABLE) --revision "$(SCAN_REVISION)")
 
 xcheck-rtl: $(RTL_LIST) $(RTL_FILES) scripts/xcheck.py scripts/xcheck.sv
 	$(CHECK_ENV) $(PYTHON) scripts/xcheck.py --rtl $(RTL_LIST) --out $(OWN_CHECKS)/xcheck/rtl

@@ -2,10 +2,11 @@
 import argparse
 import glob
 import os
+import re
 import shlex
 import subprocess
 import sys
-from collections import defaultdict
+from collections import Counter, defaultdict
 
 import netlist
 
@@ -105,6 +106,32 @@ class Graph:
         return None
 
 
+# CLOCKS
+def clock_runs(graph, chain):
+    """The chain's flops in shift order, grouped by the clock port that reaches them: [clock, flops, first, last]."""
+    runs = []
+    for flop, _ in chain:
+        clock = graph.clock_root(flop) or "no clock port"
+        if runs and runs[-1][0] == clock:
+            runs[-1][1] += 1
+            runs[-1][3] = flop
+        else:
+            runs.append([clock, 1, flop, flop])
+    return runs
+
+
+def describe_clocks(runs):
+    if len(runs) == 1:
+        return runs[0][0]
+    totals = Counter()
+    for clock, count, _, _ in runs:
+        totals[clock] += count
+    crossings = [f"{before[3]} to {after[2]}" for before, after in zip(runs, runs[1:])]
+    # The trace follows only buffers and inverters between QN and SI, so a crossing never has a lock-up latch.
+    return (", ".join(f"{clock} {count}" for clock, count in totals.items())
+            + f", {len(crossings)} crossings without lock-up latch ({', '.join(crossings[:3])})")
+
+
 # CHAINS
 def trace_chains(graph):
     """Each chain as [(flop, inversions from scan_in to its SI)], and the inversions to scan_out."""
@@ -139,9 +166,9 @@ def trace_chains(graph):
             chain.append((name, parity))
             net = graph.pin_net.get((name, "QN"))
             parity ^= 1
-        wrong = [flop for flop, _ in chain if graph.clock_root(flop) != clock]
-        if wrong:
-            faults.append(f"chain {index} holds {len(wrong)} flops not clocked by {clock}, such as {wrong[0]}")
+        runs = clock_runs(graph, chain)
+        if any(run[0] != clock for run in runs):
+            faults.append(f"chain {index} is on {describe_clocks(runs)}, not {clock} alone")
         chains.append((chain, out_parity))
 
     seen = {}
@@ -211,6 +238,10 @@ module scan_shift_tb;
   logic [15:0] lfsr [CHAINS];
   int errors = 0;
   int known_checks = 0;
+  int chain_errors [CHAINS];
+  int chain_known [CHAINS];
+  int seen_straight [CHAINS];   // known scan_out bits equal to the bit shifted in
+  int seen_inverted [CHAINS];   // and equal to its inverse
 
   function automatic logic expected_out(int chain);
     int k = edges[chain] - LENGTH[chain];
@@ -218,17 +249,23 @@ module scan_shift_tb;
     return history[chain][k] ^ OUT_INVERTS[chain];
   endfunction
 
-  task automatic report(string what);
+  task automatic report(int chain, string what);
     errors++;
+    chain_errors[chain]++;
     if (errors <= 8) $display("scan_shift: %s", what);
   endtask
 
   task automatic check_out(int chain);
     logic expected = expected_out(chain);
+    int k = edges[chain] - LENGTH[chain];
+    if (k >= 0 && scan_out[chain] === history[chain][k]) seen_straight[chain]++;
+    if (k >= 0 && scan_out[chain] === !history[chain][k]) seen_inverted[chain]++;
     if (scan_out[chain] !== expected)
-      report($sformatf("chain %0d after %0d edges: scan_out %b, expected %b", chain, edges[chain], scan_out[chain], expected));
-    else if (expected !== 1'bx)
+      report(chain, $sformatf("chain %0d after %0d edges: scan_out %b, expected %b", chain, edges[chain], scan_out[chain], expected));
+    else if (expected !== 1'bx) begin
       known_checks++;
+      chain_known[chain]++;
+    end
   endtask
 
   task automatic drive_in(int chain);
@@ -242,7 +279,7 @@ module scan_shift_tb;
     int k = edges[chain] - 1 - position;
     logic expected = k < 0 ? 1'bx : history[chain][k] ^ inverts;
     if (qn !== expected)
-      report($sformatf("chain %0d flop %0d holds %b, expected %b", chain, position, qn, expected));
+      report(chain, $sformatf("chain %0d flop %0d holds %b, expected %b", chain, position, qn, expected));
   endtask
 
   // CLOCK CYCLES
@@ -276,6 +313,10 @@ module scan_shift_tb;
   initial begin
     for (int chain = 0; chain < CHAINS; chain++) begin
       edges[chain] = 0;
+      chain_errors[chain] = 0;
+      chain_known[chain] = 0;
+      seen_straight[chain] = 0;
+      seen_inverted[chain] = 0;
       lfsr[chain] = 16'hace1 ^ (16'h1f35 * (chain + 1));
     end
 
@@ -295,8 +336,14 @@ module scan_shift_tb;
     // FLOPS IN CHAIN ORDER
 {chr(10).join(flop_checks)}
 
+    // PER CHAIN
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      $display("scan_shift: chain %0d, %0d known scan_out bits, %0d as shifted in, %0d inverted, %0d errors",
+               chain, chain_known[chain], seen_straight[chain], seen_inverted[chain], chain_errors[chain]);
+      if (chain_known[chain] == 0) errors++;
+    end
     $display("scan_shift: %0d known scan_out bits checked, %0d errors", known_checks, errors);
-    if (errors == 0 && known_checks > 0)
+    if (errors == 0)
       $display("SCAN PASS");
     else
       $error("SCAN FAIL");
@@ -307,12 +354,50 @@ endmodule
 """
 
 
+# CHAIN TABLE
+def seen_polarities(log_text):
+    """Per chain, whether the shift run saw scan_out inverted, from its per-chain report."""
+    seen = {}
+    pattern = r"^scan_shift: chain (\d+), (\d+) known scan_out bits, (\d+) as shifted in, (\d+) inverted, (\d+) errors$"
+    for index, known, straight, inverted, errors in re.findall(pattern, log_text, re.M):
+        known, straight, inverted = int(known), int(straight), int(inverted)
+        if int(errors) or not known or (straight, inverted) not in ((known, 0), (0, known)):
+            fail(f"chain {index} shows {straight} bits as shifted in and {inverted} inverted of {known}")
+        seen[int(index)] = inverted > 0
+    return seen
+
+
+def chain_table(netlist_path, revision, chains, polarities, graph):
+    rows = [["chain", "scan in", "scan out", "flops", "clock", "inverted at scan out"]]
+    for index, (chain, _) in enumerate(chains):
+        clocks = dict.fromkeys(run[0] for run in clock_runs(graph, chain))
+        rows.append([str(index), f"``scan_in[{index}]``", f"``scan_out[{index}]``", f"{len(chain):,}",
+                     ", ".join(f"``{clock}``" for clock in clocks), "yes" if polarities[index] else "no"])
+    rows.append(["all", "", "", f"{sum(len(chain) for chain, _ in chains):,}", "", ""])
+
+    widths = [max(len(row[column]) for row in rows) for column in range(len(rows[0]))]
+    rule = "   " + "  ".join("=" * width for width in widths)
+    lines = ["   " + "  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip() for row in rows]
+    return "\n".join([
+        f".. Generated by the scan shift script (scripts/scan_shift.py) from {netlist_path}. Do not edit by hand.",
+        "",
+        f".. table:: Scan chains, {revision}",
+        "",
+        rule, lines[0], rule, *lines[1:], rule,
+        "",
+    ])
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist")
     parser.add_argument("--out", default="build/own_checks/scan_shift")
     parser.add_argument("--macros", default="tb/macros/*.v")
+    parser.add_argument("--table", help="reStructuredText table of the chains, written only when every chain shifts")
+    parser.add_argument("--revision", help="the revision named in the table's title")
     args = parser.parse_args()
+    if args.table and not (args.revision or "").strip():
+        fail("--table needs --revision")
 
     command = shlex.split(os.environ.get("CHECK_SIM", ""))
     if not command:
@@ -353,6 +438,16 @@ def main():
     print(f"FIGURE scan_chain_lengths {','.join(map(str, lengths))}")
     if result.returncode != 0 or "SCAN PASS" not in [line.strip() for line in log_text.splitlines()]:
         fail(f"the shift simulation failed (exit {result.returncode}), see {log_path}")
+
+    # TABLE
+    polarities = seen_polarities(log_text)
+    if sorted(polarities) != list(range(len(chains))):
+        fail(f"the shift run reported chains {sorted(polarities)}, not 0 to {len(chains) - 1}")
+    if args.table:
+        with open(args.table + ".next", "w") as out:
+            out.write(chain_table(args.netlist, args.revision.strip(), chains, polarities, graph))
+        os.replace(args.table + ".next", args.table)
+        print(f"scan_shift: chain table written to {args.table}")
     print(f"PASS scan_shift: {len(lengths)} chains, {sum(lengths)} flops, shifted with both clocks and with each alone")
 
 
