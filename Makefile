@@ -43,6 +43,7 @@ include flow/layout.mk
 include scripts/checks.mk
 include flow/handoff.mk
 include eco/revb.mk
+include tests/tests.mk
 
 # STAGES
 synth: $(BUILD)/1_synth.v
@@ -72,7 +73,7 @@ check-layout: $(BUILD)/4_place.def
 
 # CI
 # Each step leaves a mark when it passes; .ci/run counts the marks.
-CI_STEPS := bench place equiv early check-layout
+CI_STEPS := bench place equiv early check-layout model-tests cases-check unit-verilator
 CI_MARKS := $(BUILD)/ci
 
 ci: $(addprefix ci-,$(CI_STEPS))
@@ -100,9 +101,11 @@ runs-picture: $(BUILD)/6_final.png $(REVB)/6_final.png
 signoff: $(BUILD)/6_final.def $(BUILD)/6_final.gds $(BUILD)/6_final.v revb
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D variant=revb -j $(THREADS)
-	$(MAKE) --no-print-directory own-checks-final utilization latency
+	$(MAKE) --no-print-directory own-checks-final utilization latency \
+	    SCAN_TABLE=doc/scan_chains_base.rst SCAN_REVISION="base revision"
 	$(MAKE) --no-print-directory scan-shift xcheck slvt-share clock-tree OWN_CHECKS=build/own_checks/revb \
-	    CHECK_NETLIST=$(REVB)/6_final.v CHECK_DB=$(REVB)/6_final.odb
+	    CHECK_NETLIST=$(REVB)/6_final.v CHECK_DB=$(REVB)/6_final.odb \
+	    SCAN_TABLE=doc/scan_chains_revb.rst SCAN_REVISION="revision B"
 
 latency:
 	$(PYTHON) tests/latency/latency.py

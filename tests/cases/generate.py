@@ -204,13 +204,13 @@ class Case:
         lines.insert(0, [OP_HEADER, self.stall_cycles, 0, 0, header])
         return lines, codewords, model
 
-    def write(self):
+    def write(self, folder=HERE):
         lines, codewords, model = self.build()
-        with open(HERE / f"{self.name}.stim.hex", "w") as stim:
+        with open(folder / f"{self.name}.stim.hex", "w") as stim:
             stim.write(BANNER + "\n")
             for op, arg, kind, last, data in lines:
                 stim.write(f"{op:01x}{arg:06x}{(kind << 2) | (last << 1):01x}{data:020x}\n")
-        with open(HERE / f"{self.name}.exp.hex", "w") as expected:
+        with open(folder / f"{self.name}.exp.hex", "w") as expected:
             expected.write(BANNER + "\n")
             for codeword in codewords:
                 for beat in codeword:
@@ -415,9 +415,11 @@ CASES = {
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("names", nargs="*", default=list(CASES))
+    parser.add_argument("--out", type=pathlib.Path, default=HERE, help="folder for the .hex files")
     arguments = parser.parse_args()
+    arguments.out.mkdir(parents=True, exist_ok=True)
     for name in arguments.names:
-        print(CASES[name]().write())
+        print(CASES[name]().write(arguments.out))
 
 
 if __name__ == "__main__":

@@ -3,6 +3,7 @@ import argparse
 import os
 import re
 import shlex
+import shutil
 import subprocess
 import sys
 from pathlib import Path
@@ -21,6 +22,8 @@ BENCHES = {
     "tb_demap_sram_128x64": [RTL / "demap_sram_128x64.v", MACROS / "fakeram7_128x64.v"],
     "tb_demap_sram_64x64": [RTL / "demap_sram_64x64.v", MACROS / "fakeregfile_64x64.v"],
 }
+
+SIMULATORS = ["verilator", "four-state", "both"]
 
 # The kit's cell models carry specify blocks, which Verilator does not run.
 VERILATOR_FLAGS = ["--binary", "--timing", "--timescale", "1ns/1ps", "-Wno-SPECIFYIGN",
@@ -64,10 +67,10 @@ def verdict(bench, code, output, expect_pass):
     return failed, summary
 
 
-def verilator_runs(bench, build, seeds, threads):
+def verilator_runs(bench, build, seeds, threads, verilator):
     listing = file_list(bench, build)
     folder = build / f"verilator_{bench}"
-    command = ["verilator", *VERILATOR_FLAGS, "-j", str(threads), "--top-module", bench,
+    command = [verilator, *VERILATOR_FLAGS, "-j", str(threads), "--top-module", bench,
                "-Mdir", str(folder), "-f", str(listing)]
     code, output = run(command, build / f"verilator_{bench}_build.log")
     if code != 0:
@@ -105,10 +108,14 @@ def main():
     parser = argparse.ArgumentParser(description="Unit benches of the lane units in both simulators.")
     parser.add_argument("--build", default=str(ROOT / "build" / "rtl_lane" / "unit"))
     parser.add_argument("--seeds", default="1,2", help="comma-separated seeds")
-    parser.add_argument("--simulator", choices=["verilator", "four-state", "both"], default="both")
+    parser.add_argument("--simulator", choices=SIMULATORS, default=os.environ.get("UNIT_SIMULATOR", "both"),
+                        help="default: $UNIT_SIMULATOR, else both")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("benches", nargs="*", help="bench names (default: all)")
     args = parser.parse_args()
+
+    if args.simulator not in SIMULATORS:
+        sys.exit(f"UNIT_SIMULATOR must be one of {', '.join(SIMULATORS)}, not {args.simulator}")
 
     build = Path(args.build)
     build.mkdir(parents=True, exist_ok=True)
@@ -118,24 +125,33 @@ def main():
     if unknown:
         sys.exit(f"unknown bench: {', '.join(unknown)}")
 
+    verilator = None
+    if args.simulator in ("verilator", "both"):
+        verilator = os.environ.get("VERILATOR", "verilator")
+        if not shutil.which(verilator):
+            sys.exit(f"no Verilator: {verilator} is not on PATH")
     four_state = None
     if args.simulator in ("four-state", "both"):
         if not os.environ.get("FOUR_STATE"):
             sys.exit("FOUR_STATE must name the four-state simulator's run command")
         four_state = shlex.split(os.environ["FOUR_STATE"])
+        if not shutil.which(four_state[0]):
+            sys.exit(f"no four-state simulator: {four_state[0]} is not on PATH")
 
+    passes = 0
     failures = 0
     for bench in benches:
         results = []
-        if args.simulator in ("verilator", "both"):
-            results += verilator_runs(bench, build, seeds, args.threads)
+        if verilator:
+            results += verilator_runs(bench, build, seeds, args.threads, verilator)
         if four_state:
             results += four_state_runs(bench, build, seeds, four_state)
         for simulator, run_name, ok, summary in results:
+            passes += ok
             failures += not ok
             print(f"{'ok  ' if ok else 'FAIL'} {bench:24} {simulator:9} {run_name:24} {summary}")
-    print(f"{failures} failed")
-    return 1 if failures else 0
+    print(f"lane benches: {passes} passed, {failures} failed")
+    return 1 if failures or not passes else 0
 
 
 if __name__ == "__main__":
