@@ -13,7 +13,7 @@ check_placement
 check_supplies
 
 # CHECKS
-set faults [check_wiring]
+set faults [wiring_faults]
 drt::check_drc -output_file $layout_dir/6_final_drc.rpt
 set antenna_nets [check_antennas -report_file $layout_dir/6_final_antennas.rpt]
 puts "finish: $faults wiring faults, $antenna_nets nets over an antenna rule"

@@ -10,7 +10,7 @@ set violation_report $layout_dir/6_2_route_drc.rpt
 detailed_route -output_drc $violation_report -verbose 1 \
   -bottom_routing_layer $detail_bottom_layer -top_routing_layer $detail_top_layer
 set violations [detailed_route_num_drvs]
-set faults [check_wiring]
+set faults [wiring_faults]
 puts "route_detail: $violations violations, $faults wiring faults"
 
 # RESULTS

@@ -12,6 +12,15 @@ set top demap
 
 set_thread_count [setting_from_env LAYOUT_THREADS 8]
 
+# TOOL HOOKS
+# A check that only the layout tool has comes from its hook file; without one it is reported as
+# not run.
+proc wiring_faults {} {
+  return "unchecked"
+}
+set hook_file [setting_from_env LAYOUT_HOOKS tools/layout_hooks.tcl]
+if {[file exists $hook_file]} { source $hook_file }
+
 # LIBRARIES
 set vt_tags {L R SL}
 set macro_masters {fakeram7_256x32 fakeram7_128x64 fakeregfile_64x64}
