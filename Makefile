@@ -44,6 +44,7 @@ include scripts/checks.mk
 include flow/handoff.mk
 include eco/revb.mk
 include tests/tests.mk
+include eco/checks.mk
 
 # STAGES
 synth: $(BUILD)/1_synth.v
@@ -51,6 +52,9 @@ synth: $(BUILD)/1_synth.v
 place: $(BUILD)/4_place.def $(BUILD)/4_place.v
 
 revb: $(REVB)/6_final.gds $(REVB)/6_final.v $(REVB)/6_final.png
+	$(MAKE) --no-print-directory revb-check-layout
+	$(MAKE) --no-print-directory revb-compare-routing ROUTING_ALLOW=$(REVB)/6_1_eco_nets.txt \
+	    OUT=$(REVB)/routing_compare.rpt
 
 # CHECKS
 equiv: $(EQ_DIR)/place.pass
