@@ -204,7 +204,7 @@ legalize_changes
 
 estimate_parasitics -global_routing
 repair_timing -setup -sequence sizeup,buffer -skip_last_gasp
-repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only
+repair_timing -hold -hold_margin $eco_hold_margin {*}[hold_repair_options]
 global_connect
 legalize_changes
 

@@ -22,7 +22,7 @@ puts "cts: [llength $macro_clocks] macro clock pins set aside"
 # TREE
 estimate_parasitics -placement
 set_wire_rc -clock -layer $clock_wire_layer
-clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer -max_skew $clock_max_skew
+clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer {*}[tree_skew_options $clock_max_skew]
 report_cts
 
 # MACROS ON THE REGISTER TREE
@@ -108,7 +108,7 @@ proc hold_buffer_count {} {
 }
 set placed_hold_buffers [hold_buffer_count]
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+repair_timing -hold -hold_margin $hold_margin {*}[hold_repair_options]
 set hold_buffers [expr {[hold_buffer_count] - $placed_hold_buffers}]
 detailed_placement
 check_placement

@@ -44,7 +44,7 @@ write_db $layout_dir/6_final.odb
 write_def $layout_dir/6_final.def
 write_verilog -remove_cells $fill_cells $layout_dir/6_final.v
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules {*}[timing_extraction_options]
 report_clock_tree finish
 report_clock_slacks finish
 report_checks -path_delay max -scenes $setup_corner -group_path_count $report_paths -sort_by_slack \

@@ -17,6 +17,6 @@ puts "route_detail: $violations violations, $faults wiring faults"
 # The database is written ahead of extraction, which drops the router's patches.
 write_db $layout_dir/6_2_route.odb
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules {*}[timing_extraction_options]
 report_clock_tree route_detail
 report_clock_slacks route_detail

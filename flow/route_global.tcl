@@ -37,7 +37,37 @@ route_touched_nets
 
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $route_setup_margin
-repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+
+# The macro inputs get more hold margin than the rest. Their typical-only views give a flat 50 ps
+# of hold at every corner, and the sign-off extraction reads these short paths about 2 ps faster
+# than the flow, so they came out of the first full layout with 2 to 3 ps to spare while their
+# setup slack was over 600 ps. The margin is an uncertainty on the macros' clock pins while hold
+# is repaired, taken off again after. A pin's uncertainty replaces its clock's, so it is set to
+# the clock's own plus the margin; the macro inputs' hold slacks, unchanged with the clock's value
+# alone on the pins, show that the two agree.
+set macro_clock_pin_list {}
+set macro_input_pins {}
+foreach master $macro_masters {
+  foreach pin [get_pins -of_objects [get_cells -filter "ref_name == $master" *]] {
+    if {[get_name [get_property $pin liberty_port]] in $macro_clock_pins} {
+      lappend macro_clock_pin_list $pin
+    } elseif {[get_property $pin direction] eq "input"} {
+      lappend macro_input_pins $pin
+    }
+  }
+}
+proc macro_hold_slacks {} {
+  lmap pin $::macro_input_pins { get_property $pin slack_min }
+}
+set clock_value_slacks [macro_hold_slacks]
+set_clock_uncertainty -hold $clock_hold_uncertainty $macro_clock_pin_list
+if {[macro_hold_slacks] ne $clock_value_slacks} {
+  error "route_global: the clocks' hold uncertainty is not $clock_hold_uncertainty ps"
+}
+set_clock_uncertainty -hold [expr {$clock_hold_uncertainty + $macro_hold_margin}] $macro_clock_pin_list
+repair_timing -hold -hold_margin $hold_margin {*}[hold_repair_options]
+unset_clock_uncertainty -hold $macro_clock_pin_list
+puts "route_global: [llength $macro_clock_pin_list] macro clock pins repaired with $macro_hold_margin ps more hold"
 route_touched_nets
 
 # ANTENNAS

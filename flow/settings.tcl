@@ -18,6 +18,9 @@ set_thread_count [setting_from_env LAYOUT_THREADS 8]
 proc wiring_faults {} {
   return "unchecked"
 }
+proc hold_repair_options {} { return {} }
+proc tree_skew_options {max_skew} { return {} }
+proc timing_extraction_options {} { return {} }
 set hook_file [setting_from_env LAYOUT_HOOKS tools/layout_hooks.tcl]
 if {[file exists $hook_file]} { source $hook_file }
 
@@ -144,6 +147,8 @@ set clock_buffer BUFx12_ASAP7_75t_L ;# root, trunk and leaves alike
 set clock_max_skew 40.0             ;# ps, the tree and a reserve for routing
 set macro_clock_pins {clk wclk rclk}
 set hold_margin 5.0                 ;# ps
+set macro_hold_margin 12.0          ;# ps more at macro inputs
+set clock_hold_uncertainty 8.0      ;# ps, as the constraints give both clocks
 
 # The constraints are read again once the tree stands, so that port budgets count from its mean
 # arrival. That second reading replaces the reset pins' delays of the first (STA-9738); any other

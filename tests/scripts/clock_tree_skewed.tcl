@@ -11,7 +11,7 @@ read_sdc $func_sdc
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
-clock_tree_synthesis -no_timing
+clock_tree_synthesis
 detailed_placement
 write_db $out_dir/clock_tree_plain.odb
 
