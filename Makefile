@@ -45,6 +45,7 @@ include flow/handoff.mk
 include eco/revb.mk
 include tests/tests.mk
 include eco/checks.mk
+include flow/handoff_views.mk
 
 # STAGES
 synth: $(BUILD)/1_synth.v
