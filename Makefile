@@ -22,7 +22,7 @@ RTL_FILES = $(shell sed -e 's|//.*||' $(RTL_LIST) 2>/dev/null)
 SDC_FUNC := constraints/demap_func.sdc
 SDC_COMMON := constraints/demap_common.sdc
 
-.PHONY: revb handoff signoff latency runs-picture unit bench-four-state all synth place equiv equiv-synth early early-synth bench check-layout ci ci-steps FORCE
+.PHONY: revb handoff signoff latency worst-paths runs-picture unit bench-four-state all synth place equiv equiv-synth early early-synth bench check-layout ci ci-steps FORCE
 all: place
 
 # CONTENT STAMPS
@@ -100,10 +100,14 @@ runs-picture: $(BUILD)/6_final.png $(REVB)/6_final.png
 	convert $(REVB)/6_final.png -resize 700x -colors 64 runs/demap_revb_final.png
 
 # SIGN-OFF
-# The whole run from a clean checkout: layout to GDS, the sign-off command,
-# then the project's own checks. Outside CI.
+# The whole run from a clean checkout: both layouts to GDS and their hand-off views (which the
+# sign-off compares with the committed ones), the sign-off command on both revisions, then the
+# project's own checks, the views as an integrator reads them, the manifests and the worst paths.
+# Outside CI.
 
 signoff: $(BUILD)/6_final.def $(BUILD)/6_final.gds $(BUILD)/6_final.v revb
+	$(MAKE) --no-print-directory handoff HANDOFF_REVISION=base
+	$(MAKE) --no-print-directory handoff HANDOFF_REVISION=revb
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D variant=revb -j $(THREADS)
 	$(MAKE) --no-print-directory own-checks-final utilization latency \
@@ -111,6 +115,17 @@ signoff: $(BUILD)/6_final.def $(BUILD)/6_final.gds $(BUILD)/6_final.v revb
 	$(MAKE) --no-print-directory scan-shift xcheck slvt-share clock-tree OWN_CHECKS=build/own_checks/revb \
 	    CHECK_NETLIST=$(REVB)/6_final.v CHECK_DB=$(REVB)/6_final.odb \
 	    SCAN_TABLE=doc/scan_chains_revb.rst SCAN_REVISION="revision B"
+	$(MAKE) --no-print-directory handoff-views-check handoff-manifest-check HANDOFF_REVISION=base
+	$(MAKE) --no-print-directory handoff-views-check handoff-manifest-check HANDOFF_REVISION=revb
+	$(MAKE) --no-print-directory worst-paths
+
+# WORST PATHS
+# Excerpts of the last sign-off runs' timing reports, for the run records.
+worst-paths:
+	$(PYTHON) scripts/worst_paths.py build/signoff/$(DESIGN)-base --title "Base revision" \
+	    -o runs/worst_paths_base.rst
+	$(PYTHON) scripts/worst_paths.py build/signoff/$(DESIGN)-revb --title "Revision B" \
+	    -o runs/worst_paths_revb.rst
 
 latency:
 	$(PYTHON) tests/latency/latency.py

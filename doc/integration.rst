@@ -10,32 +10,56 @@ one of them goes into a given top.
 Views
 -----
 
-``make handoff`` writes the base revision's views to ``build/handoff/base/``
-and ``make handoff HANDOFF_REVISION=revb`` revision B's to
-``build/handoff/revb/``.
+Each revision is handed over as one set of views. The text views are
+committed. The project commits no GDS, netlist or SPEF, so these are rebuilt
+from the routed database and only their sums are committed.
 
-=========================  =====================================================
-file                       content
-=========================  =====================================================
-``demap.gds``              layout; the three SRAM macros are empty cells, to be
-                           replaced by the chip's SRAM views
-``demap.v``                final netlist, scan stitched
-``demap.lef``              abstract, 152.010 x 108.540 um, every layer from M1 to
-                           M9 blocked over the outline, supply pins on M9
-``demap_ss.lib``,          timing views at the slow, typical and fast corners,
-``demap_tt.lib``,          functional mode, each written in a session of its own
+==========  =================  =======================  ======================================
+revision    committed          built                    command
+==========  =================  =======================  ======================================
+base        ``handoff/base/``  ``build/handoff/base/``  ``make handoff``
+revision B  ``handoff/revb/``  ``build/handoff/revb/``  ``make handoff HANDOFF_REVISION=revb``
+==========  =================  =======================  ======================================
+
+=========================  =========  =====================================================
+file                       kept       content
+=========================  =========  =====================================================
+``demap.lef``              committed  abstract, 152.010 x 108.540 um, every layer from M1
+                                      to M9 blocked over the outline, supply pins on M9
+``demap_ss.lib``,          committed  timing views at the slow, typical and fast corners,
+``demap_tt.lib``,                     functional mode, each written in a session of its own
 ``demap_ff.lib``
-``demap.spef``             parasitics (the kit has one extraction model for
-                           every corner)
-``demap_func.sdc``,        the block's constraints by mode, as read on the layout
+``demap_func.sdc``,        committed  the block's constraints by mode, as read on the layout
 ``demap_shift.sdc``
-``demap_pin_order.txt``    every port with its edge, layer and centre, in order
-                           along each edge
-=========================  =====================================================
+``demap_pin_order.txt``    committed  one line a port with its edge, layer, centre (x and
+                                      y in um) and name, in order along each edge
+``MANIFEST``               committed  name, size in bytes and sha256 of the three files
+                                      below
+``demap.gds``              built      layout, in which the three SRAM macros are empty
+                                      cells to be replaced by the chip's SRAM views
+``demap.v``                built      final netlist, scan stitched
+``demap.spef``             built      parasitics (the kit has one extraction model for
+                                      every corner)
+=========================  =========  =====================================================
 
-The timing views carry no OCV derate, and the reset and pointer-crossing
-exceptions are not in them, so the reset pins' arcs are tighter than the
-block needs.
+Revision B's views differ from the base's wherever the ECO changed the
+block. Its LLR pins are on the south edge, and its functional constraints
+carry its own budgets.
+
+The first line of every text view is a comment that names the make target,
+the script and the routed database that wrote it. The views are never edited
+by hand. We take them as follows:
+
+- ``make handoff-commit`` (with ``HANDOFF_REVISION=revb`` for revision B)
+  rebuilds the views and copies the text views and the manifest into
+  ``handoff/``. It is run after every change of the layout.
+- The sign-off's ``rebuilt`` check holds the committed views to those in
+  ``build/handoff/``, and ``make handoff-manifest-check`` holds the built
+  GDS, netlist and SPEF to the manifest. Both must pass before a view is
+  given out.
+- Two builds from one database give the same bytes in every view, the GDS
+  included, whose dates are written as zero. A difference therefore means
+  that the layout or the flow has changed.
 
 Clocks and resets
 -----------------
@@ -81,6 +105,30 @@ Placement
 
 A 15 x 15 um keep-out at the southeast corner is blocked on every layer for
 the chip's process monitor. Nothing of the block's crosses it.
+
+Checks at the top
+-----------------
+
+The views rest on what the block's own sign-off could see. The top must
+check these points again with its own data:
+
+- Timing through the macros rests on their typical-only Liberty views, which
+  serve at every corner, so the macro arcs in the SS and FF views are
+  estimates. The top times the block flat from the netlist and SPEF once the
+  chip's SRAM views are known.
+- The timing views carry no OCV derate, and the reset and pointer-crossing
+  exceptions are not in them, so the reset pins' arcs are tighter than the
+  block needs.
+- The arcs include the block's own clock insertion, given under Clocks and
+  resets. The top times them with propagated clocks and balances its clock
+  tree against that insertion.
+- No view holds the minimum reset pulse given under Clocks and resets, so
+  the top checks it on both reset pins.
+- The static drop holds for the bump grids given under Power, and the macros'
+  power in it is an estimate from their typical-only views. A top with other
+  bumps over the block must check the drop again.
+- The GDS has empty cells in place of the SRAM macros, so DRC and LVS must
+  be run again once the chip's SRAM layouts are merged.
 
 Scan
 ----

@@ -65,12 +65,16 @@ $(REVB)/6_final.odb $(REVB)/6_final.def $(REVB)/6_final.v &: $(REVB_STAMPS)/fini
 	$(call revb_stage,flow/finish.tcl,$(REVB)/6_final.log)
 
 # GDS AND PICTURE
-$(REVB)/6_final.gds: $(REVB)/6_final.def flow/gds.py
-	$(KLAYOUT_PYTHON) flow/gds.py $< $@ --top $(DESIGN) --tech $(KIT_DIR)/KLayout/asap7.lyt \
+$(REVB_STAMPS)/gds.sha: $(REVB)/6_final.def flow/gds.py eco/revb.mk $(GDS_LEFS) $(GDS_CELLS) $(KIT_DIR)/KLayout/asap7.lyt
+
+$(REVB)/6_final.gds: $(REVB_STAMPS)/gds.sha
+	$(KLAYOUT_PYTHON) flow/gds.py $(REVB)/6_final.def $@ --top $(DESIGN) --tech $(KIT_DIR)/KLayout/asap7.lyt \
 	    --lef $(GDS_LEFS) --cells $(GDS_CELLS) --allow-empty 'fake.*' \
 	    > $(REVB)/6_final_gds.log 2>&1 || { tail -n 20 $(REVB)/6_final_gds.log; exit 1; }
 	@grep -h "^gds: " $(REVB)/6_final_gds.log
 
-$(REVB)/6_final.png: $(REVB)/6_final.def flow/picture.tcl flow/settings.tcl
-	LAYOUT_DIR=$(REVB) PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/picture.tcl \
+$(REVB_STAMPS)/picture.sha: $(REVB)/6_final.def flow/picture.tcl flow/settings.tcl
+
+$(REVB)/6_final.png: $(REVB_STAMPS)/picture.sha
+	LAYOUT_DIR=$(REVB) PICTURE_DEF=$(REVB)/6_final.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/picture.tcl \
 	    > $(REVB)/6_final_picture.log 2>&1 || { tail -n 20 $(REVB)/6_final_picture.log; exit 1; }

@@ -105,7 +105,10 @@ def main():
     if missing or orphans:
         return 1
 
-    design.write(arguments.gds_file)
+    # The header and cell dates are written as zero, so that the same DEF gives the same bytes.
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    design.write(arguments.gds_file, options)
     instances = sum(1 for _ in top.each_inst())
     print(f"gds: {instances} instances, vias included, of {len(list(top.called_cells()))} cells; {copied} port shapes drawn")
     print(f"gds: without layout, as allowed: {', '.join(sorted(allowed_empty)) or 'none'}")

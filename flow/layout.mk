@@ -118,8 +118,10 @@ GDS_LEFS := $(KIT_DIR)/lef/asap7_tech_1x_201209.lef \
     $(foreach macro,fakeram7_256x32 fakeram7_128x64 fakeregfile_64x64,$(KIT_DIR)/lef/$(macro).lef)
 GDS_CELLS := $(foreach flavor,L R SL,$(KIT_DIR)/gds/asap7sc7p5t_28_$(flavor)_220121a.gds)
 
-$(BUILD)/6_final.gds: $(BUILD)/6_final.def flow/gds.py
-	$(KLAYOUT_PYTHON) flow/gds.py $< $@ --top $(DESIGN) --tech $(KIT_DIR)/KLayout/asap7.lyt \
+$(STAMPS)/gds.sha: $(BUILD)/6_final.def flow/gds.py flow/layout.mk $(GDS_LEFS) $(GDS_CELLS) $(KIT_DIR)/KLayout/asap7.lyt
+
+$(BUILD)/6_final.gds: $(STAMPS)/gds.sha
+	$(KLAYOUT_PYTHON) flow/gds.py $(BUILD)/6_final.def $@ --top $(DESIGN) --tech $(KIT_DIR)/KLayout/asap7.lyt \
 	    --lef $(GDS_LEFS) --cells $(GDS_CELLS) --allow-empty 'fake.*' \
 	    > $(BUILD)/6_final_gds.log 2>&1 || { tail -n 20 $(BUILD)/6_final_gds.log; exit 1; }
 	@grep -h "^gds: " $(BUILD)/6_final_gds.log

@@ -158,6 +158,7 @@ def main():
     parser.add_argument("-o", "--output", required=True)
     parser.add_argument("--netlist", help="every port of its top module must be listed once")
     parser.add_argument("--top", default="demap")
+    parser.add_argument("--note", required=True, help="the first line, written as a comment")
     args = parser.parse_args()
 
     units, die_box, pins = read_def(args.def_file)
@@ -186,7 +187,7 @@ def main():
                 fail(f"{len(found)} ports {label}: {' '.join(found[:8])}")
 
     with open(args.output, "w") as file:
-        file.write(f"{'edge':<6} {'layer':<5} {'x':>9} {'y':>9}  port\n")
+        file.write(f"# {args.note}\n")
         for edge, _, name, layer, x, y in rows:
             file.write(f"{edge:<6} {layer:<5} {x:9.3f} {y:9.3f}  {name}\n")
 

@@ -14,9 +14,15 @@ sdc = ["constraints/demap_shift.sdc"]
 
 [frozen]
 start = "build/demap/6_final.def"
-keep = ["clock_tree", "outline", "logic", "pins"]
-except = ["llr_valid", "llr_ready", "llr_first", "llr_last", "llr_data*"]
-reason = "revision B moves the LLR bus from the east edge to the east half of the south edge"
+keep = ["clock_tree", "outline", "logic", "pins", "placement"]
+except = [
+  "llr_valid", "llr_ready", "llr_first", "llr_last", "llr_data*",
+  "output19*", "output2000", "output2001", "output2002", "output2003", "input1811",
+  "_31574_", "_31576_", "_31619_", "_31620_",
+]
+reason = """revision B moves the LLR bus from the east edge to the east half of the south edge, \
+and with it the bus's 100 port buffers (output1905 to output2003, input1811); four inverters \
+beside the LLR output registers are resized and move by one site in legalization"""
 
 # PORT BUDGETS
 [[timing.port]]
@@ -39,3 +45,25 @@ output_pct = [0, 52]
 figure = "eco_cells_pct"
 value = "100 * (cells_added + cells_moved) / placed_cells"
 max = 3
+
+# HAND-OFF VIEWS
+# The committed views must equal those that make handoff builds from this layout.
+[[rebuilt]]
+committed = "handoff/revb/*.lef"
+built = "build/handoff/revb/*.lef"
+
+[[rebuilt]]
+committed = "handoff/revb/*.lib"
+built = "build/handoff/revb/*.lib"
+
+[[rebuilt]]
+committed = "handoff/revb/*.sdc"
+built = "build/handoff/revb/*.sdc"
+
+[[rebuilt]]
+committed = "handoff/revb/*_pin_order.txt"
+built = "build/handoff/revb/*_pin_order.txt"
+
+[[rebuilt]]
+committed = "handoff/revb/MANIFEST"
+built = "build/handoff/revb/MANIFEST"
