@@ -22,7 +22,7 @@ RTL_FILES = $(shell sed -e 's|//.*||' $(RTL_LIST) 2>/dev/null)
 SDC_FUNC := constraints/demap_func.sdc
 SDC_COMMON := constraints/demap_common.sdc
 
-.PHONY: revb handoff signoff latency worst-paths runs-picture unit bench-four-state all synth place equiv equiv-synth early early-synth bench check-layout ci ci-steps FORCE
+.PHONY: revb handoff signoff latency worst-paths path-margin runs-picture unit bench-four-state all synth place equiv equiv-synth early early-synth bench check-layout ci ci-steps FORCE
 all: place
 
 # CONTENT STAMPS
@@ -115,12 +115,23 @@ signoff: $(BUILD)/6_final.def $(BUILD)/6_final.gds $(BUILD)/6_final.v revb
 	$(MAKE) --no-print-directory scan-shift xcheck slvt-share clock-tree OWN_CHECKS=build/own_checks/revb \
 	    CHECK_NETLIST=$(REVB)/6_final.v CHECK_DB=$(REVB)/6_final.odb \
 	    SCAN_TABLE=doc/scan_chains_revb.rst SCAN_REVISION="revision B"
-	$(MAKE) --no-print-directory handoff-views-check handoff-manifest-check HANDOFF_REVISION=base
-	$(MAKE) --no-print-directory handoff-views-check handoff-manifest-check HANDOFF_REVISION=revb
+	$(MAKE) --no-print-directory handoff-views-signoff handoff-views-check handoff-manifest-check HANDOFF_REVISION=base
+	$(MAKE) --no-print-directory handoff-views-signoff handoff-views-check handoff-manifest-check HANDOFF_REVISION=revb
 	$(MAKE) --no-print-directory worst-paths
 
 # WORST PATHS
-# Excerpts of the last sign-off runs' timing reports, for the run records.
+# Excerpts of the last sign-off runs' timing reports, for the run records, and the flow's setup and
+# hold slack into the worst hold endpoints and two macro inputs, on both routed layouts.
+MARGIN_PINS := u_ingress.gain_hold[32]$$_DFFE_PP_/SI u_deint.u_read.field_data[50]$$_DFF_P_/SI \
+    u_deint.g_bank[7].u_bank.u_macro/raddr_in[4] u_chan_store.u_sram0.u_macro/wd_in[2]
+
+path-margin:
+	@for dir in $(BUILD) $(REVB); do \
+	    LAYOUT_DIR=$$dir MARGIN_PINS='$(MARGIN_PINS)' $(PNR_RUN) -log $$dir/path_margin.log scripts/path_margin.tcl \
+	        > /dev/null || { tail -n 20 $$dir/path_margin.log; exit 1; }; \
+	    grep -ah "^path_margin: " $$dir/path_margin.log | sed "s|^|$$dir |"; \
+	done
+
 worst-paths:
 	$(PYTHON) scripts/worst_paths.py build/signoff/$(DESIGN)-base --title "Base revision" \
 	    -o runs/worst_paths_base.rst

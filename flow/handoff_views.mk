@@ -5,9 +5,20 @@
 HANDOFF_VIEWS_OUT = build/handoff_views/$(HANDOFF_REVISION)
 HANDOFF_VIEWS_BAD = $(HANDOFF_VIEWS_OUT)/bad
 HANDOFF_VIEWS_PASS = $(HANDOFF_WORK)/check_views.pass
-HANDOFF_SIGNOFF = build/signoff/$(DESIGN)-$(HANDOFF_REVISION)
+HANDOFF_SIGNOFF_RUN = build/signoff/$(DESIGN)-$(HANDOFF_REVISION)
+HANDOFF_SIGNOFF = $(HANDOFF_VIEWS_OUT)/signoff
+HANDOFF_SIGNOFF_CORNERS := SS TT FF
 
-.PHONY: handoff-views-check handoff-views-check-bad
+.PHONY: handoff-views-signoff handoff-views-check handoff-views-check-bad
+
+# The port slacks of the revision's last sign-off run are kept beside the check, outside the run's
+# folder, which the next run empties.
+handoff-views-signoff:
+	@rm -rf $(HANDOFF_SIGNOFF)
+	@for corner in $(HANDOFF_SIGNOFF_CORNERS); do \
+	    mkdir -p $(HANDOFF_SIGNOFF)/timing/func/$$corner; \
+	    cp $(HANDOFF_SIGNOFF_RUN)/timing/func/$$corner/sta.tsv $(HANDOFF_SIGNOFF)/timing/func/$$corner/ || exit 1; \
+	done
 
 # $(call handoff_views,VIEWS,SIGNOFF,OUT) checks one set of views, its timing table in OUT.
 handoff_views = $(PYTHON) flow/handoff_views_check.py --views $(1) --def $(HANDOFF_SOURCE)/6_final.def \

@@ -32,3 +32,24 @@ built = "build/handoff/base/*_pin_order.txt"
 [[rebuilt]]
 committed = "handoff/base/MANIFEST"
 built = "build/handoff/base/MANIFEST"
+
+# PLANTED FAULTS
+# Faults of the base revision's own hand-off checks; demap.toml holds those of both revisions.
+[[fault]]
+name = "placed_netlist_handed_off"
+build = "cp build/demap/4_place.v build/handoff/base/demap.v"
+command = "make -o build/handoff/base/demap.gds -o build/handoff/base/demap.v -o build/handoff/base/demap.spef handoff-manifest-check"
+says = "demap.v differs"
+needs = ["build/handoff/base/demap.gds", "build/handoff/base/demap.v", "build/handoff/base/demap.spef", "build/demap/4_place.v"]
+
+[[fault]]
+name = "abstract_pin_moved"
+build = "python3 tests/faults/abstract_pin_moved.py build/handoff/base/demap.lef"
+command = "make handoff-views-check"
+says = "FAIL abstract: tone_valid differs from the DEF pin"
+needs = [
+  "build/handoff/base/demap.lef", "build/handoff/base/demap.v", "build/handoff/base/demap_ss.lib",
+  "build/handoff/base/demap_tt.lib", "build/handoff/base/demap_ff.lib", "build/demap/6_final.def",
+  "build/handoff_views/base/signoff/timing/func/SS/sta.tsv", "build/handoff_views/base/signoff/timing/func/TT/sta.tsv",
+  "build/handoff_views/base/signoff/timing/func/FF/sta.tsv",
+]

@@ -67,3 +67,26 @@ built = "build/handoff/revb/*_pin_order.txt"
 [[rebuilt]]
 committed = "handoff/revb/MANIFEST"
 built = "build/handoff/revb/MANIFEST"
+
+# PLANTED FAULTS
+# Faults of revision B's own checks; demap.toml holds those of both revisions.
+[[fault]]
+name = "llr_pin_left_east"
+build = "python3 tests/faults/llr_pin_left_east.py build/demap/6_final.def build/demap_revb/6_final.def"
+command = "make revb-check-layout"
+says = "FAIL llr pins"
+needs = ["build/demap/6_final.def", "build/demap_revb/6_final.def"]
+
+[[fault]]
+name = "clock_wire_dropped"
+build = "python3 tests/faults/clock_wire_dropped.py build/demap_revb/6_final.def"
+command = "make revb-compare-routing"
+says = "clock nets differ or are in one file only"
+needs = ["build/demap/6_final.def", "build/demap_revb/6_final.def"]
+
+[[fault]]
+name = "base_netlist_handed_off"
+build = "cp build/handoff/base/demap.v build/handoff/revb/demap.v"
+command = "make -o build/handoff/revb/demap.gds -o build/handoff/revb/demap.v -o build/handoff/revb/demap.spef handoff-manifest-check HANDOFF_REVISION=revb"
+says = "demap.v differs"
+needs = ["build/handoff/revb/demap.gds", "build/handoff/revb/demap.v", "build/handoff/revb/demap.spef", "build/handoff/base/demap.v"]
