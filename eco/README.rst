@@ -31,11 +31,18 @@ What the ECO does
 - removes the wires of every signal net on a changed cell and routes those
   nets again in an incremental global route;
 - stops if more than 3% of the placed cells were added or moved, and writes
-  ``6_1_route_global.odb``.
+  ``6_1_route_global.odb``, its DEF and the list of changed nets.
 
-The base flow's own detailed routing and finish stages then run in the ECO's
-folder, ``build/demap_revb``, with revision B's constraints. They leave
-``6_final.odb``, ``.def``, ``.v``, and then the GDS and the picture.
+The detailed route then routes only the changed nets. ``route_detail.tcl``
+reads the DEF into a scratch database, turns every other net's wires into
+special wires, which the routers treat as fixed shapes, and routes the
+listed nets. ``splice_routes.py`` copies the new wiring of exactly those
+nets into the ECO's DEF, and ``route_import.tcl`` makes it the routed
+database. Every other net keeps its wiring as in the base revision, clock
+nets included, so the base's extraction stays valid outside the patch. The
+base flow's finish stage then fills and writes ``6_final.odb``, ``.def`` and
+``.v`` in the ECO's folder, ``build/demap_revb``, with revision B's
+constraints, and the GDS and picture follow.
 
 Running it
 ----------
@@ -45,7 +52,10 @@ stage of the ECO runs at 8 threads whatever ``THREADS`` says, so that two runs
 give the same database.
 
 - ``make revb`` builds the ECO from the base routed database to GDS and
-  picture.
+  picture, and runs revision B's layout check (``flow/check_layout_revb.py``)
+  and the net-by-net comparison of its routing with the base's
+  (``scripts/compare_routing.py``), which fails on any changed clock net and
+  any changed net outside the ECO's list.
 - ``make revb-route-global`` stops after the global route, where changes to the
   ECO are judged.
 - ``make revb-equiv`` proves the ECO netlist equal to the unchanged RTL, with
@@ -57,28 +67,4 @@ give the same database.
 Results
 -------
 
-Three runs gave the same DEF and netlist. Slacks at global route are estimated
-on the global routes, those after detailed routing on extracted parasitics,
-both by the flow at the slow (setup) and fast (hold) corners. The sign-off run
-times every corner and gives one figure for both clocks.
-
-===========================  ==============  ==============  ==============
-figure                       global route    detailed route  sign-off
-===========================  ==============  ==============  ==============
-cells added / moved          33 / 104        33 / 104        33 / 104
-share of the placed cells    0.46%                           0.46%
-cells resized                55              55              55
-overflow, violations         0               0               DRC pass
-setup WNS demap_clk          30.1 ps         32.8 ps         41.3 ps
-setup WNS dec_clk            183.4 ps        196.2 ps
-hold WNS demap_clk, dec_clk  5.2, 5.4 ps     4.2, 4.2 ps     2.2 ps
-tone inputs (445 ps)         +245.9 ps       +250.4 ps
-``llr_ready`` (400 ps)       +276.3 ps       +278.2 ps
-LLR outputs (520 ps)         +183.4 ps       +196.2 ps
-===========================  ==============  ==============  ==============
-
-The 33 added cells are slew buffers on the long wires from the LLR output
-registers, which stay by the east edge, to the moved port buffers. The 55
-resized cells are the inverters behind those registers, and four of them
-moved by a site. The detailed router redrew pin patches on about 7,000
-untouched nets, clock nets among them, and rerouted no segment of the tree.
+The figures are in the run record of revision B and in the README.

@@ -89,3 +89,13 @@ The detailed router redrew pin patches on about 7,000 nets it was not asked
 to touch, clock nets among them, but rerouted no segment of the tree. The
 layout check of the base floorplan (no pins on the south edge) does not
 apply to revision B and was not run on it.
+
+Later changes
+-------------
+
+The closure changed the ECO after this record. Its detailed route now
+routes only the 288 nets that the ECO changes and holds every other wire,
+so no clock net differs from the base, and revision B has a layout check of
+its own. The base under it gained hold margin at the macro inputs. The
+closure record gives the figures of both, with the sign-off runs of commit
+0cf66f9.

@@ -48,6 +48,7 @@ def parse_stages(lines, start, end, group, slack, path):
     arrival_end = next(i for i, line in enumerate(lines) if "data arrival time" in line)
     clocks = [CLOCK_EDGE.match(line).group(1) for line in lines if CLOCK_EDGE.match(line)]
     launch = capture = None
+    end_pin = end
     stages = []
     previous_time = None
     for line in lines[:arrival_end]:
@@ -61,7 +62,9 @@ def parse_stages(lines, start, end, group, slack, path):
             previous_time = float(time)
             if pin.endswith("/CLK"):
                 continue
-        if launch is not None and cell and cell not in ("in", "out"):
+        if pin.startswith(end + "/"):
+            end_pin = pin
+        elif launch is not None and cell and cell not in ("in", "out"):
             stages.append((float(delay), pin.rsplit("/", 1)[0], cell))
         previous_time = float(time)
     for line in lines[arrival_end:]:
@@ -71,7 +74,7 @@ def parse_stages(lines, start, end, group, slack, path):
     if launch is None or previous_time is None:
         fail(f"no data path from {start} in {path}")
     return {
-        "start": start, "end": end, "group": group, "slack": slack,
+        "start": start, "end": end_pin, "group": group, "slack": slack,
         "clocks": clocks, "launch": launch, "capture": capture,
         "arrival": previous_time, "stages": stages,
     }
