@@ -1,0 +1,123 @@
+Release 1.0
+===========
+
+Release 1.0 hands over both revisions of the demapper: the base revision,
+with the LLR bus on the east edge, and revision B, the I/O ECO that moves
+the bus to the east half of the south edge. Both are signed off against the
+specification's locked limits in the functional and shift modes at the
+slow, typical and fast corners.
+
+The figures below come from the whole sign-off runs of both revisions on
+commit 0cf66f9, whose layouts the later commits leave unchanged, and from
+the project's own checks on the same layouts. Figures that rest on the
+macros' typical-only views (timing through the macros, power, static drop)
+are estimates.
+
+Targets and results
+-------------------
+
+=============================================  ======================  ======================  ======================
+target (limit)                                 base                    revision B              run
+=============================================  ======================  ======================  ======================
+setup, all modes and corners (>= 0)            +41.0 ps                +41.0 ps                sign-off ``slack``
+hold, all modes and corners (>= 0)             +5.3 ps                 +5.3 ps                 sign-off ``slack``
+tone inputs, SS (budget 356 / 445 ps)          +336.8 ps               +247.3 ps               sign-off, per port
+``llr_ready``, SS (budget 400 ps)              +297.8 ps               +289.0 ps               sign-off, per port
+LLR outputs, SS (budget 400 / 520 ps)          +395.8 ps               +204.6 ps               sign-off, per port
+port registers around the mean (30 ps, 5%)     10.9 / 12.6 ps          10.9 / 12.6 ps          sign-off ``clocks``
+clock skew at SS (80 ps)                       20.7 / 19.1 ps          20.7 / 19.0 ps          ``make clock-tree``
+static drop, VDD / VSS (3%)                    2.23% / 2.91%           2.23% / 2.91%           sign-off ``ir``
+power, workload at TT                          100.9 mW                101.0 mW                sign-off ``power``
+DRC, LVS, routing (clean)                      pass                    pass                    sign-off
+die area (goal 16,500 um2)                     16,499.2 um2            16,499.2 um2            sign-off ``goals``
+tone rate (goal 4,400 Mtones/s)                4,487                   4,487                   bench ``workload``
+latency (13 demap cycles)                      12                      12                      ``make latency``
+SLVT share (28%)                               13.67%                  13.78%                  ``make slvt-share``
+scan: 8 chains, every flop                     4,367 flops shifted     4,367 flops shifted     ``make scan-shift``
+no unknown control output after reset          none                    none                    ``make xcheck``
+equivalence with the RTL                       proved                  proved                  sign-off ``equiv``
+coverage, lines and branches (90%)             100% / 100%             100% / 100%             sign-off ``coverage``
+mutants caught, all and control (85%, 70%)     93% / 95%               93% / 95%               sign-off ``mutants``
+cells added or moved by the ECO (3%)           -                       0.45%                   sign-off ``goals``
+frozen tree, outline, logic, placement, pins   -                       unchanged but the bus   sign-off ``frozen``
+clock nets rerouted by the ECO                 -                       0                       ``make revb``
+=============================================  ======================  ======================  ======================
+
+The two clocks' figures are given as ``demap_clk`` / ``dec_clk``. Port
+slacks are the sign-off's own at SS, read by the hand-off view check, with
+the budgets outside the block that each revision's constraints give.
+
+Closed
+------
+
+- The specification, interface, design review, RTL (frozen at commit
+  37f6863), reference model, generated cases, testbench and unit benches.
+- Layout to GDS of the base revision, and revision B as a scripted ECO on
+  it that routes only its own nets.
+- Sign-off of both revisions under the locked limits, with the record
+  compared, and the release runs with every planted fault caught.
+- The project's own checks on both final netlists and databases, each also
+  planted as a fault in the sign-off configuration.
+- Hand-off views of both revisions, committed and held to a fresh build,
+  with manifests of the GDS, netlist and SPEF, and checked as an integrator
+  reads them.
+
+Open
+----
+
+- Size. The first synthesis gave 27,733 instances and the base revision
+  places 30,316, against the first estimate of 50,000. The estimate had
+  counted on 7,000 um2 of cells, where synthesis found 3,921 um2. The plan
+  was corrected to about 32,000, and the design was neither padded nor cut.
+- Macro views. The three SRAM masters have typical-only Liberty views,
+  used at every corner, and empty layouts. Timing through the macros, their
+  power and the static drop are estimates, and DRC and LVS treat the macros
+  as their LEF pins.
+- Hold margin. The worst hold paths keep +5.3 ps (``demap_clk``) and
+  +6.9 ps (``dec_clk``) at FF. They are scan connections with over 700 ps of
+  setup slack, so a delay cell on each would add margin at no cost in setup;
+  it was not done because they meet the flow's 5 ps margin.
+- Bump model. The static drop assumes the chip's bumps on 50 um grids, one
+  for each rail, as the integration notes give them. The sign-off also adds
+  the specification's macro power to the macros' own Liberty power, so the
+  macros draw about 85 mW in the drop. A top with other bumps over the block
+  must check the drop again.
+- Mutants. Three mutants survive that no legal input can show; the reasons
+  are in the testbench notes.
+- Equivalence with the RTL. The sign-off's ``rtl`` check rests 1,039 of
+  14,673 compare points on 20,000 random cycles rather than a proof; the
+  netlist-to-netlist ``equiv`` check is a full proof.
+- View check tolerance. The integrator's check of the timing views allows a
+  port's implied slack to be 8 ps worse or 25 ps better than the sign-off's,
+  because the views cannot hold the reference register's early and late
+  clock arrivals. An optimistic error of about 20 ps on a single port that
+  is not part of a bus would pass it.
+- Router check. The router's own DRC check reports one end-of-line keep-out
+  marker of zero height on the VSS rail of M2 at the south edge, in both
+  revisions. The sign-off's DRC passes.
+
+Rebuilding the views
+--------------------
+
+Every view is rebuilt from the committed files with the installed tools:
+
+==========================================  ==================================================
+command                                     result
+==========================================  ==================================================
+``make gds``                                base layout to ``build/demap/6_final.gds`` and
+                                            ``.v``
+``make revb``                               revision B to ``build/demap_revb/``, with its
+                                            layout check and the comparison of its routing
+                                            with the base's
+``make handoff``                            base views in ``build/handoff/base/``, each read
+                                            back
+``make handoff HANDOFF_REVISION=revb``      revision B's views in ``build/handoff/revb/``
+``make handoff-commit``                     the text views and manifest copied into
+                                            ``handoff/`` (with ``HANDOFF_REVISION`` as above)
+``make signoff``                            all of the above, both sign-off runs, the own
+                                            checks, the view checks, the manifest checks and
+                                            the worst paths
+==========================================  ==================================================
+
+Each layout stage runs at a pinned thread count (8, and 4 for the views),
+so that two builds give the same bytes in every view, the GDS included.
