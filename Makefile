@@ -100,12 +100,13 @@ runs-picture: $(BUILD)/6_final.png $(REVB)/6_final.png
 	convert $(REVB)/6_final.png -resize 700x -colors 64 runs/demap_revb_final.png
 
 # SIGN-OFF
-# The whole run from a clean checkout: both layouts to GDS and their hand-off views (which the
-# sign-off compares with the committed ones), the sign-off command on both revisions, then the
+# The whole run from a clean checkout: both layouts to GDS, their hand-off views (which the
+# sign-off compares with the committed ones) and the floorplan DEF that a planted fault reads, the
+# sign-off command on both revisions, then the
 # project's own checks, the views as an integrator reads them, the manifests and the worst paths.
 # Outside CI.
 
-signoff: $(BUILD)/6_final.def $(BUILD)/6_final.gds $(BUILD)/6_final.v revb
+signoff: $(BUILD)/6_final.def $(BUILD)/6_final.gds $(BUILD)/6_final.v revb $(OWN_CHECKS)/2_floorplan.def
 	$(MAKE) --no-print-directory handoff HANDOFF_REVISION=base
 	$(MAKE) --no-print-directory handoff HANDOFF_REVISION=revb
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS)

@@ -61,6 +61,24 @@ by hand. We take them as follows:
   included, whose dates are written as zero. A difference therefore means
   that the layout or the flow has changed.
 
+Before the views are given out, ``make handoff-views-check`` (with
+``HANDOFF_REVISION`` as above) reads them as the top will. It compares:
+
+- the abstract's pins, every shape exact, its size and its obstructions
+  with the routed DEF;
+- the pin order with the abstract;
+- the netlist's ports with the abstract;
+- each timing view's setup, hold and clock-to-output arcs, with the port
+  budgets of the functional constraints, against the port slacks of that
+  revision's own sign-off at the same corner. A port may come out 8 ps worse
+  or 25 ps better than the sign-off, because the views cannot hold the
+  reference register's early and late clock arrivals, and each bit of a bus
+  within 10 ps of the bus's median.
+
+It does not compare the GDS, the SPEF, the shift-mode constraints, the
+views' power, transition and clock figures, or the reset pins, which have a
+maximum delay instead of a budget.
+
 Clocks and resets
 -----------------
 

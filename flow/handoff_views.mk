@@ -9,7 +9,7 @@ HANDOFF_SIGNOFF_RUN = build/signoff/$(DESIGN)-$(HANDOFF_REVISION)
 HANDOFF_SIGNOFF = $(HANDOFF_VIEWS_OUT)/signoff
 HANDOFF_SIGNOFF_CORNERS := SS TT FF
 
-.PHONY: handoff-views-signoff handoff-views-check handoff-views-check-bad
+.PHONY: handoff-views-signoff handoff-views-check handoff-views-check-abstract handoff-views-check-bad
 
 # The port slacks of the revision's last sign-off run are kept beside the check, outside the run's
 # folder, which the next run empties.
@@ -29,6 +29,11 @@ handoff-views-check:
 	@mkdir -p $(HANDOFF_VIEWS_OUT) $(HANDOFF_WORK)
 	$(call handoff_views,$(HANDOFF_DIR),$(HANDOFF_SIGNOFF),$(HANDOFF_VIEWS_OUT))
 	@touch $(HANDOFF_VIEWS_PASS)
+
+# The abstract, pin order and netlist alone need no sign-off run.
+handoff-views-check-abstract:
+	$(PYTHON) flow/handoff_views_check.py --abstract-only --views $(HANDOFF_DIR) --def $(HANDOFF_SOURCE)/6_final.def \
+	    --kit-lib-dir $(KIT_LIB_DIR) --top $(DESIGN) --report $(HANDOFF_VIEWS_OUT)/timing.tsv
 
 # BAD INPUTS
 # Copies of the views, each broken in one place, and one unchanged copy that must pass, so that a

@@ -908,11 +908,15 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--views", required=True, help="folder of the hand-off views")
     parser.add_argument("--def", dest="def_file", required=True, help="the routed DEF of the same revision")
-    parser.add_argument("--signoff", required=True, help="the sign-off run's folder of the same revision")
+    parser.add_argument("--signoff", help="the sign-off run's folder of the same revision")
+    parser.add_argument("--abstract-only", action="store_true",
+                        help="compare the abstract, pin order and netlist only, without the sign-off's port slacks")
     parser.add_argument("--kit-lib-dir", required=True, help="the kit's Liberty folder, for the driving cell")
     parser.add_argument("--top", default="demap")
     parser.add_argument("--report", required=True, help="per-port timing table written here")
     args = parser.parse_args()
+    if not args.abstract_only and not args.signoff:
+        parser.error("--signoff is needed unless --abstract-only is given")
 
     try:
         units, die_box, def_pins, used_layers = read_def(args.def_file)
@@ -920,6 +924,12 @@ def main():
         pins, size = check_abstract(units, die_box, def_pins, used_layers, macro)
         check_pin_order(os.path.join(args.views, f"{args.top}_pin_order.txt"), pins, size, units)
         ports = check_netlist(os.path.join(args.views, f"{args.top}.v"), args.top, pins)
+        if args.abstract_only:
+            if failures:
+                say(f"FAIL, {len(failures)} findings")
+                sys.exit(1)
+            say("PASS abstract, pin order and netlist; the timing views were not compared")
+            return
         sdc = read_view_sdc(os.path.join(args.views, f"{args.top}_func.sdc"))
         os.makedirs(os.path.dirname(os.path.abspath(args.report)), exist_ok=True)
         with open(args.report, "w") as report:

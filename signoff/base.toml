@@ -45,11 +45,6 @@ needs = ["build/handoff/base/demap.gds", "build/handoff/base/demap.v", "build/ha
 [[fault]]
 name = "abstract_pin_moved"
 build = "python3 tests/faults/abstract_pin_moved.py build/handoff/base/demap.lef"
-command = "make handoff-views-check"
+command = "make handoff-views-check-abstract"
 says = "FAIL abstract: tone_valid differs from the DEF pin"
-needs = [
-  "build/handoff/base/demap.lef", "build/handoff/base/demap.v", "build/handoff/base/demap_ss.lib",
-  "build/handoff/base/demap_tt.lib", "build/handoff/base/demap_ff.lib", "build/demap/6_final.def",
-  "build/handoff_views/base/signoff/timing/func/SS/sta.tsv", "build/handoff_views/base/signoff/timing/func/TT/sta.tsv",
-  "build/handoff_views/base/signoff/timing/func/FF/sta.tsv",
-]
+needs = ["build/handoff/base/demap.lef", "build/handoff/base/demap.v", "build/demap/6_final.def"]
