@@ -7,11 +7,13 @@ the bus to the east half of the south edge. Both are signed off against the
 specification's locked limits in the functional and shift modes at the
 slow, typical and fast corners.
 
-The figures below come from the whole sign-off runs of both revisions on
-commit 0cf66f9, whose layouts the later commits leave unchanged, and from
-the project's own checks on the same layouts. Figures that rest on the
-macros' typical-only views (timing through the macros, power, static drop)
-are estimates.
+Release 1.0 is commit d22d095. Every figure below comes from that commit,
+built in a clean clone with ``make signoff`` and checked by the sign-off's
+release bars for both revisions, which ended with SIGNOFF PASS and every
+planted fault caught (the release record). Its layouts are those of commit
+0cf66f9, whose runs gave the same figures. Figures that rest on the macros'
+typical-only views (timing through the macros, power, static drop) are
+estimates.
 
 Targets and results
 -------------------
@@ -55,7 +57,8 @@ Closed
 - Layout to GDS of the base revision, and revision B as a scripted ECO on
   it that routes only its own nets.
 - Sign-off of both revisions under the locked limits, with the record
-  compared, and the release runs with every planted fault caught.
+  compared, and the release runs (``--release``) with nothing open and every
+  planted fault caught: 12 in the base run and 13 in revision B's.
 - The project's own checks on both final netlists and databases, each also
   planted as a fault in the sign-off configuration.
 - Hand-off views of both revisions, committed and held to a fresh build,
@@ -92,6 +95,9 @@ Open
   because the views cannot hold the reference register's early and late
   clock arrivals. An optimistic error of about 20 ps on a single port that
   is not part of a bus would pass it.
+- DRC sample. Each sign-off run applies the DRC deck to 36 of the die's 176
+  windows, drawn anew by ``--seed``; the release record lists the draws that
+  were run.
 - Router check. The router's own DRC check reports one end-of-line keep-out
   marker of zero height on the VSS rail of M2 at the south edge, in both
   revisions. The sign-off's DRC passes.

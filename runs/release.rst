@@ -1,0 +1,113 @@
+Release 1.0
+===========
+
+Release 1.0 is commit d22d095. It was built as a new user would build it,
+following only the README: a clean clone with the locked limits beside it
+and an empty home folder, ``make signoff``, then ``make handoff`` for each
+revision, then the sign-off's release bars for each revision. The layouts
+are those of commit 0cf66f9, and every figure came out as in the records of
+that commit.
+
+New user
+--------
+
+================================================  =======  ==========================================
+step                                              time     result
+================================================  =======  ==========================================
+``make signoff``, first try (commit df3f124)      16 min   SIGNOFF FAIL demap-base: two faults failed
+                                                           without being planted
+``make signoff`` (commit d22d095)                 26 min   both revisions SIGNOFF PASS, own checks,
+                                                           view checks and manifests pass
+``make handoff``                                  1 s      nothing to rebuild
+``make handoff HANDOFF_REVISION=revb``            1 s      nothing to rebuild
+``signoff run signoff/demap.toml --release``      16 min   SIGNOFF PASS demap-base
+the same with ``-D variant=revb``                 16 min   SIGNOFF PASS demap-revb
+================================================  =======  ==========================================
+
+The two release runs ran side by side at 6 threads each. The first try
+failed because two planted faults read files that only earlier runs in the
+working tree had left. The utilization fault reads the floorplan DEF that
+``make utilization`` writes after the sign-off, and the abstract fault ran
+the whole view check, which reads the port slacks of an earlier sign-off
+run. ``make signoff`` now writes the floorplan DEF before the sign-off runs,
+and the abstract fault runs the check's abstract part alone. No other step
+needed more than the README says, and the clone had no changed file after
+``make signoff``, so the committed views, scan tables and worst-path
+excerpts came out the same. The GDS, netlist and SPEF of both revisions,
+built from scratch, matched the committed manifests.
+
+Release runs
+------------
+
+Commit d22d095, ``signoff run signoff/demap.toml --release -j 6``::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  rebuilt      8 of 8 items passed, 1 s
+    PASS  slack        36 of 36 items passed, 295 s
+    PASS  drc          3 of 3 items passed, 671 s
+    PASS  ir           2 of 2 items passed, 737 s
+    PASS  mutants      2 of 2 items passed, 752 s
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  faults       12 of 12 items passed, 196 s
+    PASS  record       16 of 16 items passed, 0 s
+    figures: bench_tone_rate_mtps=4487 synth_cells=27719 die_area_um2=16499 core_area_um2=16499
+      cell_area_um2=4517.7 wire_length_um=1.7258e+05 power_mw=100.93 period_ns=0.88888
+      setup_slack_ns=0.040987 hold_slack_ns=0.005343 timed_endpoints=20520 exceptions=7
+      excepted_endpoints=40 max_delays_ns=0.88888
+    SIGNOFF PASS demap-base: 31 passed; not applicable: frozen, antenna, levels
+
+The same with ``-D variant=revb``::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  rebuilt      8 of 8 items passed, 0 s
+    PASS  frozen       6 of 6 items passed, 157 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  faults       13 of 13 items passed, 216 s
+    PASS  record       17 of 17 items passed, 0 s
+    figures: ... cell_area_um2=4520.4 wire_length_um=1.8039e+05 power_mw=101 period_ns=0.88888
+      setup_slack_ns=0.04099 hold_slack_ns=0.005343 ... eco_cells_pct=0.45142
+    SIGNOFF PASS demap-revb: 32 passed; not applicable: antenna, levels
+
+Every other check passed in both runs, and nothing was open: neither
+``signoff/pending`` nor ``tb/pending`` exists. ``frozen`` does not apply to
+the base revision, which freezes nothing, ``antenna`` has no rules in the
+kit, and ``levels`` has no hardened block to compare.
+
+Planted faults
+--------------
+
+Every planted fault turned its item from passing to failing. The base run
+planted 12 and revision B's 13: the ten of both revisions, the two
+hand-off checks of the base revision, and revision B's layout check, its
+routing comparison and its manifest. The synchronizer fault rebuilds the
+netlist and runs only at a release.
+
+======================================  =====================================  =========================
+fault                                   caught by                              revision
+======================================  =====================================  =========================
+one scan flop's enable tied low         ``make scan-shift``                    both
+skid valid bits without reset           ``make xcheck-rtl``                    both
+one register's clock pin on the trunk   ``make clock-tree``                    both
+RVT cells swapped to SLVT               ``make slvt-share``                    both
+starting utilization 45%                ``make utilization``                   both
+two stages before the deinterleaver     ``make latency``                       both
+an inverter in the keep-out             ``make check-layout``                  both
+model rounding moved one bit            ``make cases-check``                   both
+bank address one codeword off           sign-off ``bench``                     both
+write pointer synchronizer one stage    sign-off ``crossings``                 both, release only
+placed netlist as the hand-off netlist  ``make handoff-manifest-check``        base
+abstract pin moved by one track         ``make handoff-views-check-abstract``  base
+one LLR pin back on the east edge       ``make revb-check-layout``             revision B
+one clock wire dropped                  ``make revb-compare-routing``          revision B
+base netlist as revision B's            ``make handoff-manifest-check``        revision B
+======================================  =====================================  =========================
+
+Not checked
+-----------
+
+- The DRC deck of a run covers 36 of the die's 176 windows, drawn anew by
+  ``--seed``. The release runs drew the default windows; the further draws
+  are listed below where they were run.
+- The view check's timing part compares the views with the port slacks of
+  the sign-off run before it, so it is not planted as a fault; its abstract
+  part is.
