@@ -54,7 +54,7 @@ place: $(BUILD)/4_place.def $(BUILD)/4_place.v
 
 revb: $(REVB)/6_final.gds $(REVB)/6_final.v $(REVB)/6_final.png
 	$(MAKE) --no-print-directory revb-check-layout
-	$(MAKE) --no-print-directory revb-compare-routing ROUTING_ALLOW=$(REVB)/6_1_eco_nets.txt \
+	$(MAKE) --no-print-directory revb-compare-routing ROUTING_ALLOW=$(REVB)/6_2_routed_nets.txt \
 	    OUT=$(REVB)/routing_compare.rpt
 
 # CHECKS

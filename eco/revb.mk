@@ -45,14 +45,14 @@ $(REVB_STAMPS)/route_detail.sha: $(REVB)/6_1_route_global.def $(REVB)/6_1_eco_ne
     $(REVB_COMMON)
 $(REVB_STAMPS)/route_detail.sha: private STAMP_SETTINGS = $(REVB_THREADS)
 
-$(REVB)/6_2_route_eco_nets.def: $(REVB_STAMPS)/route_detail.sha
+$(REVB)/6_2_route_eco_nets.def $(REVB)/6_2_routed_nets.txt $(REVB)/6_2_released_nets.txt &: $(REVB_STAMPS)/route_detail.sha
 	$(call revb_stage,eco/route_detail.tcl,$(REVB)/6_2_route.log)
 
 # SPLICE AND ROUTED DATABASE
-$(REVB)/6_2_route.def: $(REVB)/6_1_route_global.def $(REVB)/6_2_route_eco_nets.def $(REVB)/6_1_eco_nets.txt \
-    eco/splice_routes.py
+$(REVB)/6_2_route.def: $(REVB)/6_1_route_global.def $(REVB)/6_2_route_eco_nets.def $(REVB)/6_2_routed_nets.txt \
+    $(REVB)/6_2_released_nets.txt eco/splice_routes.py
 	$(PYTHON) eco/splice_routes.py $(REVB)/6_1_route_global.def $(REVB)/6_2_route_eco_nets.def \
-	    $(REVB)/6_1_eco_nets.txt $@
+	    $(REVB)/6_2_routed_nets.txt $@ --released $(REVB)/6_2_released_nets.txt
 
 $(REVB)/6_2_route.odb: $(REVB)/6_2_route.def eco/route_import.tcl
 	$(call revb_stage,eco/route_import.tcl,$(REVB)/6_2_route_import.log)

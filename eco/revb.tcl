@@ -172,12 +172,17 @@ proc changed_cells {} {
   return $changes
 }
 
-# Only the ECO's own cells are legalized: all others are locked meanwhile.
+# Only the ECO's own cells are legalized: all others are locked meanwhile. A new cell keeps a site
+# free on each side, since the router, held to the neighbours' wires and kept off M1, could not
+# reach the pins of a buffer that abutted its neighbour.
 proc legalize_changes {} {
   set changes [changed_cells]
   set own {}
   foreach kind {added moved resized} {
     foreach inst [dict get $changes $kind] { dict set own $inst 1 }
+  }
+  foreach inst [dict get $changes added] {
+    set_placement_padding -instances [get_cells [$inst getName]] -left 1 -right 1
   }
   set locked {}
   foreach inst [$::block getInsts] {

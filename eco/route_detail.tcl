@@ -58,19 +58,62 @@ puts "route_detail: [dict size $changed] ECO nets to route, [llength $held] nets
 if {[llength $unwired] > 0} { error "route_detail: nets without wires outside the ECO: [lrange $unwired 0 9]" }
 
 # GLOBAL AND DETAILED ROUTE
+# A held wire can stand too close to a new one, and then only the new net can move. Each round
+# that ends with violations releases the held signal nets among them, which lose their wires and
+# are routed with the ECO's nets in the next round. A held clock net is never released.
+proc nets_in_violations {report} {
+  set channel [open $report]
+  set names [lsort -unique [regexp -all -inline {net:\S+} [read $channel]]]
+  close $channel
+  lmap name $names { string range $name 4 end }
+}
+
 set_global_routing_layer_adjustment $signal_layers $routing_layer_adjustment
-global_route -verbose
 set violation_report $layout_dir/6_2_route_drc.rpt
-detailed_route -output_drc $violation_report -verbose 1 \
-  -bottom_routing_layer $detail_bottom_layer -top_routing_layer $detail_top_layer
-set violations [detailed_route_num_drvs]
-puts "route_detail: $violations violations"
+set released {}
+for {set round 1} {1} {incr round} {
+  global_route -verbose
+  detailed_route -output_drc $violation_report -verbose 1 \
+    -bottom_routing_layer $detail_bottom_layer -top_routing_layer $detail_top_layer
+  set violations [detailed_route_num_drvs]
+  puts "route_detail: round $round, $violations violations"
+  if {$violations == 0} break
+  if {$round == 3} { error "route_detail: $violations violations after $round rounds" }
+
+  set releasing {}
+  foreach name [nets_in_violations $violation_report] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [dict exists $changed $name] || $name in {VDD VSS}} continue
+    if {[$net getSigType] eq "CLOCK"} { error "route_detail: held clock net $name is in a violation" }
+    lappend releasing $net
+  }
+  if {$releasing eq {}} { error "route_detail: $violations violations among the ECO's own nets" }
+  foreach net $releasing {
+    foreach swire [$net getSWires] { odb::dbSWire_destroy $swire }
+    $net clearSpecial
+    foreach iterm [$net getITerms] { $iterm clearSpecial }
+    dict set changed [$net getName] 1
+    lappend released [$net getName]
+    set held [lsearch -all -inline -not -exact $held $net]
+  }
+  foreach name [dict keys $changed] {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+}
+puts "route_detail: [llength $released] held nets released: [join $released {, }]"
 
 # RESULTS
-# Only the changed nets' wiring is taken from this DEF, into the ECO's own. The held nets' special
+# Only the routed nets' wiring is taken from this DEF, into the ECO's own. The held nets' special
 # wires go first: their pin patches are odd in width, which a DEF path cannot hold.
 foreach net $held {
   foreach swire [$net getSWires] { odb::dbSWire_destroy $swire }
   $net clearSpecial
 }
 write_def $layout_dir/6_2_route_eco_nets.def
+set channel [open $layout_dir/6_2_routed_nets.txt w]
+puts $channel [join [lsort [dict keys $changed]] \n]
+close $channel
+set channel [open $layout_dir/6_2_released_nets.txt w]
+puts $channel [join [lsort $released] \n]
+close $channel

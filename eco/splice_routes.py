@@ -41,9 +41,14 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("eco_def", help="the ECO's DEF, changed nets without wires")
     parser.add_argument("routed_def", help="the scratch DEF with the changed nets routed")
-    parser.add_argument("net_list", help="the changed nets, one a line")
+    parser.add_argument("net_list", help="the routed nets, one a line")
     parser.add_argument("out_def")
+    parser.add_argument("--released", help="held nets released to the router, which have wires in the ECO's DEF")
     args = parser.parse_args()
+    released = set()
+    if args.released:
+        with open(args.released) as handle:
+            released = {line.strip() for line in handle if line.strip()}
 
     with open(args.net_list) as handle:
         names = [line.strip() for line in handle if line.strip()]
@@ -77,9 +82,9 @@ def main():
         missing = sorted(set(wanted) - wired)[:5]
         sys.exit(f"splice: routed nets differ from the list; extra {extra}, unrouted {missing}")
     for key in wanted:
-        if any("ROUTED" in line for line in eco_nets[key]):
+        if wanted[key] not in released and any("ROUTED" in line for line in eco_nets[key]):
             sys.exit(f"splice: changed net {key} still has wires in the ECO's DEF")
-        if connections(eco_nets[key]) != connections(routed_nets[key]):
+        if connections(eco_nets[key]).split(" + ROUTED")[0] != connections(routed_nets[key]).split(" + ROUTED")[0]:
             sys.exit(f"splice: net {key} connects differently in the two DEFs")
 
     # SPLICE

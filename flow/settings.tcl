@@ -262,7 +262,7 @@ proc report_clock_tree {stage} {
 # ROUTING
 set routing_layer_adjustment 0.25   ;# share of each signal layer's tracks held back in global route
 set route_setup_margin 10.0         ;# ps kept for detailed routing
-set detail_bottom_layer M1
+set detail_bottom_layer M2          ;# router M1 wires off a pin's centre break V0.M1.AUX.3
 set detail_top_layer M7
 
 # FILL

@@ -18,11 +18,11 @@ keep = ["clock_tree", "outline", "logic", "pins", "placement"]
 except = [
   "llr_valid", "llr_ready", "llr_first", "llr_last", "llr_data*",
   "output19*", "output2000", "output2001", "output2002", "output2003", "input1811",
-  "_31574_", "_31576_", "_31619_", "_31620_",
+  "_31555_", "_31574_", "_31576_", "_31619_", "_31620_",
 ]
 reason = """revision B moves the LLR bus from the east edge to the east half of the south edge, \
-and with it the bus's 100 port buffers (output1905 to output2003, input1811); four inverters \
-beside the LLR output registers are resized and move by one site in legalization"""
+and with it the bus's 100 port buffers (output1905 to output2003, input1811); five inverters \
+beside the LLR output registers are resized and move by a site or two in legalization"""
 
 # PORT BUDGETS
 [[timing.port]]
