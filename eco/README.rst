@@ -27,7 +27,9 @@ What the ECO does
   that the base floorplan keeps free for this;
 - repairs slew and load, then setup by sizing up and buffering, then hold
   where it is missed;
-- legalizes only new, moved and resized cells, with all others locked;
+- legalizes only new, moved and resized cells, with all others locked, and
+  keeps a free site on each side of every new cell, so that the router can
+  reach its pins from M2 beside fixed neighbours;
 - removes the wires of every signal net on a changed cell and routes those
   nets again in an incremental global route;
 - stops if more than 3% of the placed cells were added or moved, and writes
@@ -36,7 +38,12 @@ What the ECO does
 The detailed route then routes only the changed nets. ``route_detail.tcl``
 reads the DEF into a scratch database, turns every other net's wires into
 special wires, which the routers treat as fixed shapes, and routes the
-listed nets. ``splice_routes.py`` copies the new wiring of exactly those
+listed nets. If a round ends with violations, the held signal nets among
+them are released, lose their wires and are routed with the listed nets in
+the next round; a held clock net stops the ECO, and so do violations after
+three rounds. The routed nets, released ones included, are written to
+``6_2_routed_nets.txt`` and the released ones to ``6_2_released_nets.txt``.
+``splice_routes.py`` copies the new wiring of exactly the routed
 nets into the ECO's DEF, and ``route_import.tcl`` makes it the routed
 database. Every other net keeps its wiring as in the base revision, clock
 nets included, so the base's extraction stays valid outside the patch. The

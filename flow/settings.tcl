@@ -146,7 +146,7 @@ set clock_wire_layer M5             ;# 19 ohm/um against the platform's 51 for c
 set clock_buffer BUFx12_ASAP7_75t_L ;# root, trunk and leaves alike
 set clock_max_skew 40.0             ;# ps, the tree and a reserve for routing
 set macro_clock_pins {clk wclk rclk}
-set hold_margin 5.0                 ;# ps
+set hold_margin 9.0                 ;# ps, of which detailed routing took 4 at the scan inputs
 set macro_hold_margin 12.0          ;# ps more at macro inputs
 set clock_hold_uncertainty 8.0      ;# ps, as the constraints give both clocks
 
