@@ -123,8 +123,9 @@ signoff: $(BUILD)/6_final.def $(BUILD)/6_final.gds $(BUILD)/6_final.v revb $(OWN
 # WORST PATHS
 # Excerpts of the last sign-off runs' timing reports, for the run records, and the flow's setup and
 # hold slack into the worst hold endpoints and two macro inputs, on both routed layouts.
-MARGIN_PINS := u_ingress.gain_hold[32]$$_DFFE_PP_/SI u_deint.u_read.field_data[50]$$_DFF_P_/SI \
-    u_deint.g_bank[7].u_bank.u_macro/raddr_in[4] u_chan_store.u_sram0.u_macro/wd_in[2]
+MARGIN_PINS := u_ingress.tone_data_q[66]$$_DFF_P_/D u_deint.u_read.read_data[49]$$_DFF_P_/SI \
+    u_ingress.gain_hold[32]$$_DFFE_PP_/SI u_deint.g_bank[7].u_bank.u_macro/raddr_in[4] \
+    u_chan_store.u_sram0.u_macro/wd_in[2]
 
 path-margin:
 	@for dir in $(BUILD) $(REVB); do \

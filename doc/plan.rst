@@ -394,7 +394,7 @@ the macros are clocked one stage early (7 to 27 ps ahead of the registers'
 mean at SS). The constraints are read again with the tree built, so that the
 port budgets count from the measured mean arrival, and timing is repaired
 for setup at SS and for hold at FF and SS. Hold repair at global route gives
-the macro inputs 12 ps more margin than the 5 ps of the rest, because their
+the macro inputs 12 ps more margin than the 9 ps of the rest, because their
 typical-only views hold at 50 ps at every corner and their paths from the
 registers are short, with over 500 ps of setup slack.
 

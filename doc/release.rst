@@ -7,13 +7,11 @@ the bus to the east half of the south edge. Both are signed off against the
 specification's locked limits in the functional and shift modes at the
 slow, typical and fast corners.
 
-Release 1.0 is commit d22d095. Every figure below comes from that commit,
-built in a clean clone with ``make signoff`` and checked by the sign-off's
-release bars for both revisions, which ended with SIGNOFF PASS and every
-planted fault caught (the release record). Its layouts are those of commit
-0cf66f9, whose runs gave the same figures. Figures that rest on the macros'
-typical-only views (timing through the macros, power, static drop) are
-estimates.
+The figures below come from the whole sign-off runs of both revisions on
+commit 4401ca7 and from the project's own checks on the same layouts. The
+release record gives the release commit and its release runs. Figures that
+rest on the macros' typical-only views (timing through the macros, power,
+static drop) are estimates.
 
 Targets and results
 -------------------
@@ -21,20 +19,20 @@ Targets and results
 =============================================  ======================  ======================  ======================
 target (limit)                                 base                    revision B              run
 =============================================  ======================  ======================  ======================
-setup, all modes and corners (>= 0)            +41.0 ps                +41.0 ps                sign-off ``slack``
-hold, all modes and corners (>= 0)             +5.3 ps                 +5.3 ps                 sign-off ``slack``
-tone inputs, SS (budget 356 / 445 ps)          +336.8 ps               +247.3 ps               sign-off, per port
-``llr_ready``, SS (budget 400 ps)              +297.8 ps               +289.0 ps               sign-off, per port
-LLR outputs, SS (budget 400 / 520 ps)          +395.8 ps               +204.6 ps               sign-off, per port
-port registers around the mean (30 ps, 5%)     10.9 / 12.6 ps          10.9 / 12.6 ps          sign-off ``clocks``
-clock skew at SS (80 ps)                       20.7 / 19.1 ps          20.7 / 19.0 ps          ``make clock-tree``
+setup, all modes and corners (>= 0)            +38.9 ps                +38.9 ps                sign-off ``slack``
+hold, all modes and corners (>= 0)             +7.6 ps                 +7.6 ps                 sign-off ``slack``
+tone inputs, SS (budget 356 / 445 ps)          +337.0 ps               +247.7 ps               sign-off, per port
+``llr_ready``, SS (budget 400 ps)              +301.3 ps               +290.8 ps               sign-off, per port
+LLR outputs, SS (budget 400 / 520 ps)          +396.4 ps               +206.8 ps               sign-off, per port
+port registers around the mean (30 ps, 5%)     10.7 / 12.8 ps          10.7 / 13.5 ps          sign-off ``clocks``
+clock skew at SS (80 ps)                       20.1 / 19.6 ps          20.1 / 20.2 ps          ``make clock-tree``
 static drop, VDD / VSS (3%)                    2.23% / 2.91%           2.23% / 2.91%           sign-off ``ir``
-power, workload at TT                          100.9 mW                101.0 mW                sign-off ``power``
+power, workload at TT                          101.0 mW                101.0 mW                sign-off ``power``
 DRC, LVS, routing (clean)                      pass                    pass                    sign-off
 die area (goal 16,500 um2)                     16,499.2 um2            16,499.2 um2            sign-off ``goals``
 tone rate (goal 4,400 Mtones/s)                4,487                   4,487                   bench ``workload``
 latency (13 demap cycles)                      12                      12                      ``make latency``
-SLVT share (28%)                               13.67%                  13.78%                  ``make slvt-share``
+SLVT share (28%)                               13.60%                  13.70%                  ``make slvt-share``
 scan: 8 chains, every flop                     4,367 flops shifted     4,367 flops shifted     ``make scan-shift``
 no unknown control output after reset          none                    none                    ``make xcheck``
 equivalence with the RTL                       proved                  proved                  sign-off ``equiv``
@@ -69,17 +67,17 @@ Open
 ----
 
 - Size. The first synthesis gave 27,733 instances and the base revision
-  places 30,316, against the first estimate of 50,000. The estimate had
+  places 30,482, against the first estimate of 50,000. The estimate had
   counted on 7,000 um2 of cells, where synthesis found 3,921 um2. The plan
   was corrected to about 32,000, and the design was neither padded nor cut.
 - Macro views. The three SRAM masters have typical-only Liberty views,
   used at every corner, and empty layouts. Timing through the macros, their
   power and the static drop are estimates, and DRC and LVS treat the macros
   as their LEF pins.
-- Hold margin. The worst hold paths keep +5.3 ps (``demap_clk``) and
-  +6.9 ps (``dec_clk``) at FF. They are scan connections with over 700 ps of
-  setup slack, so a delay cell on each would add margin at no cost in setup;
-  it was not done because they meet the flow's 5 ps margin.
+- Hold margin. The worst hold path keeps +7.6 ps at FF, from the input
+  ``tone_data[66]`` into its register against a minimum input delay of zero;
+  the worst ``dec_clk`` path, a scan connection, keeps +11.0 ps. Both have
+  over 360 ps of setup slack, so more margin would cost no setup.
 - Bump model. The static drop assumes the chip's bumps on 50 um grids, one
   for each rail, as the integration notes give them. The sign-off also adds
   the specification's macro power to the macros' own Liberty power, so the
@@ -96,8 +94,10 @@ Open
   clock arrivals. An optimistic error of about 20 ps on a single port that
   is not part of a bus would pass it.
 - DRC sample. Each sign-off run applies the DRC deck to 36 of the die's 176
-  windows, drawn anew by ``--seed``; the release record lists the draws that
-  were run.
+  windows, drawn anew by ``--seed``. Two further draws of each revision
+  passed on commit 4401ca7, after two had found a via rule broken by M1
+  wiring, since removed (the closure record); the rest of the die's windows
+  were not checked.
 - Router check. The router's own DRC check reports one end-of-line keep-out
   marker of zero height on the VSS rail of M2 at the south edge, in both
   revisions. The sign-off's DRC passes.

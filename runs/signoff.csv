@@ -1,30 +1,30 @@
 name,figure,value
 demap-base,bench_tone_rate_mtps,4487
-demap-base,cell_area_um2,4517.66
+demap-base,cell_area_um2,4531.68
 demap-base,core_area_um2,16499.2
 demap-base,die_area_um2,16499.2
 demap-base,excepted_endpoints,40
 demap-base,exceptions,7
-demap-base,hold_slack_ns,0.005343
+demap-base,hold_slack_ns,0.00761
 demap-base,max_delays_ns,0.88888
 demap-base,period_ns,0.88888
-demap-base,power_mw,100.928
-demap-base,setup_slack_ns,0.040987
+demap-base,power_mw,100.957
+demap-base,setup_slack_ns,0.038874
 demap-base,synth_cells,27719
 demap-base,timed_endpoints,20520
-demap-base,wire_length_um,172580
+demap-base,wire_length_um,172932
 demap-revb,bench_tone_rate_mtps,4487
-demap-revb,cell_area_um2,4520.37
+demap-revb,cell_area_um2,4534.39
 demap-revb,core_area_um2,16499.2
 demap-revb,die_area_um2,16499.2
-demap-revb,eco_cells_pct,0.451415
+demap-revb,eco_cells_pct,0.452237
 demap-revb,excepted_endpoints,40
 demap-revb,exceptions,7
-demap-revb,hold_slack_ns,0.005343
+demap-revb,hold_slack_ns,0.007635
 demap-revb,max_delays_ns,0.88888
 demap-revb,period_ns,0.88888
-demap-revb,power_mw,100.998
-demap-revb,setup_slack_ns,0.04099
+demap-revb,power_mw,101.03
+demap-revb,setup_slack_ns,0.038868
 demap-revb,synth_cells,27719
 demap-revb,timed_endpoints,20520
-demap-revb,wire_length_um,180390
+demap-revb,wire_length_um,180734

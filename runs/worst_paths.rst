@@ -3,8 +3,7 @@ Worst paths
 
 The tables below are excerpts of the sign-off's own timing reports, taken by
 ``make worst-paths`` (``scripts/worst_paths.py``) from the whole sign-off
-runs of both revisions on commit 0cf66f9, whose layouts the later commits
-leave unchanged. For each clock they give the worst setup path in the
+runs of both revisions on commit 4401ca7. For each clock they give the worst setup path in the
 functional mode at SS and the worst hold path at FF, and the worst path of
 the shift mode at SS and at FF. Clock arrivals are those of the launching
 and capturing register, and the stages are the largest cell delays of the
@@ -18,11 +17,11 @@ timing comes from ``make path-margin`` on the same layouts.
 Setup
 -----
 
-The worst ``demap_clk`` path is the same in both revisions. It is the E9
-stage of the joint demapper (``demap_joint``): the 18 x 9 bit product of an
-LLR and its scale, the rounding add and the saturation to 6 bits, all in one
-cycle, 23 cells deep with a full-adder chain. With the clock raised by 10%
-(808 ps) it would miss by about 40 ps. We would first split that stage and
+The worst ``demap_clk`` path is the E9 stage of a joint demapper
+(``demap_joint``) in both revisions: the 18 x 9 bit product of an LLR and its
+scale, the rounding add and the saturation to 6 bits, all in one cycle,
+26 cells deep with a full-adder chain. With the clock raised by 10%
+(808 ps) it would miss by about 42 ps. We would first split that stage and
 register the rounded products ahead of the saturation. That adds one cycle,
 and the latency of 12 demap cycles would reach the bound of 13.
 
@@ -41,16 +40,22 @@ period.
 Hold
 ----
 
-The worst hold paths at FF are scan connections: the inverted output of one
-flop wired straight to the scan input of the next in its chain, with no cell
-between them. They keep +5.3 ps (``demap_clk``) and +6.9 ps (``dec_clk``)
-at the sign-off, against the flow's 5 ps margin. The flow gives the same
-pins 733 ps and 837 ps of setup slack at SS, so margin could be added by a
-delay cell on each such scan input without spending setup.
+No hold path keeps less than 5 ps. The worst at FF, in the functional and
+the shift mode alike, is the ``demap_clk`` input ``tone_data[66]`` into its
+input register, +7.6 ps, against a minimum input delay of zero from the
+reference register's early clock arrival. Hold repair has already put two
+buffers on it, and the flow gives the same pin 367 ps of setup slack at SS
+(``make path-margin``), so more margin would cost no setup. The worst
+``dec_clk`` hold path is a scan connection, the inverted output of one flop
+wired straight to the scan input of the next in its chain: +11.0 ps in the
+base revision and +10.0 ps in revision B, with 843 ps of setup on the same
+pin in the flow.
 
 Before the closure the worst hold paths ended at macro inputs, +2.1 ps
 (base) and +2.5 ps (revision B), from a register through one inverter to a
-data or address pin with 50 ps of hold in the macros' typical-only views.
-Their setup slack was over 600 ps. Hold repair now gives the macro inputs
-12 ps more margin than the rest, and the same two pins keep 26.7 ps and
-28.8 ps of hold in the flow's timing, with 572 ps and 663 ps of setup.
+data or address pin with 50 ps of hold in the macros' typical-only views,
+with over 600 ps of setup slack. Hold repair now gives the macro inputs
+12 ps more margin than the rest, and the scan connections, which routing
+kept off M1 had left at +3.4 ps, are repaired with a 9 ps margin. In the
+flow's timing the same two macro pins now keep 31.1 ps and 33.3 ps of hold,
+and the scan input that was worst keeps 18.0 ps.
