@@ -7,9 +7,11 @@ the bus to the east half of the south edge. Both are signed off against the
 specification's locked limits in the functional and shift modes at the
 slow, typical and fast corners.
 
-The figures below come from the whole sign-off runs of both revisions on
-commit 4401ca7 and from the project's own checks on the same layouts. The
-release record gives the release commit and its release runs. Figures that
+Release 1.0 is commit 9c2bcf0. Every figure below comes from that commit,
+built in a clean clone with ``make signoff`` and checked by the sign-off's
+release bars for both revisions, which ended with SIGNOFF PASS, nothing
+open and every planted fault caught (the release record). Its layouts are
+those of commit 4401ca7, whose recorded runs gave the same figures. Figures that
 rest on the macros' typical-only views (timing through the macros, power,
 static drop) are estimates.
 

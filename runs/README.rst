@@ -145,6 +145,15 @@ rest on the macros' typical-only views are estimates.
      - 0
      - 0 router violations; drc pass
      - 4,531.7 and 4,534.4
+   * - release 1.0, clean clone, both revisions with ``--release``
+     - 9c2bcf0
+     - sign-off, SIGNOFF PASS (demap-base, demap-revb), faults caught
+     - +38.9 (sign-off, all corners)
+     - 0
+     - +7.6 ps at FF (sign-off)
+     - 0
+     - 0 router violations; drc pass
+     - 4,531.7 and 4,534.4
 
 Records
 -------

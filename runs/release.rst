@@ -1,12 +1,12 @@
 Release 1.0
 ===========
 
-Release 1.0 is commit d22d095. It was built as a new user would build it,
+Release 1.0 is commit 9c2bcf0. It was built as a new user would build it,
 following only the README: a clean clone with the locked limits beside it
 and an empty home folder, ``make signoff``, then ``make handoff`` for each
-revision, then the sign-off's release bars for each revision. The layouts
-are those of commit 0cf66f9, and every figure came out as in the records of
-that commit.
+revision, then the sign-off's release bars for each revision. Every figure
+came out as in the closure record of commit 4401ca7, whose layouts it
+holds.
 
 New user
 --------
@@ -14,58 +14,68 @@ New user
 ================================================  =======  ==========================================
 step                                              time     result
 ================================================  =======  ==========================================
-``make signoff``, first try (commit df3f124)      16 min   SIGNOFF FAIL demap-base: two faults failed
+``make signoff``, first candidate (df3f124)       16 min   SIGNOFF FAIL demap-base: two faults failed
                                                            without being planted
-``make signoff`` (commit d22d095)                 26 min   both revisions SIGNOFF PASS, own checks,
+``make signoff``, second candidate (d22d095)      26 min   both revisions SIGNOFF PASS
+release runs of d22d095                           16 min   SIGNOFF PASS; further DRC draws then
+                                                           failed (the closure record)
+``make signoff`` (9c2bcf0)                        28 min   both revisions SIGNOFF PASS, own checks,
                                                            view checks and manifests pass
 ``make handoff``                                  1 s      nothing to rebuild
 ``make handoff HANDOFF_REVISION=revb``            1 s      nothing to rebuild
-``signoff run signoff/demap.toml --release``      16 min   SIGNOFF PASS demap-base
-the same with ``-D variant=revb``                 16 min   SIGNOFF PASS demap-revb
+``signoff run signoff/demap.toml --release``      15 min   SIGNOFF PASS demap-base
+the same with ``-D variant=revb``                 15 min   SIGNOFF PASS demap-revb
 ================================================  =======  ==========================================
 
-The two release runs ran side by side at 6 threads each. The first try
-failed because two planted faults read files that only earlier runs in the
-working tree had left. The utilization fault reads the floorplan DEF that
-``make utilization`` writes after the sign-off, and the abstract fault ran
-the whole view check, which reads the port slacks of an earlier sign-off
-run. ``make signoff`` now writes the floorplan DEF before the sign-off runs,
-and the abstract fault runs the check's abstract part alone. No other step
-needed more than the README says, and the clone had no changed file after
-``make signoff``, so the committed views, scan tables and worst-path
-excerpts came out the same. The GDS, netlist and SPEF of both revisions,
-built from scratch, matched the committed manifests.
+The two release runs ran side by side at 6 threads each. The first
+candidate failed because two planted faults read files that only earlier
+runs in the working tree had left. The utilization fault reads the
+floorplan DEF that ``make utilization`` writes after the sign-off, and the
+abstract fault ran the whole view check, which reads the port slacks of an
+earlier sign-off run. ``make signoff`` now writes the floorplan DEF before
+the sign-off runs, and the abstract fault runs the check's abstract part
+alone. The second candidate passed its release runs, but two further draws
+of the DRC windows found a via rule broken by the router's M1 wires, which
+the closure then removed.
+
+No other step needed more than the README says. The clone had no changed
+file after ``make signoff``, so the committed views, scan tables and
+worst-path excerpts came out the same, and the GDS, netlist and SPEF of
+both revisions, built from scratch, matched the committed manifests.
 
 Release runs
 ------------
 
-Commit d22d095, ``signoff run signoff/demap.toml --release -j 6``::
+Commit 9c2bcf0, ``signoff run signoff/demap.toml --release -j 6``::
 
     PASS  lock         2 of 2 items passed, 0 s
     PASS  rebuilt      8 of 8 items passed, 1 s
-    PASS  slack        36 of 36 items passed, 295 s
-    PASS  drc          3 of 3 items passed, 671 s
-    PASS  ir           2 of 2 items passed, 737 s
-    PASS  mutants      2 of 2 items passed, 752 s
+    PASS  slack        36 of 36 items passed, 306 s
+    PASS  drc          3 of 3 items passed, 643 s
+    PASS  ir           2 of 2 items passed, 644 s
+    PASS  mutants      2 of 2 items passed, 717 s
     PASS  goals        2 of 2 items passed, 0 s
-    PASS  faults       12 of 12 items passed, 196 s
+    PASS  faults       12 of 12 items passed, 163 s
     PASS  record       16 of 16 items passed, 0 s
     figures: bench_tone_rate_mtps=4487 synth_cells=27719 die_area_um2=16499 core_area_um2=16499
-      cell_area_um2=4517.7 wire_length_um=1.7258e+05 power_mw=100.93 period_ns=0.88888
-      setup_slack_ns=0.040987 hold_slack_ns=0.005343 timed_endpoints=20520 exceptions=7
+      cell_area_um2=4531.7 wire_length_um=1.7293e+05 power_mw=100.96 period_ns=0.88888
+      setup_slack_ns=0.038874 hold_slack_ns=0.00761 timed_endpoints=20520 exceptions=7
       excepted_endpoints=40 max_delays_ns=0.88888
     SIGNOFF PASS demap-base: 31 passed; not applicable: frozen, antenna, levels
 
 The same with ``-D variant=revb``::
 
     PASS  lock         2 of 2 items passed, 0 s
-    PASS  rebuilt      8 of 8 items passed, 0 s
-    PASS  frozen       6 of 6 items passed, 157 s
+    PASS  rebuilt      8 of 8 items passed, 1 s
+    PASS  frozen       6 of 6 items passed, 135 s
+    PASS  slack        36 of 36 items passed, 276 s
+    PASS  drc          3 of 3 items passed, 636 s
+    PASS  mutants      2 of 2 items passed, 712 s
     PASS  goals        3 of 3 items passed, 0 s
-    PASS  faults       13 of 13 items passed, 216 s
+    PASS  faults       13 of 13 items passed, 166 s
     PASS  record       17 of 17 items passed, 0 s
-    figures: ... cell_area_um2=4520.4 wire_length_um=1.8039e+05 power_mw=101 period_ns=0.88888
-      setup_slack_ns=0.04099 hold_slack_ns=0.005343 ... eco_cells_pct=0.45142
+    figures: ... cell_area_um2=4534.4 wire_length_um=1.8073e+05 power_mw=101.03 period_ns=0.88888
+      setup_slack_ns=0.038868 hold_slack_ns=0.007635 ... eco_cells_pct=0.45224
     SIGNOFF PASS demap-revb: 32 passed; not applicable: antenna, levels
 
 Every other check passed in both runs, and nothing was open: neither
@@ -106,8 +116,9 @@ Not checked
 -----------
 
 - The DRC deck of a run covers 36 of the die's 176 windows, drawn anew by
-  ``--seed``. The release runs drew the default windows; the further draws
-  are listed below where they were run.
+  ``--seed``. The release runs drew the default windows, and ``--seed 1``
+  and ``--seed 2`` passed on the same layouts (the closure record). The
+  other windows were not checked.
 - The view check's timing part compares the views with the port slacks of
   the sign-off run before it, so it is not planted as a fault; its abstract
   part is.
