@@ -96,10 +96,10 @@ Open
   clock arrivals. An optimistic error of about 20 ps on a single port that
   is not part of a bus would pass it.
 - DRC sample. Each sign-off run applies the DRC deck to 36 of the die's 176
-  windows, drawn anew by ``--seed``. Two further draws of each revision
-  passed on commit 4401ca7, after two had found a via rule broken by M1
-  wiring, since removed (the closure record); the rest of the die's windows
-  were not checked.
+  windows, drawn anew by ``--seed``. Five further draws of each revision
+  passed on the final layouts, after two had found a via rule broken by M1
+  wiring, since removed (the closure record). How many windows the draws
+  covered together was not counted.
 - Router check. The router's own DRC check reports one end-of-line keep-out
   marker of zero height on the VSS rail of M2 at the south edge, in both
   revisions. The sign-off's DRC passes.

@@ -116,9 +116,11 @@ Not checked
 -----------
 
 - The DRC deck of a run covers 36 of the die's 176 windows, drawn anew by
-  ``--seed``. The release runs drew the default windows, and ``--seed 1``
-  and ``--seed 2`` passed on the same layouts (the closure record). The
-  other windows were not checked.
+  ``--seed``. The release runs drew the default windows. On the same
+  layouts ``--seed 1`` and ``2`` passed (the closure record), and in the
+  release clone ``--only drc`` with ``--seed 3``, ``4`` and ``5`` passed for
+  both revisions. How many of the 176 windows the six draws covered
+  together was not counted.
 - The view check's timing part compares the views with the port slacks of
   the sign-off run before it, so it is not planted as a fault; its abstract
   part is.
