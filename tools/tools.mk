@@ -102,3 +102,54 @@ $(REVB)/equiv.pass: $(EQ_DIR)/ref/ref.v $(REVB)/6_final.v $(BUILD)/1_synth.v $(E
 
 .PHONY: revb-equiv
 revb-equiv: $(REVB)/equiv.pass
+
+# REVISION C
+# The patched copy's RTL is synthesized as the base is, into a folder of its own: the sign-off's
+# equivalence check takes that netlist as revision C's resynthesized RTL. The copy is remade
+# first, and its files' contents, not their dates, decide whether synthesis runs again.
+REVC_SYNTH := build/demap_revc_synth
+REVC_SYNTH_STAMPS := $(REVC_SYNTH)/stamps
+
+$(REVC_SYNTH_STAMPS)/synth.sha: revc-source FORCE
+	@mkdir -p $(@D)
+	@{ printf '%s\n' "$(shell $(GATESYN) --version) $(SYNTH_LIBS)"; \
+	    sha256sum $(REVC_SRC)/rtl/files.f $$(sed -e 's|//.*||' $(REVC_SRC)/rtl/files.f) \
+	        $(SDC_FUNC) $(SDC_COMMON) tools/synth.tcl $(SIGNOFF_SDC_HELPER) tools/tools.mk; } | sha256sum > $@.next
+	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; echo "inputs of revision C's synthesis changed"; fi
+
+# Held at 8 threads whatever THREADS says, so that it repeats exactly.
+$(REVC_SYNTH)/1_synth.v: private override THREADS := 8
+$(REVC_SYNTH)/1_synth.v: $(REVC_SYNTH_STAMPS)/synth.sha
+	@mkdir -p $(@D)
+	rm -rf $(REVC_SYNTH)/1_synth_stages
+	$(GATESYN) tools/synth.tcl $(REVC_SRC)/rtl/files.f $(SDC_FUNC) $(REVC_SYNTH) $(THREADS) $(SYNTH_LIBS) \
+	    > $(REVC_SYNTH)/1_synth.log 2>&1 || { tail -n 30 $(REVC_SYNTH)/1_synth.log; exit 1; }
+	@! grep "Warning: \[SDC-" $(REVC_SYNTH)/1_synth.log || { echo "the constraints do not read cleanly"; exit 1; }
+	@cat $(REVC_SYNTH)/1_synth.figures
+
+.PHONY: revc-synth revc-equiv
+revc-synth: $(REVC_SYNTH)/1_synth.v
+
+# EQUIVALENCE OF REVISION C
+# The ECO netlist against the patched RTL, with the base synthesis's stages as hints, since the
+# ECO keeps every register and all logic but the negation as revision B has them.
+$(REVC_SYNTH_STAMPS)/eqcheck-ref.sha: revc-source FORCE
+	@mkdir -p $(@D)
+	@{ printf '%s\n' "$(shell $(GATESYN) --version) $(SYNTH_LIBS)"; \
+	    sha256sum $(REVC_SRC)/rtl/files.f $$(sed -e 's|//.*||' $(REVC_SRC)/rtl/files.f) tools/tools.mk; } \
+	    | sha256sum > $@.next
+	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; echo "inputs of revision C's reference changed"; fi
+
+$(REVC_SYNTH)/equiv/ref/ref.v: $(REVC_SYNTH_STAMPS)/eqcheck-ref.sha
+	@mkdir -p $(@D)
+	$(GATESYN) ref --top demap $(addprefix --lib ,$(SYNTH_LIBS)) --remove-port scan_out \
+	    --findings $(REVC_SYNTH)/equiv/ref/ref.findings -o $@ -f $(REVC_SRC)/rtl/files.f
+
+REVC_EQUIV_NETLIST ?= build/demap_revc/6_final.v
+REVC_EQUIV_DIR ?= build/demap_revc/equiv
+
+revc-equiv: $(REVC_SYNTH)/equiv/ref/ref.v $(BUILD)/1_synth.v $(EQ_JOB_FILES)
+	rm -f $(REVC_EQUIV_DIR).pass
+	EQCHECK=$(EQCHECK) tools/eqcheck/run.sh $(REVC_EQUIV_DIR) $(REVC_EQUIV_NETLIST) $(BUILD)/1_synth_stages \
+	    $(REVC_SYNTH)/equiv/ref $(THREADS) $(EQ_WALL_S) $(SYNTH_LIBS)
+	touch $(REVC_EQUIV_DIR).pass
