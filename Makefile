@@ -45,6 +45,7 @@ include flow/handoff.mk
 include eco/revb.mk
 include tests/tests.mk
 include eco/checks.mk
+include eco/revc_source.mk
 include flow/handoff_views.mk
 
 # STAGES
@@ -78,7 +79,8 @@ check-layout: $(BUILD)/4_place.def
 
 # CI
 # Each step leaves a mark when it passes; .ci/run counts the marks.
-CI_STEPS := bench place equiv early check-layout model-tests cases-check unit-verilator
+CI_STEPS := bench place equiv early check-layout model-tests cases-check unit-verilator revc-source \
+    revc-model-tests revc-cases-check revc-unit-verilator revc-bench revc-bench-unpatched
 CI_MARKS := $(BUILD)/ci
 
 ci: $(addprefix ci-,$(CI_STEPS))
