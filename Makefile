@@ -46,6 +46,7 @@ include eco/revb.mk
 include tests/tests.mk
 include eco/checks.mk
 include eco/revc_source.mk
+include eco/revc.mk
 include flow/handoff_views.mk
 
 # STAGES
@@ -97,29 +98,37 @@ ci-%:
 	@touch $(CI_MARKS)/$*.pass
 
 # PICTURE FOR THE RECORD
-runs-picture: $(BUILD)/6_final.png $(REVB)/6_final.png
+runs-picture: $(BUILD)/6_final.png $(REVB)/6_final.png $(REVC)/6_final.png
 	convert $(BUILD)/6_final.png -resize 700x -colors 64 runs/demap_final.png
 	convert $(REVB)/6_final.png -resize 700x -colors 64 runs/demap_revb_final.png
+	convert $(REVC)/6_final.png -resize 700x -colors 64 runs/demap_revc_final.png
 
 # SIGN-OFF
-# The whole run from a clean checkout: both layouts to GDS, their hand-off views (which the
-# sign-off compares with the committed ones) and the floorplan DEF that a planted fault reads, the
-# sign-off command on both revisions, then the
-# project's own checks, the views as an integrator reads them, the manifests and the worst paths.
-# Outside CI.
+# The whole run from a clean checkout: the three layouts to GDS, revision C's patched copy and its
+# synthesis, the hand-off views (which the sign-off compares with the committed ones) and the
+# floorplan DEF that a planted fault reads, the sign-off command on every revision, then the
+# project's own checks, revision C's equivalence, the views as an integrator reads them, the
+# manifests and the worst paths. Outside CI.
 
-signoff: $(BUILD)/6_final.def $(BUILD)/6_final.gds $(BUILD)/6_final.v revb $(OWN_CHECKS)/2_floorplan.def
+signoff: $(BUILD)/6_final.def $(BUILD)/6_final.gds $(BUILD)/6_final.v revb revc revc-synth $(OWN_CHECKS)/2_floorplan.def
 	$(MAKE) --no-print-directory handoff HANDOFF_REVISION=base
 	$(MAKE) --no-print-directory handoff HANDOFF_REVISION=revb
+	$(MAKE) --no-print-directory handoff HANDOFF_REVISION=revc
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D variant=revb -j $(THREADS)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D variant=revc -j $(THREADS)
 	$(MAKE) --no-print-directory own-checks-final utilization latency \
 	    SCAN_TABLE=doc/scan_chains_base.rst SCAN_REVISION="base revision"
 	$(MAKE) --no-print-directory scan-shift xcheck slvt-share clock-tree OWN_CHECKS=build/own_checks/revb \
 	    CHECK_NETLIST=$(REVB)/6_final.v CHECK_DB=$(REVB)/6_final.odb \
 	    SCAN_TABLE=doc/scan_chains_revb.rst SCAN_REVISION="revision B"
+	$(MAKE) --no-print-directory scan-shift xcheck slvt-share clock-tree OWN_CHECKS=build/own_checks/revc \
+	    CHECK_NETLIST=$(REVC)/6_final.v CHECK_DB=$(REVC)/6_final.odb \
+	    SCAN_TABLE=doc/scan_chains_revc.rst SCAN_REVISION="revision C"
+	$(MAKE) --no-print-directory revc-equiv
 	$(MAKE) --no-print-directory handoff-views-signoff handoff-views-check handoff-manifest-check HANDOFF_REVISION=base
 	$(MAKE) --no-print-directory handoff-views-signoff handoff-views-check handoff-manifest-check HANDOFF_REVISION=revb
+	$(MAKE) --no-print-directory handoff-views-signoff handoff-views-check handoff-manifest-check HANDOFF_REVISION=revc
 	$(MAKE) --no-print-directory worst-paths
 
 # WORST PATHS
@@ -130,7 +139,7 @@ MARGIN_PINS := u_ingress.tone_data_q[66]$$_DFF_P_/D u_deint.u_read.read_data[49]
     u_chan_store.u_sram0.u_macro/wd_in[2]
 
 path-margin:
-	@for dir in $(BUILD) $(REVB); do \
+	@for dir in $(BUILD) $(REVB) $(REVC); do \
 	    LAYOUT_DIR=$$dir MARGIN_PINS='$(MARGIN_PINS)' $(PNR_RUN) -log $$dir/path_margin.log scripts/path_margin.tcl \
 	        > /dev/null || { tail -n 20 $$dir/path_margin.log; exit 1; }; \
 	    grep -ah "^path_margin: " $$dir/path_margin.log | sed "s|^|$$dir |"; \
@@ -141,6 +150,8 @@ worst-paths:
 	    -o runs/worst_paths_base.rst
 	$(PYTHON) scripts/worst_paths.py build/signoff/$(DESIGN)-revb --title "Revision B" \
 	    -o runs/worst_paths_revb.rst
+	$(PYTHON) scripts/worst_paths.py build/signoff/$(DESIGN)-revc --title "Revision C" \
+	    -o runs/worst_paths_revc.rst
 
 latency:
 	$(PYTHON) tests/latency/latency.py

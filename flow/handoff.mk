@@ -4,13 +4,15 @@
 HANDOFF_REVISION ?= base
 HANDOFF_SOURCE_base := $(BUILD)
 HANDOFF_SOURCE_revb := build/$(DESIGN)_revb
+HANDOFF_SOURCE_revc := build/$(DESIGN)_revc
 HANDOFF_FUNC_SDC_base := $(SDC_FUNC)
 HANDOFF_FUNC_SDC_revb := constraints/$(DESIGN)_func_revb.sdc
+HANDOFF_FUNC_SDC_revc := constraints/$(DESIGN)_func_revb.sdc
 HANDOFF_SOURCE = $(HANDOFF_SOURCE_$(HANDOFF_REVISION))
 HANDOFF_FUNC_SDC = $(HANDOFF_FUNC_SDC_$(HANDOFF_REVISION))
 HANDOFF_SHIFT_SDC := constraints/$(DESIGN)_shift.sdc
 ifeq ($(HANDOFF_SOURCE),)
-$(error HANDOFF_REVISION is base or revb, not $(HANDOFF_REVISION))
+$(error HANDOFF_REVISION is base, revb or revc, not $(HANDOFF_REVISION))
 endif
 
 HANDOFF_DIR := build/handoff/$(HANDOFF_REVISION)
