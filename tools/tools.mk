@@ -131,8 +131,9 @@ $(REVC_SYNTH)/1_synth.v: $(REVC_SYNTH_STAMPS)/synth.sha
 revc-synth: $(REVC_SYNTH)/1_synth.v
 
 # EQUIVALENCE OF REVISION C
-# The ECO netlist against the patched RTL, with the base synthesis's stages as hints, since the
-# ECO keeps every register and all logic but the negation as revision B has them.
+# The ECO netlist against the patched RTL, with the patched RTL's own synthesis stages as hints.
+# The base synthesis's stages left the proof without an answer, since the reference's cells are
+# numbered anew once the RTL changes.
 $(REVC_SYNTH_STAMPS)/eqcheck-ref.sha: revc-source FORCE
 	@mkdir -p $(@D)
 	@{ printf '%s\n' "$(shell $(GATESYN) --version) $(SYNTH_LIBS)"; \
@@ -148,8 +149,12 @@ $(REVC_SYNTH)/equiv/ref/ref.v: $(REVC_SYNTH_STAMPS)/eqcheck-ref.sha
 REVC_EQUIV_NETLIST ?= build/demap_revc/6_final.v
 REVC_EQUIV_DIR ?= build/demap_revc/equiv
 
-revc-equiv: $(REVC_SYNTH)/equiv/ref/ref.v $(BUILD)/1_synth.v $(EQ_JOB_FILES)
+# Exit 1 is a difference, anything else but 0 no answer; both fail.
+revc-equiv: $(REVC_SYNTH)/equiv/ref/ref.v $(REVC_SYNTH)/1_synth.v $(EQ_JOB_FILES)
 	rm -f $(REVC_EQUIV_DIR).pass
-	EQCHECK=$(EQCHECK) tools/eqcheck/run.sh $(REVC_EQUIV_DIR) $(REVC_EQUIV_NETLIST) $(BUILD)/1_synth_stages \
-	    $(REVC_SYNTH)/equiv/ref $(THREADS) $(EQ_WALL_S) $(SYNTH_LIBS)
+	@status=0; EQCHECK=$(EQCHECK) tools/eqcheck/run.sh $(REVC_EQUIV_DIR) $(REVC_EQUIV_NETLIST) $(REVC_SYNTH)/1_synth_stages \
+	    $(REVC_SYNTH)/equiv/ref $(THREADS) $(EQ_WALL_S) $(SYNTH_LIBS) || status=$$?; \
+	if [ $$status -eq 1 ]; then echo "FAIL revc-equiv: $(REVC_EQUIV_NETLIST) differs from the patched RTL"; exit 1; \
+	elif [ $$status -ne 0 ]; then echo "FAIL revc-equiv: no proof for $(REVC_EQUIV_NETLIST) (status $$status)"; exit 1; fi
+	@echo "PASS revc-equiv: $(REVC_EQUIV_NETLIST) equals the patched RTL"
 	touch $(REVC_EQUIV_DIR).pass
