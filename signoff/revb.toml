@@ -1,3 +1,5 @@
+design = "design.json"
+
 [files]
 synth = "build/demap/1_synth.v"
 def = "build/demap_revb/6_final.def"
