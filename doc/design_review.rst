@@ -153,3 +153,52 @@ under the way port budgets are measured.
        clock-to-output, buffers and wire to the south edge within 455 ps,
        and the port registers' skew.
      - timing of the placed base design with revision B's budgets
+
+Revision C
+----------
+
+The plan of revision C, the negated LLRs made as an ECO on revision B's
+routed database, was read in the same way against the project as released
+in 1.0. It found three cases, and the plan was fixed. No requirement was
+eased.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - Revision C's sign-off (``-D variant=revc``) reads the unpatched RTL,
+       bench and cases. The shared configuration's ``design =
+       "design.json"`` cannot be overridden by an included file, so the
+       ``rtl`` check compares revision C's netlist with the unpatched RTL
+       (80 outputs differ), ``gatesim`` runs the unpatched bench, and bench,
+       coverage and mutants judge the wrong RTL. A bench that opens
+       ``tests/cases`` from the root still checks revision B's values.
+     - serious
+     - Each revision's configuration names its own design file. Revision
+       C's is written by make with the patched copy, and its bench reads
+       the copy's cases.
+     - revision C's whole sign-off
+   * - E2
+     - Two planted faults go uncaught in revision C's runs. The synchronizer
+       fault damages only the base and revision B DEFs, and the
+       bank-address patch edits ``rtl/``, which the copy under ``build/``
+       does not see.
+     - serious
+     - The faults' build steps cover revision C. The netlist DEF is written
+       for all three revisions, and the bank-address fault makes the copy
+       again.
+     - revision C's ``--release`` run, every fault caught
+   * - E3
+     - A planted fault on bit 0 of an LLR changes nothing, because the
+       negation keeps bit 0 (5 is 000101, -5 is 111011). The netlist stays
+       equal to the patched RTL.
+     - minor
+     - The ECO netlist fault leaves a sign bit un-negated
+       (``llr_data[6j + 5]``, here ``j = 3``, bit 23).
+     - revision C's sign-off faults: the ECO equivalence run must fail

@@ -1,11 +1,14 @@
 Integration notes
 =================
 
-The block is delivered as two revisions of one routed layout. The base
+The block is delivered as three revisions of one routed layout. The base
 revision has the LLR bus on the east edge. Revision B, for the top floorplan
 that puts the LDPC decoder below the block, has it on the east half of the
-south edge. Both come from the same RTL and the same clock tree, and only
-one of them goes into a given top.
+south edge. Revision C is revision B with every LLR negated, for a decoder
+that takes a positive LLR as favouring a zero. The base revision and
+revision B come from the same RTL, revision C from that RTL with the
+negation added, and all three share one clock tree. Only one of them goes
+into a given top.
 
 Views
 -----
@@ -19,6 +22,7 @@ revision    committed          built                    command
 ==========  =================  =======================  ======================================
 base        ``handoff/base/``  ``build/handoff/base/``  ``make handoff``
 revision B  ``handoff/revb/``  ``build/handoff/revb/``  ``make handoff HANDOFF_REVISION=revb``
+revision C  ``handoff/revc/``  ``build/handoff/revc/``  ``make handoff HANDOFF_REVISION=revc``
 ==========  =================  =======================  ======================================
 
 =========================  =========  =====================================================
@@ -44,13 +48,14 @@ file                       kept       content
 
 Revision B's views differ from the base's wherever the ECO changed the
 block. Its LLR pins are on the south edge, and its functional constraints
-carry its own budgets.
+carry its own budgets. Revision C's views are rebuilt from its own layout,
+with revision B's pins and pin places, budgets and constraints.
 
 The first line of every text view is a comment that names the make target,
 the script and the routed database that wrote it. The views are never edited
 by hand. We take them as follows:
 
-- ``make handoff-commit`` (with ``HANDOFF_REVISION=revb`` for revision B)
+- ``make handoff-commit`` (with ``HANDOFF_REVISION`` as above)
   rebuilds the views and copies the text views and the manifest into
   ``handoff/``. It is run after every change of the layout.
 - The sign-off's ``rebuilt`` check holds the committed views to those in
@@ -96,16 +101,26 @@ chain 7 on ``dec_clk``.
 Budgets
 -------
 
-=========================  ==============  ==============
-port group                 base            revision B
-=========================  ==============  ==============
+=========================  ==============  ===================
+port group                 base            revisions B and C
+=========================  ==============  ===================
 ``tone_*`` inputs          356 ps          445 ps
 ``tone_ready`` output      356 ps          356 ps
 ``llr_ready`` input        400 ps          400 ps
 ``llr_*`` outputs          400 ps          520 ps
-=========================  ==============  ==============
+=========================  ==============  ===================
 
 Inputs are driven as by a BUFx2 and outputs loaded with 10 fF.
+
+LLR sign
+--------
+
+For a top that takes revision C, the LLR sign is the only change. Each
+6-bit LLR on ``llr_data`` is the two's-complement negation of revision B's,
+as the interface note gives it. The negation is made in front of the LLR
+output register. Pins and their places, port budgets, order, handshake and
+latency are those of revision B, and the top times the block as it does
+revision B, from revision C's own views.
 
 Power
 -----
@@ -162,7 +177,8 @@ The shift run on each final netlist changes ``scan_in`` and samples
 the reset pins included, unknown, so these can be left at any value during
 shift. The scan flops have only an inverted output, and whether a chain
 returns its bits inverted at ``scan_out`` is given in the tables below. The
-sign-off run writes them from each revision's final netlist.
+sign-off run writes them from each revision's final netlist. Revision C
+adds no flop and changes no chain, so revision B's table holds for it.
 
 .. include:: scan_chains_base.rst
 

@@ -24,7 +24,8 @@ port               dir  width  edge   clock       meaning
 ``llr_first``      out  1      east   dec_clk     first beat of a codeword
 ``llr_last``       out  1      east   dec_clk     last (42nd) beat of a codeword
 ``llr_data``       out  96     east   dec_clk     16 LLRs, LLR ``j`` in bits ``6j + 5 : 6j``,
-                                                  6-bit two's complement, -31 to 31
+                                                  6-bit two's complement, -31 to 31, sign
+                                                  by revision (see LLR bus)
 ``demap_clk``      in   1      north              1.125 GHz
 ``dec_clk``        in   1      north              1.0 GHz, asynchronous to ``demap_clk``
 ``demap_rst_n``    in   1      north  async       low resets the block (see Resets)
@@ -97,6 +98,22 @@ After ``llr_ready`` has been low, up to three empty cycles can appear inside
 a codeword, within the first six cycles after it rises again.
 ``llr_ready`` may fall at any cycle, and the beat shown is then held.
 ``llr_valid`` does not wait for ``llr_ready``.
+
+The sign of an LLR depends on the revision, because the decoder of
+revision C reads the opposite convention. With ``v`` the scaled and
+saturated LLR ``sat((L * scale + 2^14) >>> 15)`` of the specification's
+Scaling and saturation section:
+
+============  ===================  ======================
+revision      LLR on ``llr_data``  a positive LLR favours
+============  ===================  ======================
+base, B       ``v``                a one
+C             ``-v``               a zero
+============  ===================  ======================
+
+Revision C's LLR is thus the two's-complement negation of revision B's for
+the same input, within -31 to 31 as before. Nothing else in the bus's
+behaviour depends on the revision.
 
 Requests that meet
 ------------------

@@ -79,7 +79,9 @@ For one axis, with ``z1, g1`` from tone ``k`` and ``z2, g2`` from tone
 
 It is 17 bits wide. The LLR of a bit is
 ``L = min M over hypotheses with the bit 0 - min M over hypotheses with the bit 1``
-(18 bits), so a positive LLR favours a one. When ``g1 = g2`` the squared
+(18 bits), so a positive LLR favours a one. Revision C sends every LLR
+negated, for a decoder in which a positive LLR favours a zero (see
+Revision C). When ``g1 = g2`` the squared
 terms are equal for all four hypotheses (``s1^2 + s2^2 = 10``), and the
 LLRs reduce to ``L(b0) = 16 (2 z1 + z2)`` and ``L(b1) = 16 (z1 - 2 z2)``,
 which is the weighted linear combination of the reference's section IV. The
@@ -370,14 +372,14 @@ covered by a placement blockage where narrower. A soft placement blockage
 buffers, and that stretch of edge has no pins. Signals route on M2 to M7
 (M1 is left to the cells), and M8 and M9 carry power.
 
-===========  ================================================  ======
-edge         pins                                              count
-===========  ================================================  ======
-west         ``tone_*``                                        85
-east         ``llr_*``                                         100
-north        clocks, resets, ``scan_*``                        21
-south        none (revision B: ``llr_*`` on the east half)     0
-===========  ================================================  ======
+===========  =================================================  ======
+edge         pins                                               count
+===========  =================================================  ======
+west         ``tone_*``                                         85
+east         ``llr_*``                                          100
+north        clocks, resets, ``scan_*``                         21
+south        none (revisions B, C: ``llr_*`` on the east half)  0
+===========  =================================================  ======
 
 Clock trees
 -----------
@@ -430,9 +432,10 @@ and 30 to 40 ps of real skew.
 Port budgets count from the mean clock arrival at the port registers
 (``at_mean_arrival``). Tone inputs get 356 ps (40% of 888.88), LLR outputs
 400 ps and ``llr_ready`` 400 ps in (40% of 1000). Revision B raises them to
-445 ps and 520 ps. ``llr_ready`` drives the load enable of the output
-register and the two-entry skid stage directly, so its fan-out sits beside
-those registers and its budget stays at 400 ps in both revisions.
+445 ps and 520 ps, and revision C keeps revision B's. ``llr_ready`` drives
+the load enable of the output register and the two-entry skid stage
+directly, so its fan-out sits beside those registers and its budget stays at
+400 ps in every revision.
 
 Revision B
 ----------
@@ -456,6 +459,62 @@ The ECO has its own sign-off configuration (``-D variant=revb``) with the
 same limits, revision B's port budgets, a ``[frozen]`` table that keeps the
 clock tree, outline, logic and the pins other than the LLR bus, and a goal
 that holds added and moved cells to 3%.
+
+Revision C
+----------
+
+The chip's LDPC decoder reads an LLR as ``ln(P(b = 0) / P(b = 1))``, in
+which a positive value favours a zero, while the block sends a positive LLR
+for a one. Revision C therefore sends every LLR negated. Each 6-bit LLR on
+``llr_data`` is the two's-complement negation of revision B's for the same
+input, ``-sat((L * scale + 2^14) >>> 15)``. The range stays -31 to 31, which
+makes the negation exact, and -32 is never produced. The negation follows
+the rounding and saturation. Swapping the minima of the two hypotheses ahead
+of them would give other values, because the rounding is not symmetric. Bit
+0 of an LLR is the same in both revisions (5 is 000101, -5 is 111011), and
+80 of the 96 bits of ``llr_data`` change.
+
+Nothing else changes. Unit and codeword order, beats, ``llr_valid``,
+``llr_first``, ``llr_last``, ``llr_ready``, latency, throughput, pins, port
+budgets, scan and clocks are those of revision B.
+
+The negation is made on ``dec_clk``, at the D input of the LLR output
+register (``u_deint.u_output.llr_data``). The skid entries and the read
+register keep revision B's values, and the value loaded into ``llr_data`` is
+negated LLR by LLR. Those paths run register to register on the 1000 ps
+decoder clock, with at least 397.9 ps of setup slack at the register inputs
+on revision B's routed layout (``make revc-path-margin``, extracted). The
+five gate levels of the negation take about 220 ps of that at SS, and they
+lengthen the hold paths. The demap side ahead of the banks is left alone,
+because it holds the critical clock (+38.9 ps worst setup at sign-off, in
+the E9 stage of the joint demapper) and feeds the macros' hold-padded
+inputs, where the negation would cost setup and move hold buffers.
+
+Revision C is an ECO on revision B's routed database. With ``x_k`` bit ``k``
+of revision B's LLR, bit 0 passes and bit ``k`` (1 to 5) becomes
+``x_k XOR (x_0 | ... | x_(k-1))``. Each LLR gets five XOR2 cells and a chain
+of four OR2 cells for the lower bits' OR. The 144 cells (80 XOR2x1 and 64
+OR2x2, RVT) are placed beside the six registers of their LLR and legalized
+with every other cell locked. The base layout has no spare cells, and the
+ECO changes the base layers as well as the metal. A metal-only change would
+have needed 80 XOR2 and 64 OR2 spare cells, or their equivalent, within reach
+of the 96 LLR output registers at the east edge (x 146 to 152 um, y 19 to
+59 um).
+
+The RTL is frozen. The change is a patch in ``eco/`` that make applies to a
+copy of the sources under ``build/revc``, covering the RTL, the reference
+model, the testbench's case paths, the generated expected cases, the model
+tests and the deinterleaver unit bench. Revision C signs off with the copy's
+RTL, bench and cases, through the design file ``build/revc/design.json`` that
+make writes with the copy. Each revision's sign-off configuration names its
+own design file.
+
+The ECO has its own sign-off configuration (``-D variant=revc``) with the
+same limits, revision B's port budgets, and a ``[frozen]`` table that keeps
+revision B's clock tree, outline, pins and placement. The logic changes and
+is not frozen. The equivalence of the ECO netlist with the patched RTL stands
+in for it. A goal holds added and moved cells to 1% of the placed cells
+(``eco_cells_pct``).
 
 RTL freeze
 ----------

@@ -1,5 +1,12 @@
+ECOs
+====
+
+Each ECO is a script on a copy of a routed database, run in a folder of its
+own, so the RTL, scripts and database that it starts from stay as they are.
+Revision B starts from the base revision and revision C from revision B.
+
 Revision B
-==========
+----------
 
 Revision B moves the LLR bus (``llr_valid``, ``llr_ready``, ``llr_first``,
 ``llr_last``, ``llr_data``) from the east edge to the east half of the south
@@ -8,11 +15,8 @@ LLR output delay to 520 ps. ``llr_ready`` keeps its 400 ps. The logic, the
 clock tree, the macros, the outline and every other pin stay as in the base
 revision, and at most 3% of the placed cells may be added or moved.
 
-The ECO is a script on a copy of the base routed database, so the base RTL,
-scripts and database stay as they are.
-
 What the ECO does
------------------
+~~~~~~~~~~~~~~~~~
 
 ``revb.tcl`` reads the copy with revision B's functional constraints and:
 
@@ -52,7 +56,7 @@ base flow's finish stage then fills and writes ``6_final.odb``, ``.def`` and
 constraints, and the GDS and picture follow.
 
 Running it
-----------
+~~~~~~~~~~
 
 ``eco/revb.mk`` holds the rules and is included by the Makefile. Every layout
 stage of the ECO runs at 8 threads whatever ``THREADS`` says, so that two runs
@@ -72,6 +76,101 @@ give the same database.
   base routed DEF.
 
 Results
--------
+~~~~~~~
 
 The figures are in the run record of revision B and in the README.
+
+Revision C
+----------
+
+Revision C negates every LLR on ``llr_data`` for a decoder that reads the
+opposite sign, at the D input of the LLR output register (the
+specification's Revision C section). The RTL, model and test changes are a
+patch, ``revc/negate_llr.patch``, that make applies to a copy of the sources
+in ``build/revc``. The README in ``revc/`` describes the patch, the copy and
+their checks. The layout ECO starts from revision B's ``6_final.odb`` and
+runs in ``build/demap_revc``.
+
+What the ECO does
+~~~~~~~~~~~~~~~~~
+
+``revc.tcl`` reads revision B's routed database with revision B's functional
+constraints and:
+
+- takes out the fillers and records the place and master of every placed
+  cell;
+- for each of the 16 LLRs, reconnects the D inputs of bits 1 to 5 of the
+  output register (``u_deint.u_output.llr_data``) to five new XOR2x1 cells,
+  fed by revision B's bit and by a chain of four new OR2x2 cells that forms
+  the OR of the lower bits. Bit 0 keeps its net. The nine cells start at the
+  mean place of the LLR's six registers;
+- marks the clock nets, their drivers and every register as dont_touch for
+  the session;
+- legalizes only the new cells, with every other cell locked and a free site
+  on each side of each new cell, as in revision B;
+- runs no repair. The database holds no global routes, so repair would judge
+  the block by placement's estimate, and the new cells sit on paths with
+  hundreds of picoseconds to spare;
+- removes the wires of every signal net on a new cell and routes those nets
+  again in an incremental global route;
+- stops if more than 1% of the placed cells were added or moved, or if any
+  cell was removed, and writes ``6_1_route_global.odb``, its DEF, the list of
+  changed nets and the place of every new cell (``6_1_added_cells.txt``).
+
+The rest is revision B's. ``route_detail.tcl`` routes the listed nets and
+releases held nets where a round ends with violations, ``splice_routes.py``
+copies their wiring into the ECO's DEF, ``route_import.tcl`` makes it the
+routed database, and the base flow's finish stage writes ``6_final.odb``,
+``.def`` and ``.v`` in ``build/demap_revc`` with revision B's functional
+constraints. The GDS and picture follow.
+
+Running it
+~~~~~~~~~~
+
+``eco/revc.mk`` holds the layout rules and ``eco/revc_source.mk`` those of
+the copy. As in revision B, every layout stage runs at 8 threads.
+
+- ``make revc`` builds the ECO from revision B's routed database to GDS and
+  picture, then runs the two checks below, the routing comparison with the
+  ECO's routed nets as the allowed list.
+- ``make revc-check-layout`` (``check_layout_revc.py``) holds the routed DEF
+  to revision B's: every pin the same in net, layer, place and shape, the 14
+  macros unchanged, and the keep-out empty.
+- ``make revc-compare-routing`` compares the routing net by net with revision
+  B's DEF (``scripts/compare_routing.py``) and fails on any changed clock net
+  and any changed net outside the ECO's list.
+- ``make revc-route-global`` stops after the global route.
+- ``make revc-synth`` synthesizes the patched RTL as the base is, into
+  ``build/demap_revc_synth``. The sign-off's equivalence check takes this
+  netlist as revision C's resynthesized RTL.
+- ``make revc-equiv`` proves the ECO netlist equal to the patched RTL, with
+  the patched RTL's synthesis stages as hints. With the base synthesis's
+  stages the proof ended without an answer, since the reference's cells are
+  numbered anew once the RTL changes.
+- ``make revc-path-margin`` gives setup at SS and hold at FF into the 96
+  output register inputs on revision B's and revision C's routed layouts,
+  with extracted parasitics.
+- ``signoff run signoff/demap.toml -D variant=revc`` signs revision C off
+  against the same limits, through the copy's ``design.json``, with revision
+  B's port budgets, a ``[frozen]`` table against revision B's routed DEF and
+  a goal of 1% of cells added or moved.
+
+Results
+~~~~~~~
+
+=================================================  ===============================
+figure                                             revision C
+=================================================  ===============================
+cells added, moved, resized, removed               144, 0, 0, 0
+added or moved, of 30,515 placed                   0.47% (goal 1%)
+nets routed again                                  262
+changed clock nets, changed nets outside the list  0, 0
+pins identical to revision B                       208 of 208
+setup slack at the output register inputs, worst   +177.4 ps (+397.9 ps in revision B)
+hold slack at the output register inputs, worst    +41.9 ps (+34.4 ps in revision B)
+=================================================  ===============================
+
+The 262 nets are the 96 register inputs, the 144 new nets and 22 held nets
+released in the detailed route. The slack figures come from ``make
+revc-path-margin``. The sign-off figures are in the run record of revision C
+and in the README.
