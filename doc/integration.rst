@@ -178,8 +178,10 @@ the reset pins included, unknown, so these can be left at any value during
 shift. The scan flops have only an inverted output, and whether a chain
 returns its bits inverted at ``scan_out`` is given in the tables below. The
 sign-off run writes them from each revision's final netlist. Revision C
-adds no flop and changes no chain, so revision B's table holds for it.
+adds no flop and changes no chain, and its table equals revision B's.
 
 .. include:: scan_chains_base.rst
 
 .. include:: scan_chains_revb.rst
+
+.. include:: scan_chains_revc.rst

@@ -28,3 +28,18 @@ demap-revb,setup_slack_ns,0.038868
 demap-revb,synth_cells,27719
 demap-revb,timed_endpoints,20520
 demap-revb,wire_length_um,180734
+demap-revc,bench_tone_rate_mtps,4487
+demap-revc,cell_area_um2,4553.99
+demap-revc,core_area_um2,16499.2
+demap-revc,die_area_um2,16499.2
+demap-revc,eco_cells_pct,0.469683
+demap-revc,excepted_endpoints,40
+demap-revc,exceptions,7
+demap-revc,hold_slack_ns,0.007635
+demap-revc,max_delays_ns,0.88888
+demap-revc,period_ns,0.88888
+demap-revc,power_mw,101.057
+demap-revc,setup_slack_ns,0.03887
+demap-revc,synth_cells,27771
+demap-revc,timed_endpoints,20520
+demap-revc,wire_length_um,181185
