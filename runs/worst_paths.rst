@@ -3,7 +3,8 @@ Worst paths
 
 The tables below are excerpts of the sign-off's own timing reports, taken by
 ``make worst-paths`` (``scripts/worst_paths.py``) from the whole sign-off
-runs of both revisions on commit 4401ca7. For each clock they give the worst setup path in the
+runs of the base revision and revision B on commit 4401ca7 and of revision
+C on commit 6e4132f. For each clock they give the worst setup path in the
 functional mode at SS and the worst hold path at FF, and the worst path of
 the shift mode at SS and at FF. Clock arrivals are those of the launching
 and capturing register, and the stages are the largest cell delays of the
@@ -13,6 +14,8 @@ timing comes from ``make path-margin`` on the same layouts.
 .. include:: worst_paths_base.rst
 
 .. include:: worst_paths_revb.rst
+
+.. include:: worst_paths_revc.rst
 
 Setup
 -----
@@ -30,7 +33,9 @@ in the deinterleaver (``issue_beat`` to ``bank_address``). In revision B it is
 the LLR output path to the south edge, which has its 520 ps budget outside
 the block. With the clock raised by 10% the first keeps about 150 ps, and the
 output budgets, being shares of the period, shrink with it, so the second
-keeps about 160 ps. Neither needs a change first. If one were needed, we
+keeps about 160 ps. In revision C it is the path from the skid stage
+through the new negation cells into the sign bit of LLR 5, +189.8 ps, which
+at 10% more clock would keep about 100 ps. None needs a change first. If one were needed, we
 would move the LLR output registers towards the south pins in revision B.
 
 The shift mode runs at 10 ns and keeps over 5.6 ns on every path. Its worst
@@ -48,7 +53,7 @@ buffers on it, and the flow gives the same pin 367 ps of setup slack at SS
 (``make path-margin``), so more margin would cost no setup. The worst
 ``dec_clk`` hold path is a scan connection, the inverted output of one flop
 wired straight to the scan input of the next in its chain: +11.0 ps in the
-base revision and +10.0 ps in revision B, with 843 ps of setup on the same
+base revision and +10.0 ps in revisions B and C, with 843 ps of setup on the same
 pin in the flow.
 
 Before the closure the worst hold paths ended at macro inputs, +2.1 ps
