@@ -1,5 +1,92 @@
+Releases
+========
+
+Release 1.1
+-----------
+
+Release 1.1 adds revision C to the two revisions of release 1.0, which stand
+as released and rebuild unchanged. Revision C sends every LLR negated, for
+an LDPC decoder that reads a positive LLR as favouring a zero. It is a
+functional ECO on revision B's routed database: 144 cells in front of the
+LLR output register, only their nets routed, revision B's pins, macros,
+clock tree and placement kept. Its RTL, model, bench and cases are a patch
+that make applies to a copy, and it signs off with that copy.
+
+Release 1.1 is commit 5c8f527. Every figure below comes from that commit,
+built in a clean clone with ``make signoff`` and checked by the release runs
+of all three revisions, which ended with SIGNOFF PASS, nothing open and
+every planted fault caught (the release record). Revision C's run record,
+these notes and the README were committed after it and change no other
+file. Figures that rest on the macros' typical-only views are estimates.
+
+Revision C against its targets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=============================================  ======================  ======================
+target (limit)                                 revision C              run
+=============================================  ======================  ======================
+setup, all modes and corners (>= 0)            +38.9 ps                sign-off ``slack``
+hold, all modes and corners (>= 0)             +7.6 ps                 sign-off ``slack``
+tone inputs, SS (budget 445 ps)                +247.7 ps               sign-off, per port
+``llr_ready``, SS (budget 400 ps)              +290.7 ps               sign-off, per port
+LLR outputs, SS (budget 520 ps)                +204.9 ps               sign-off, per port
+static drop, VDD / VSS (3%)                    2.23% / 2.91%           sign-off ``ir``
+power, workload at TT                          101.1 mW                sign-off ``power``
+DRC, LVS, routing (clean)                      pass; DRC also on       sign-off (``drc`` also
+                                               five further draws      with ``--seed 1`` to ``5``)
+cells added or moved by the ECO (1%)           0.47% (144 added)       sign-off ``goals``
+frozen tree, outline, pins, placement          unchanged               sign-off ``frozen``
+nets rerouted, clock nets among them           262, 0                  ``make revc``
+pins and macros as revision B, keep-out free   pass                    ``make revc-check-layout``
+equivalence with the patched RTL               proved                  ``make revc-equiv``;
+                                                                       sign-off ``equiv``, ``rtl``
+bench, coverage, mutants on the patched RTL    pass; 100% / 100%;      sign-off
+                                               93% / 95%
+unpatched bench on the patched RTL             fails every run         ``make revc-bench-unpatched``
+SLVT share (28%)                               13.64%                  ``make slvt-share``
+scan: 8 chains, every flop                     4,367 flops shifted     ``make scan-shift``
+no unknown control output after reset          none                    ``make xcheck``
+=============================================  ======================  ======================
+
+The ECO's run record gives the slack of the paths it joins (setup into the
+output register inputs +397.9 ps before and +177.4 ps after, hold +34.4 ps
+and +41.9 ps) and why the negation went on ``dec_clk``.
+
+Closed in 1.1
+~~~~~~~~~~~~~
+
+- Revision C's patch (RTL, model, bench case paths, generated cases, model
+  tests, deinterleaver unit bench), applied by make to a copy, whose bench,
+  model tests and case regeneration pass in CI.
+- Revision C's layout as a scripted ECO on revision B's routed database,
+  with its layout check and routing comparison against revision B.
+- Sign-off of revision C under the locked limits through the copy's design
+  file, with the record compared, and its release run with nothing open and
+  all 15 planted faults caught. The base revision and revision B signed off
+  again from the same clean clone with their committed views, manifests and
+  recorded figures unchanged.
+- Revision C's hand-off views in ``handoff/revc``, held to a fresh build,
+  with their manifest and the integrator's view check.
+
+Open in 1.1
+~~~~~~~~~~~
+
+Release 1.0's open items hold for every revision. Revision C adds these:
+
+- Metal-only. The base layout has no spare cells, so revision C changes
+  every layer. A metal-only version would have needed 80 XOR2 and 64 OR2
+  spare cells beside the LLR output registers.
+- Latency probe. The probe reads the model's bank words, which revision C's
+  model negates before the banks, so it was not run on revision C. The
+  negation adds no register.
+- Gate-level runs with revision B's cases. No run drives revision C's final
+  netlist with the unpatched bench. The unpatched bench fails on the patched
+  RTL, and the ECO equivalence run proves the netlist equal to that RTL.
+- Patch upkeep. The generated cases are hunks of the patch, so any later
+  change to revision B's model or cases must be followed by a new patch.
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 hands over both revisions of the demapper: the base revision,
 with the LLR bus on the east edge, and revision B, the I/O ECO that moves
@@ -16,7 +103,7 @@ rest on the macros' typical-only views (timing through the macros, power,
 static drop) are estimates.
 
 Targets and results
--------------------
+~~~~~~~~~~~~~~~~~~~
 
 =============================================  ======================  ======================  ======================
 target (limit)                                 base                    revision B              run
@@ -50,7 +137,7 @@ slacks are the sign-off's own at SS, read by the hand-off view check, with
 the budgets outside the block that each revision's constraints give.
 
 Closed
-------
+~~~~~~
 
 - The specification, interface, design review, RTL (frozen at commit
   37f6863), reference model, generated cases, testbench and unit benches.
@@ -66,7 +153,7 @@ Closed
   reads them.
 
 Open
-----
+~~~~
 
 - Size. The first synthesis gave 27,733 instances and the base revision
   places 30,482, against the first estimate of 50,000. The estimate had
@@ -105,7 +192,7 @@ Open
   revisions. The sign-off's DRC passes.
 
 Rebuilding the views
---------------------
+~~~~~~~~~~~~~~~~~~~~
 
 Every view is rebuilt from the committed files with the installed tools:
 

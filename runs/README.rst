@@ -173,6 +173,17 @@ rest on the macros' typical-only views are estimates.
      - 0
      - 0 router violations; drc pass
      - 4,554.0
+   * - release 1.1, clean clone, three revisions with ``--release``
+     - 5c8f527
+     - sign-off, SIGNOFF PASS (demap-base, demap-revb, demap-revc), faults
+       caught
+     - +38.9 (sign-off, all corners)
+     - 0
+     - +7.6 ps at FF (sign-off)
+     - 0
+     - 0 router violations; drc pass (revision C also on ``--seed 1`` to
+       ``5``)
+     - 4,531.7, 4,534.4 and 4,554.0
 
 Records
 -------
@@ -186,8 +197,8 @@ Records
 - ``revb_eco.rst``: revision B's ECO and its first sign-off.
 - ``closure.rst``: the locked outline, the hold margin at the macro inputs,
   revision B routed on its own nets, its layout check and the ECO's size.
-- ``release.rst``: release 1.0 built as a new user would, and its release
-  runs with the planted faults.
+- ``release.rst``: releases 1.0 and 1.1 built as a new user would, and
+  their release runs with the planted faults.
 - ``revc_eco.rst``: revision C's functional ECO on revision B's routed
   database, where the negation went and why, and its sign-off.
 - ``worst_paths.rst``: the worst setup, hold and shift paths of the

@@ -1,5 +1,68 @@
+Releases
+========
+
+Release 1.1
+-----------
+
+Release 1.1 is commit 5c8f527. It was built as for release 1.0: a clean
+clone with the locked limits beside it and an empty home folder, ``make
+signoff``, then ``make handoff`` for each revision, then the sign-off's
+release bars for each of the three revisions. The README of that commit
+still gave release 1.0's commands. Revision C's took the same form with
+``-D variant=revc`` and ``HANDOFF_REVISION=revc``, which the README now
+gives.
+
+================================================  =======  ==========================================
+step                                              time     result
+================================================  =======  ==========================================
+``make signoff`` (5c8f527)                        47 min   all three revisions SIGNOFF PASS, own
+                                                           checks, revision C's equivalence, view
+                                                           checks and manifests pass
+``make handoff`` for each revision                1 s      nothing to rebuild
+``signoff run signoff/demap.toml --release``      23 min   SIGNOFF PASS demap-base, 12 of 12 faults
+the same with ``-D variant=revb``                 22 min   SIGNOFF PASS demap-revb, 13 of 13 faults
+the same with ``-D variant=revc``                 23 min   SIGNOFF PASS demap-revc, 15 of 15 faults
+================================================  =======  ==========================================
+
+The three release runs ran side by side at 5 threads each, each with its
+own ``--out``. The clone had no changed file after ``make signoff``: the
+committed views of all three revisions, the scan tables and the worst-path
+excerpts came out the same, the GDS, netlist and SPEF of every revision
+matched the committed manifests, and the base revision and revision B gave
+the figures of release 1.0 with their record compared. Revision C's runs
+caught the write-pointer synchronizer fault, whose netlist DEF is now
+written for every revision, and the bank-address fault, whose build remakes
+the patched copy, as well as its own five faults.
+
+Commit 5c8f527, ``signoff run signoff/demap.toml -D variant=revc --release
+-j 5``::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  rebuilt      8 of 8 items passed, 1 s
+    PASS  frozen       4 of 4 items passed, 166 s
+    PASS  slack        36 of 36 items passed, 318 s
+    PASS  equiv        6 of 6 items passed, 341 s
+    PASS  bench        14 of 14 items passed, 694 s
+    PASS  rtl          7 of 7 items passed, 835 s
+    PASS  drc          3 of 3 items passed, 886 s
+    PASS  mutants      2 of 2 items passed, 987 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  faults       15 of 15 items passed, 390 s
+    PASS  record       17 of 17 items passed, 0 s
+    figures: bench_tone_rate_mtps=4487 synth_cells=27771 die_area_um2=16499 core_area_um2=16499
+      cell_area_um2=4554 wire_length_um=1.8119e+05 power_mw=101.06 period_ns=0.88888
+      setup_slack_ns=0.03887 hold_slack_ns=0.007635 timed_endpoints=20520 exceptions=7
+      excepted_endpoints=40 max_delays_ns=0.88888 eco_cells_pct=0.46968
+    SIGNOFF PASS demap-revc: 32 passed; not applicable: antenna, levels
+
+The base run ended ``SIGNOFF PASS demap-base: 31 passed; not applicable:
+frozen, antenna, levels`` and revision B's ``SIGNOFF PASS demap-revb: 32
+passed; not applicable: antenna, levels``, with the figures of release 1.0.
+Five further DRC draws of revision C (``--only drc --seed 1`` to ``5``, on
+the working tree's layout, which the manifest shows equal) passed.
+
 Release 1.0
-===========
+-----------
 
 Release 1.0 is commit 9c2bcf0. It was built as a new user would build it,
 following only the README: a clean clone with the locked limits beside it
@@ -9,7 +72,7 @@ came out as in the closure record of commit 4401ca7, whose layouts it
 holds.
 
 New user
---------
+~~~~~~~~
 
 ================================================  =======  ==========================================
 step                                              time     result
@@ -44,7 +107,7 @@ worst-path excerpts came out the same, and the GDS, netlist and SPEF of
 both revisions, built from scratch, matched the committed manifests.
 
 Release runs
-------------
+~~~~~~~~~~~~
 
 Commit 9c2bcf0, ``signoff run signoff/demap.toml --release -j 6``::
 
@@ -84,7 +147,7 @@ the base revision, which freezes nothing, ``antenna`` has no rules in the
 kit, and ``levels`` has no hardened block to compare.
 
 Planted faults
---------------
+~~~~~~~~~~~~~~
 
 Every planted fault turned its item from passing to failing. The base run
 planted 12 and revision B's 13: the ten of both revisions, the two
@@ -113,7 +176,7 @@ base netlist as revision B's            ``make handoff-manifest-check``        r
 ======================================  =====================================  =========================
 
 Not checked
------------
+~~~~~~~~~~~
 
 - The DRC deck of a run covers 36 of the die's 176 windows, drawn anew by
   ``--seed``. The release runs drew the default windows. On the same
