@@ -17,18 +17,25 @@ set_dont_use [list *x1p*_ASAP7* *xp*_ASAP7* \
     DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* SDF*]
 
 # RTL
+# A file list holds file names and +define+NAME lines; the speed grade's list
+# selects its pipeline by a define.
 set sources {}
+set defines {}
 set channel [open $file_list]
 foreach line [split [read $channel] "\n"] {
     set line [string trim $line]
     if {$line eq "" || [string match "//*" $line]} continue
+    if {[regexp {^\+define\+([A-Za-z_][A-Za-z0-9_]*)$} $line -> name]} {
+        lappend defines -define $name=1
+        continue
+    }
     if {[string match {[-+]*} $line]} {
-        error "$file_list: only file names are understood, not $line"
+        error "$file_list: only file names and +define+NAME are understood, not $line"
     }
     lappend sources $line
 }
 close $channel
-read_rtl -top demap $sources
+read_rtl -top demap {*}$defines $sources
 
 # REGISTERS
 # Registers keep their names, polarity and number until the outline is frozen,
