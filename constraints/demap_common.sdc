@@ -49,9 +49,9 @@ set_output_delay {*}$dec_outside -max [expr {$scan_budget_share * $dec_period}] 
 set_output_delay {*}$dec_outside -min 0.0 [get_ports {scan_out[7]}]
 
 # CROSSINGS
-# One demap period bounds every asynchronous path in both modes. It keeps the
-# skew between the bits of a Gray pointer under one sampling period.
-set crossing_bound 888.88
+# Each mode's file sets crossing_bound: one demap period of the functional
+# clock bounds every asynchronous path in both modes. It keeps the skew between
+# the bits of a Gray pointer under one sampling period.
 
 # RESETS
 # The reset pins are asynchronous and go straight into the first stage of

@@ -14,4 +14,8 @@ set llr_input_budget 400.0
 set llr_output_budget 520.0
 set scan_budget_share 0.4
 
+# CROSSINGS
+# The maximum delay of every asynchronous path: one functional demap period.
+set crossing_bound 888.88
+
 source [file join [file dirname [info script]] demap_common.sdc]

@@ -12,4 +12,8 @@ set llr_input_budget [expr {0.4 * $dec_period}]
 set llr_output_budget [expr {0.4 * $dec_period}]
 set scan_budget_share 0.4
 
+# CROSSINGS
+# The maximum delay of every asynchronous path: one functional demap period.
+set crossing_bound 888.88
+
 source [file join [file dirname [info script]] demap_common.sdc]

@@ -1,0 +1,21 @@
+# The 1.25 GHz speed grade of revision B, scan shift mode.
+# MODE
+set scan_enable 1
+
+# PERIODS
+set demap_period 10000.0
+set dec_period 10000.0
+
+# PORT BUDGETS
+set tone_input_budget [expr {0.4 * $demap_period}]
+set tone_output_budget [expr {0.4 * $demap_period}]
+set llr_input_budget [expr {0.4 * $dec_period}]
+set llr_output_budget [expr {0.4 * $dec_period}]
+set scan_budget_share 0.4
+
+# CROSSINGS
+# The maximum delay of every asynchronous path: one functional demap period
+# of the speed grade, as in its functional mode.
+set crossing_bound 800.0
+
+source [file join [file dirname [info script]] demap_common.sdc]
