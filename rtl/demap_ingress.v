@@ -31,7 +31,7 @@ module demap_ingress (
     output wire         pair_qpsk,
     output wire [7:0]   pair_scale,
 
-    output wire         unit_valid,         // E9
+    output wire         unit_valid,         // E9, E10 in the 1.25 GHz speed grade
     output wire         unit_start,
     output wire [7:0]   unit_keep,
 
@@ -404,6 +404,21 @@ module demap_ingress (
     assign {pair_write, pair_bypass_load, pair_fetch, pair_second} = pair_control_pipe[31:24];
     assign {pair_write_address, pair_bypass_select, pair_rotate, pair_qpsk, pair_scale} = pair_data_pipe[75:57];
 
+`ifdef DEMAP_SPEED_1250
+    // TAGS, E2 TO E10
+    // The speed grade's demappers end at E10, and the tags with them.
+    reg  [89:0] unit_pipe;
+    wire [9:0] unit_e1 = {data_e1, start_e1, keep_e1};
+
+    always @(posedge clk) begin
+        if (rst)
+            unit_pipe <= 90'd0;
+        else
+            unit_pipe <= {unit_pipe[79:0], unit_e1};
+    end
+
+    assign {unit_valid, unit_start, unit_keep} = unit_pipe[89:80];
+`else
     // TAGS, E2 TO E9
     reg  [79:0] unit_pipe;
     wire [9:0] unit_e1 = {data_e1, start_e1, keep_e1};
@@ -416,5 +431,6 @@ module demap_ingress (
     end
 
     assign {unit_valid, unit_start, unit_keep} = unit_pipe[79:70];
+`endif
 
 endmodule

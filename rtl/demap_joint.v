@@ -1,4 +1,6 @@
 // Joint two-tone demapper of one lane: max-log LLRs of a tone pair, scaled to six bits.
+// The 1.25 GHz speed grade (DEMAP_SPEED_1250) splits E9: the rounded products are registered at
+// E9 and saturated at E10.
 module demap_joint (
   input         clk,
   input         rst,
@@ -31,7 +33,20 @@ module demap_joint (
     end
   end
 
+`ifdef DEMAP_SPEED_1250
+  reg valid_e10;
+
+  always @(posedge clk) begin
+    if (rst)
+      valid_e10 <= 1'b0;
+    else
+      valid_e10 <= valid_e9;
+  end
+
+  assign out_valid = valid_e10;
+`else
   assign out_valid = valid_e9;
+`endif
 
   // STAGE CLOCKS
   wire clk_e7;
@@ -58,6 +73,17 @@ module demap_joint (
     .test_enable(scan_en),
     .gclk       (clk_e9)
   );
+
+`ifdef DEMAP_SPEED_1250
+  wire clk_e10;
+
+  demap_clock_gate u_gate_e10 (
+    .clk        (clk),
+    .enable     (valid_e9),
+    .test_enable(scan_en),
+    .gclk       (clk_e10)
+  );
+`endif
 
   // E7 METRICS
   // M = g1 s1^2 + g2 s2^2 - 8 (z1 s1 + z2 s2) with s1 = 2 x0 + x1, s2 = x0 - 2 x1.
@@ -172,6 +198,35 @@ module demap_joint (
   wire signed [10:0] shifted_2 = scaled_2[25:15];
   wire signed [10:0] shifted_3 = scaled_3[25:15];
 
+`ifdef DEMAP_SPEED_1250
+  // E9 ends at the rounded products; the saturation below is E10.
+  reg signed [10:0] shifted_0_e9;
+  reg signed [10:0] shifted_1_e9;
+  reg signed [10:0] shifted_2_e9;
+  reg signed [10:0] shifted_3_e9;
+
+  always @(posedge clk_e9) begin
+    shifted_0_e9 <= shifted_0;
+    shifted_1_e9 <= shifted_1;
+    shifted_2_e9 <= shifted_2;
+    shifted_3_e9 <= shifted_3;
+  end
+
+  // E10 SATURATION
+  // Limits of -31 and 31 (6'd33 is -31).
+  wire [5:0] unit_0 = (shifted_0_e9 > 11'sd31) ? 6'd31 : (shifted_0_e9 < -11'sd31) ? 6'd33 : shifted_0_e9[5:0];
+  wire [5:0] unit_1 = (shifted_1_e9 > 11'sd31) ? 6'd31 : (shifted_1_e9 < -11'sd31) ? 6'd33 : shifted_1_e9[5:0];
+  wire [5:0] unit_2 = (shifted_2_e9 > 11'sd31) ? 6'd31 : (shifted_2_e9 < -11'sd31) ? 6'd33 : shifted_2_e9[5:0];
+  wire [5:0] unit_3 = (shifted_3_e9 > 11'sd31) ? 6'd31 : (shifted_3_e9 < -11'sd31) ? 6'd33 : shifted_3_e9[5:0];
+
+  reg [23:0] units_e10;
+
+  always @(posedge clk_e10) begin
+    units_e10 <= {unit_3, unit_2, unit_1, unit_0};
+  end
+
+  assign out_units = units_e10;
+`else
   // Limits of -31 and 31 (6'd33 is -31).
   wire [5:0] unit_0 = (shifted_0 > 11'sd31) ? 6'd31 : (shifted_0 < -11'sd31) ? 6'd33 : shifted_0[5:0];
   wire [5:0] unit_1 = (shifted_1 > 11'sd31) ? 6'd31 : (shifted_1 < -11'sd31) ? 6'd33 : shifted_1[5:0];
@@ -185,5 +240,6 @@ module demap_joint (
   end
 
   assign out_units = units_e9;
+`endif
 
 endmodule
