@@ -18,7 +18,8 @@ SIGNOFF_SDC_HELPER := /opt/signoff/sdc.tcl
 
 # SOURCES
 RTL_LIST := rtl/files.f
-RTL_FILES = $(shell sed -e 's|//.*||' $(RTL_LIST) 2>/dev/null)
+# A list may hold +define+NAME lines, which are not files.
+RTL_FILES = $(shell sed -e 's|//.*||' -e '/^[-+]/d' $(RTL_LIST) 2>/dev/null)
 SDC_FUNC := constraints/demap_func.sdc
 SDC_COMMON := constraints/demap_common.sdc
 
@@ -48,6 +49,7 @@ include eco/checks.mk
 include eco/revc_source.mk
 include eco/revc.mk
 include flow/handoff_views.mk
+include flow/speed_1250.mk
 
 # STAGES
 synth: $(BUILD)/1_synth.v
@@ -153,5 +155,9 @@ worst-paths:
 	$(PYTHON) scripts/worst_paths.py build/signoff/$(DESIGN)-revc --title "Revision C" \
 	    -o runs/worst_paths_revc.rst
 
+# The probe runs the RTL of the file list at the period given.
+LATENCY_PERIOD_NS ?= 0.8889
+LATENCY_BUILD ?= build/tb/latency
+
 latency:
-	$(PYTHON) tests/latency/latency.py
+	$(PYTHON) tests/latency/latency.py --files $(RTL_LIST) --period-ns $(LATENCY_PERIOD_NS) --build $(LATENCY_BUILD)

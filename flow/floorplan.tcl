@@ -26,9 +26,19 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_area [expr {($cell_area + $macro_area) / $start_utilization}]
-set core_width [snap_near [expr {sqrt($aspect_ratio * $core_area)}] $site_width]
-set core_height [snap_near [expr {$core_width / $aspect_ratio}] $row_height]
+# A variant that keeps an earlier outline gives it as fixed_core, and its start utilization is
+# then what the netlist fills of it.
+if {[info exists fixed_core]} {
+  lassign $fixed_core core_width core_height
+  if {abs($core_width - [snap_near $core_width $site_width]) > 1e-6 ||
+      abs($core_height - [snap_near $core_height $row_height]) > 1e-6} {
+    error "floorplan: fixed core $fixed_core is off the site grid"
+  }
+} else {
+  set core_area [expr {($cell_area + $macro_area) / $start_utilization}]
+  set core_width [snap_near [expr {sqrt($aspect_ratio * $core_area)}] $site_width]
+  set core_height [snap_near [expr {$core_width / $aspect_ratio}] $row_height]
+}
 puts [format "floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, utilization %.2f%%" \
   $cell_area $macro_area $core_width $core_height \
   [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
@@ -142,9 +152,12 @@ put_macro [lindex $chan_macros 3] $chan_x1 0 R0
 # Revision B band: rows along the east half of the south edge, up to the keep-out, kept free for
 # the buffers of the LLR bus that revision B moves there. The blockage is soft: its rows keep their
 # taps, which check_placement refuses under a partial one (DPL-9532), and later buffers may use it.
-set revb [odb::dbBlockage_create $block \
-  {*}[box_dbu [list [expr {$core_width / 2}] 0 [lindex $keepout 0] $keepout_size]]]
-$revb setSoft
+# A variant laid out with revision B's pins from the start needs no band.
+if {![info exists pin_view]} {
+  set revb [odb::dbBlockage_create $block \
+    {*}[box_dbu [list [expr {$core_width / 2}] 0 [lindex $keepout 0] $keepout_size]]]
+  $revb setSoft
+}
 
 # CHANNELS
 # A gap under the channel width beside a macro or the keep-out gets no tapped rows: block it.
@@ -291,6 +304,32 @@ pin_at demap_clk north $middle
 pin_at scan_en north [expr {$middle + 1.5}]
 pin_at dec_rst_n north [expr {$middle + 3.0}]
 pin_at dec_clk north [expr {$bank_west_x + $bank_width + $bank_channel / 2}]
+
+# A variant that keeps an earlier revision's pins reads every signal pin's layer and shape from that
+# revision's abstract view, in the same outline.
+if {[info exists pin_view]} {
+  set view [open $pin_view]
+  set text [read $view]
+  close $view
+  if {![regexp {SIZE ([0-9.]+) BY ([0-9.]+) ;} $text -> view_width view_height] ||
+      abs($view_width - $core_width) > 1e-6 || abs($view_height - $core_height) > 1e-6} {
+    error "floorplan: $pin_view is not a view of a $core_width x $core_height um outline"
+  }
+  set view_pins [regexp -all -inline {PIN (\S+)\s+DIRECTION \S+ ;\s+USE SIGNAL ;\s+PORT\s+LAYER (\S+) ;\s+RECT\s+(\S+) (\S+) (\S+) (\S+) ;\s+END} $text]
+  set placed_from_view 0
+  foreach {match name layer x0 y0 x1 y1} $view_pins {
+    if {[$block findBTerm $name] eq "NULL"} { error "floorplan: $pin_view has pin $name, which the netlist lacks" }
+    place_pin -pin_name $name -layer $layer -location [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]] \
+      -pin_size [list [expr {$x1 - $x0}] [expr {$y1 - $y0}]]
+    incr placed_from_view
+  }
+  set signal_ports 0
+  foreach bterm [$block getBTerms] { if {[$bterm getSigType] eq "SIGNAL"} { incr signal_ports } }
+  if {$placed_from_view != $signal_ports} {
+    error "floorplan: $pin_view places $placed_from_view of $signal_ports signal pins"
+  }
+  puts "floorplan: $placed_from_view pins as in $pin_view"
+}
 
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] eq "SIGNAL" && [$bterm getFirstPinPlacementStatus] eq "NONE"} {

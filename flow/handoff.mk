@@ -5,14 +5,20 @@ HANDOFF_REVISION ?= base
 HANDOFF_SOURCE_base := $(BUILD)
 HANDOFF_SOURCE_revb := build/$(DESIGN)_revb
 HANDOFF_SOURCE_revc := build/$(DESIGN)_revc
-HANDOFF_FUNC_SDC_base := $(SDC_FUNC)
+HANDOFF_SOURCE_1250 := build/$(DESIGN)_1250
+HANDOFF_FUNC_SDC_base := constraints/$(DESIGN)_func.sdc
 HANDOFF_FUNC_SDC_revb := constraints/$(DESIGN)_func_revb.sdc
 HANDOFF_FUNC_SDC_revc := constraints/$(DESIGN)_func_revb.sdc
+HANDOFF_FUNC_SDC_1250 := constraints/$(DESIGN)_func_1250.sdc
+HANDOFF_SHIFT_SDC_base := constraints/$(DESIGN)_shift.sdc
+HANDOFF_SHIFT_SDC_revb := constraints/$(DESIGN)_shift.sdc
+HANDOFF_SHIFT_SDC_revc := constraints/$(DESIGN)_shift.sdc
+HANDOFF_SHIFT_SDC_1250 := constraints/$(DESIGN)_shift_1250.sdc
 HANDOFF_SOURCE = $(HANDOFF_SOURCE_$(HANDOFF_REVISION))
 HANDOFF_FUNC_SDC = $(HANDOFF_FUNC_SDC_$(HANDOFF_REVISION))
-HANDOFF_SHIFT_SDC := constraints/$(DESIGN)_shift.sdc
+HANDOFF_SHIFT_SDC = $(HANDOFF_SHIFT_SDC_$(HANDOFF_REVISION))
 ifeq ($(HANDOFF_SOURCE),)
-$(error HANDOFF_REVISION is base, revb or revc, not $(HANDOFF_REVISION))
+$(error HANDOFF_REVISION is base, revb, revc or 1250, not $(HANDOFF_REVISION))
 endif
 
 HANDOFF_DIR := build/handoff/$(HANDOFF_REVISION)

@@ -2,8 +2,11 @@
 # One Tcl script a stage, each reading the database of the stage before it
 # from $(BUILD) and writing its own there. The scripts find their inputs by
 # these variables and take their settings from flow/settings.tcl.
-LAYOUT_ENV = LAYOUT_DIR=$(BUILD) LAYOUT_NETLIST=$(BUILD)/1_synth.v LAYOUT_SDC=$(SDC_FUNC) LAYOUT_THREADS=$(THREADS)
-LAYOUT_COMMON := flow/settings.tcl flow/layout.mk $(SDC_FUNC) $(SDC_COMMON) $(SIGNOFF_SDC_HELPER)
+# A variant's settings file (LAYOUT_VARIANT) is read after flow/settings.tcl.
+LAYOUT_VARIANT ?=
+LAYOUT_ENV = LAYOUT_DIR=$(BUILD) LAYOUT_NETLIST=$(BUILD)/1_synth.v LAYOUT_SDC=$(SDC_FUNC) LAYOUT_THREADS=$(THREADS) \
+    LAYOUT_VARIANT=$(LAYOUT_VARIANT)
+LAYOUT_COMMON := flow/settings.tcl flow/layout.mk $(SDC_FUNC) $(SDC_COMMON) $(SIGNOFF_SDC_HELPER) $(LAYOUT_VARIANT)
 OPENROAD ?= openroad
 
 # $(call layout_stage,SCRIPT,LOG) runs a stage, shows the tail of its log if

@@ -269,3 +269,8 @@ set detail_top_layer M7
 # Each flavour's fillers, since a gap takes the flavour of its neighbours.
 set fill_cells {}
 foreach vt $vt_tags { lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }
+
+# VARIANT
+# A variant of the layout (the 1.25 GHz speed grade) adds or overrides settings from its own file.
+set variant_settings [setting_from_env LAYOUT_VARIANT ""]
+if {$variant_settings ne ""} { source $variant_settings }

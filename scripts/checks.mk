@@ -40,8 +40,11 @@ $(OWN_CHECKS)/2_floorplan.def: $(BUILD)/2_floorplan.odb scripts/write_def.tcl
 	DEF_SOURCE=$< DEF_OUT=$@ CHECK_THREADS=$(CHECK_THREADS) $(PNR_RUN) -log $(OWN_CHECKS)/2_floorplan_def.log \
 	    scripts/write_def.tcl > /dev/null || { tail -n 20 $(OWN_CHECKS)/2_floorplan_def.log; exit 1; }
 
+# A variant in a fixed outline gives it as UTILIZATION_ARGS = --outline WIDTH HEIGHT.
+UTILIZATION_ARGS ?=
+
 utilization: $(OWN_CHECKS)/2_floorplan.def $(BUILD)/1_synth.v scripts/utilization.py
-	$(PYTHON) scripts/utilization.py $(OWN_CHECKS)/2_floorplan.def $(BUILD)/1_synth.v
+	$(PYTHON) scripts/utilization.py $(OWN_CHECKS)/2_floorplan.def $(BUILD)/1_synth.v $(UTILIZATION_ARGS)
 
 # CLOCK TREE
 # One session a corner; the target fails if either corner fails.

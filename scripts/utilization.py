@@ -40,6 +40,9 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file")
     parser.add_argument("synth_netlist")
+    parser.add_argument("--outline", nargs=2, type=float, metavar=("WIDTH", "HEIGHT"),
+                        help="a variant laid out in a fixed outline: the core must be this one (um), and the "
+                             "start utilization is stated, not held to the target")
     args = parser.parse_args()
     for path in (args.def_file, args.synth_netlist):
         if not os.path.isfile(path):
@@ -78,6 +81,13 @@ def main():
           f"{len(components) - macros - physical} logic cells")
     print(f"FIGURE start_utilization_pct {utilization:.2f}")
     print(f"FIGURE def_instances {len(components)}")
+    if args.outline:
+        width, height = args.outline
+        if abs((x1 - x0) - width) > 1e-3 or abs((y1 - y0) - height) > 1e-3:
+            fail(f"core {x1 - x0:.3f} x {y1 - y0:.3f} um, not the fixed outline {width:.3f} x {height:.3f} um")
+        print(f"PASS utilization: {utilization:.2f}% at start in the fixed outline {width:.3f} x {height:.3f} um "
+              f"(stated; the {TARGET_PCT:g}% target sizes only a core that the netlist decides)")
+        return
     if abs(utilization - TARGET_PCT) > TOLERANCE_PCT:
         fail(f"{utilization:.2f}% at start, not within {TOLERANCE_PCT:g} point of {TARGET_PCT:g}%")
     print(f"PASS utilization: {utilization:.2f}% at start, within {TOLERANCE_PCT:g} point of {TARGET_PCT:g}%")

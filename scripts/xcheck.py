@@ -16,12 +16,16 @@ def fail(message):
 
 
 def rtl_sources(file_list):
+    """The files of a list and its +define+NAME lines, which the simulator takes as they are."""
     sources = []
+    defines = []
     for line in open(file_list):
         line = re.sub(r"//.*", "", line).strip()
-        if line:
+        if re.fullmatch(r"\+define\+\w+", line):
+            defines.append(line)
+        elif line:
             sources.append(line)
-    return sources
+    return sources, defines
 
 
 def main():
@@ -41,9 +45,10 @@ def main():
         fail(f"no macro models match {args.macros}")
     if args.netlist:
         design = [args.netlist]
+        defines = []
         label = args.netlist
     else:
-        design = rtl_sources(args.rtl)
+        design, defines = rtl_sources(args.rtl)
         label = "RTL of " + args.rtl
     missing = [path for path in design if not os.path.isfile(path)]
     if missing:
@@ -56,7 +61,7 @@ def main():
         fail(str(error))
     log_path = os.path.join(args.out, "xcheck.log")
     with open(log_path, "w") as log:
-        result = subprocess.run(command + ["xcheck_tb", bench] + design + macros + models,
+        result = subprocess.run(command + ["xcheck_tb", bench] + defines + design + macros + models,
                                 stdout=log, stderr=subprocess.STDOUT)
     lines = open(log_path).read().splitlines()
     for line in lines:

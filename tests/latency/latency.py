@@ -15,7 +15,7 @@ import generate  # noqa: E402
 
 BOUND = 13
 CASES = ["workload", "sqpsk"]
-BUILD = ROOT / "build" / "tb" / "latency"
+BUILD = ROOT / "build" / "tb" / "latency"  # --build gives another
 CLOCK_GATE = "platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
 
 
@@ -35,9 +35,8 @@ def source_files(file_list):
         if not path.is_absolute() and not (ROOT / path).exists():
             path = listed.parent / path
         arguments.append(str(ROOT / path))
-    if not file_list:
-        arguments += sorted(glob.glob(str(ROOT / "tb" / "macros" / "*.v")))
-        arguments.append(os.path.join(os.environ["FLOW_HOME"], CLOCK_GATE))
+    arguments += sorted(glob.glob(str(ROOT / "tb" / "macros" / "*.v")))
+    arguments.append(os.path.join(os.environ["FLOW_HOME"], CLOCK_GATE))
     return arguments + [str(ROOT / "tb" / "demap_tb.sv"), str(ROOT / "tests" / "latency" / "latency_tb.sv")]
 
 
@@ -135,11 +134,16 @@ def last_symbol_units(latencies, case):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--files", help="file list of the design, default rtl/files.f with the macro models")
+    parser.add_argument("--files", help="file list of the design (file names and +define+NAME lines), "
+                        "default rtl/files.f; the macro models and the clock gate's model are added")
+    parser.add_argument("--build", help="build folder of the probe, default build/tb/latency")
     parser.add_argument("--log", nargs=2, action="append", metavar=("CASE", "LOG"),
                         help="analyse an existing probe log instead of simulating")
     parser.add_argument("--period-ns", default="0.8889")
     arguments = parser.parse_args()
+    if arguments.build:
+        global BUILD
+        BUILD = pathlib.Path(arguments.build).resolve()
 
     if arguments.log:
         logs = [(case, pathlib.Path(path)) for case, path in arguments.log]

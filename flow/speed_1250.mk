@@ -1,0 +1,15 @@
+# THE 1.25 GHZ SPEED GRADE
+# Revision B's function at a demap clock of 800 ps, laid out afresh in revision B's outline and
+# pins by the same flow as the base revision: `make speed-TARGET` makes TARGET in the speed grade's
+# build folder, from its file list (the define that splits E9), its constraints and its layout
+# settings. speed-place, speed-final, speed-gds, speed-equiv and speed-latency are the usual ones.
+SPEED := build/demap_1250
+SPEED_VARS := BUILD=$(SPEED) RTL_LIST=rtl/files_1250.f SDC_FUNC=constraints/demap_func_1250.sdc \
+    LAYOUT_VARIANT=flow/settings_1250.tcl LATENCY_PERIOD_NS=0.8 LATENCY_BUILD=$(SPEED)/latency \
+    OWN_CHECKS=build/own_checks/1250 UTILIZATION_ARGS="--outline 152.01 108.54"
+
+# SPEED_MAKE_ARGS reaches the inner make, which takes no -o from the outer one.
+SPEED_MAKE_ARGS ?=
+
+speed-%:
+	$(MAKE) --no-print-directory $* $(SPEED_VARS) $(SPEED_MAKE_ARGS)
