@@ -23,7 +23,7 @@ RTL_FILES = $(shell sed -e 's|//.*||' -e '/^[-+]/d' $(RTL_LIST) 2>/dev/null)
 SDC_FUNC := constraints/demap_func.sdc
 SDC_COMMON := constraints/demap_common.sdc
 
-.PHONY: revb handoff signoff latency worst-paths path-margin runs-picture unit bench-four-state all synth place equiv equiv-synth early early-synth bench check-layout ci ci-steps FORCE
+.PHONY: bench-1250 revb handoff signoff latency worst-paths path-margin runs-picture unit bench-four-state all synth place equiv equiv-synth early early-synth bench check-layout ci ci-steps FORCE
 all: place
 
 # CONTENT STAMPS
@@ -76,6 +76,10 @@ BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 bench:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) --only $(BENCH_CHECKS) --out $(BUILD)/bench
 
+# The speed grade's lock, design and bench checks.
+bench-1250:
+	$(SIGNOFF) run signoff/demap_1250.toml -j $(THREADS) --only lock,design,bench --out $(SPEED)/bench
+
 LAYOUT_CHECK_ARGS ?= $(BUILD)/4_place.def
 check-layout: $(BUILD)/4_place.def
 	$(PYTHON) flow/check_layout.py $(LAYOUT_CHECK_ARGS)
@@ -83,7 +87,8 @@ check-layout: $(BUILD)/4_place.def
 # CI
 # Each step leaves a mark when it passes; .ci/run counts the marks.
 CI_STEPS := bench place equiv early check-layout model-tests cases-check unit-verilator revc-source \
-    revc-model-tests revc-cases-check revc-unit-verilator revc-bench revc-bench-unpatched
+    revc-model-tests revc-cases-check revc-unit-verilator revc-bench revc-bench-unpatched \
+    bench-1250 speed-place-global speed-latency
 CI_MARKS := $(BUILD)/ci
 
 ci: $(addprefix ci-,$(CI_STEPS))

@@ -13,3 +13,13 @@ SPEED_MAKE_ARGS ?=
 
 speed-%:
 	$(MAKE) --no-print-directory $* $(SPEED_VARS) $(SPEED_MAKE_ARGS)
+
+# LAYOUT CHECK
+# The speed grade's DEF against revision B's routed DEF: outline, every pin and the keep-out as
+# revision B's, the macros listed. The DEFs are no prerequisites, so that the check never starts a
+# layout run; a missing one fails it.
+SPEED_LAYOUT_DEF ?= $(SPEED)/6_final.def
+
+.PHONY: check-layout-1250
+check-layout-1250:
+	$(PYTHON) flow/check_layout_1250.py $(REVB)/6_final.def $(SPEED_LAYOUT_DEF)

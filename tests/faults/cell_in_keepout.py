@@ -12,6 +12,7 @@ def main():
     parser = argparse.ArgumentParser(description="Moves one placed cell into the keep-out at the "
                                                  "southeast corner of a DEF, in place.")
     parser.add_argument("def_file")
+    parser.add_argument("--cell", default=CELL, help=f"the cell to move, default {CELL}")
     args = parser.parse_args()
 
     text = open(args.def_file).read()
@@ -22,13 +23,13 @@ def main():
     x = x1 - round(KEEPOUT_UM / 2 * units)
     rows = round(KEEPOUT_UM / 2 / ROW_HEIGHT_UM)
     y = y0 + rows * round(ROW_HEIGHT_UM * units)
-    pattern = r"^(\s*- " + re.escape(CELL) + r" \S+ \+ PLACED \( )-?\d+ -?\d+( \) )\S+"
+    pattern = r"^(\s*- " + re.escape(args.cell) + r" \S+ \+ PLACED \( )-?\d+ -?\d+( \) )\S+"
     text, count = re.subn(pattern, rf"\g<1>{x} {y}\g<2>N", text, count=1, flags=re.M)
     if count != 1:
-        sys.exit(f"cell_in_keepout: no placed cell {CELL} in {args.def_file}")
+        sys.exit(f"cell_in_keepout: no placed cell {args.cell} in {args.def_file}")
     with open(args.def_file, "w") as out:
         out.write(text)
-    print(f"cell_in_keepout: {CELL} moved to ({x / units:g}, {y / units:g}) um in {args.def_file}")
+    print(f"cell_in_keepout: {args.cell} moved to ({x / units:g}, {y / units:g}) um in {args.def_file}")
 
 
 if __name__ == "__main__":

@@ -8,9 +8,12 @@ FAULT_LOGS := build/faults
 # SYNTHESIZED NETLIST AS EVERY REVISION'S LAYOUT
 # The crossings check reads only the netlist's structure, so the synthesized netlist serves in
 # place of a routed layout. Every revision's DEF is written, since the fault runs in each.
+# The speed grade's fault names only its own DEF in FAULT_DEFS.
+FAULT_DEFS ?= $(BUILD)/6_final.def $(REVB)/6_final.def build/demap_revc/6_final.def
+
 fault-netlist-def: $(BUILD)/1_synth.v tests/faults/netlist_def.tcl
 	@mkdir -p $(FAULT_LOGS)
-	LAYOUT_DIR=$(BUILD) LAYOUT_THREADS=$(THREADS) FAULT_DEFS="$(BUILD)/6_final.def $(REVB)/6_final.def build/demap_revc/6_final.def" \
+	LAYOUT_DIR=$(BUILD) LAYOUT_THREADS=$(THREADS) FAULT_DEFS="$(FAULT_DEFS)" \
 	    $(PNR_RUN) -log $(FAULT_LOGS)/netlist_def.log tests/faults/netlist_def.tcl > /dev/null \
 	    || { tail -n 20 $(FAULT_LOGS)/netlist_def.log; exit 1; }
 	@grep -ah "^netlist_def: " $(FAULT_LOGS)/netlist_def.log
