@@ -152,12 +152,12 @@ put_macro [lindex $chan_macros 3] $chan_x1 0 R0
 # Revision B band: rows along the east half of the south edge, up to the keep-out, kept free for
 # the buffers of the LLR bus that revision B moves there. The blockage is soft: its rows keep their
 # taps, which check_placement refuses under a partial one (DPL-9532), and later buffers may use it.
-# A variant laid out with revision B's pins from the start needs no band.
-if {![info exists pin_view]} {
-  set revb [odb::dbBlockage_create $block \
-    {*}[box_dbu [list [expr {$core_width / 2}] 0 [lindex $keepout 0] $keepout_size]]]
-  $revb setSoft
-}
+# The speed grade keeps the band as revision B has it: revision B's LLR pins are there from the
+# start, and the band keeps the LLR registers and the logic off the rows furthest from the ground
+# bumps.
+set revb [odb::dbBlockage_create $block \
+  {*}[box_dbu [list [expr {$core_width / 2}] 0 [lindex $keepout 0] $keepout_size]]]
+$revb setSoft
 
 # CHANNELS
 # A gap under the channel width beside a macro or the keep-out gets no tapped rows: block it.

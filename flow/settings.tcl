@@ -97,6 +97,18 @@ set bank_channel $channel_min       ;# slot, mask and crossbar ends between bank
 set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
 
+# POWER GRID
+# Core straps a layer: width, spacing, pitch and offset in um. The M9 straps are the block's supply
+# pins. The macros' own grid keeps the core straps this far from each macro.
+set pdn_straps {
+  M5 {0.12 0.072 5.4 0.3}
+  M6 {0.288 0.096 5.4 0.513}
+  M7 {0.544 0.544 10.8 2.7}
+  M8 {2.0 1.2 10.8 2.7}
+  M9 {2.0 1.2 10.8 2.7}
+}
+set pdn_macro_halo 2.0
+
 # PINS
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
