@@ -106,24 +106,29 @@ ci-%:
 
 # PICTURE FOR THE RECORD
 runs-picture: $(BUILD)/6_final.png $(REVB)/6_final.png $(REVC)/6_final.png
+	$(MAKE) --no-print-directory speed-picture-final
 	convert $(BUILD)/6_final.png -resize 700x -colors 64 runs/demap_final.png
 	convert $(REVB)/6_final.png -resize 700x -colors 64 runs/demap_revb_final.png
 	convert $(REVC)/6_final.png -resize 700x -colors 64 runs/demap_revc_final.png
+	convert $(SPEED)/6_final.png -resize 700x -colors 64 runs/demap_1250_final.png
 
 # SIGN-OFF
-# The whole run from a clean checkout: the three layouts to GDS, revision C's patched copy and its
-# synthesis, the hand-off views (which the sign-off compares with the committed ones) and the
-# floorplan DEF that a planted fault reads, the sign-off command on every revision, then the
-# project's own checks, revision C's equivalence, the views as an integrator reads them, the
-# manifests and the worst paths. Outside CI.
+# The whole run from a clean checkout: the three layouts of 1.125 GHz and the speed grade's to GDS,
+# revision C's patched copy and its synthesis, the hand-off views (which the sign-off compares with
+# the committed ones) and the floorplan DEFs that planted faults read, the sign-off command on
+# every revision and the speed grade, then the project's own checks, revision C's equivalence, the
+# views as an integrator reads them, the manifests and the worst paths. Outside CI.
 
 signoff: $(BUILD)/6_final.def $(BUILD)/6_final.gds $(BUILD)/6_final.v revb revc revc-synth $(OWN_CHECKS)/2_floorplan.def
 	$(MAKE) --no-print-directory handoff HANDOFF_REVISION=base
 	$(MAKE) --no-print-directory handoff HANDOFF_REVISION=revb
 	$(MAKE) --no-print-directory handoff HANDOFF_REVISION=revc
+	$(MAKE) --no-print-directory speed-gds speed-final speed-build/own_checks/1250/2_floorplan.def
+	$(MAKE) --no-print-directory handoff HANDOFF_REVISION=1250
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D variant=revb -j $(THREADS)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D variant=revc -j $(THREADS)
+	$(SIGNOFF) run signoff/demap_1250.toml -j $(THREADS)
 	$(MAKE) --no-print-directory own-checks-final utilization latency \
 	    SCAN_TABLE=doc/scan_chains_base.rst SCAN_REVISION="base revision"
 	$(MAKE) --no-print-directory scan-shift xcheck slvt-share clock-tree OWN_CHECKS=build/own_checks/revb \
@@ -132,10 +137,14 @@ signoff: $(BUILD)/6_final.def $(BUILD)/6_final.gds $(BUILD)/6_final.v revb revc 
 	$(MAKE) --no-print-directory scan-shift xcheck slvt-share clock-tree OWN_CHECKS=build/own_checks/revc \
 	    CHECK_NETLIST=$(REVC)/6_final.v CHECK_DB=$(REVC)/6_final.odb \
 	    SCAN_TABLE=doc/scan_chains_revc.rst SCAN_REVISION="revision C"
+	$(MAKE) --no-print-directory speed-own-checks-final speed-utilization speed-latency speed-xcheck-rtl \
+	    SCAN_TABLE=doc/scan_chains_1250.rst SCAN_REVISION="1.25 GHz speed grade"
+	$(MAKE) --no-print-directory check-layout-1250
 	$(MAKE) --no-print-directory revc-equiv
 	$(MAKE) --no-print-directory handoff-views-signoff handoff-views-check handoff-manifest-check HANDOFF_REVISION=base
 	$(MAKE) --no-print-directory handoff-views-signoff handoff-views-check handoff-manifest-check HANDOFF_REVISION=revb
 	$(MAKE) --no-print-directory handoff-views-signoff handoff-views-check handoff-manifest-check HANDOFF_REVISION=revc
+	$(MAKE) --no-print-directory handoff-views-signoff handoff-views-check handoff-manifest-check HANDOFF_REVISION=1250
 	$(MAKE) --no-print-directory worst-paths
 
 # WORST PATHS
@@ -159,6 +168,8 @@ worst-paths:
 	    -o runs/worst_paths_revb.rst
 	$(PYTHON) scripts/worst_paths.py build/signoff/$(DESIGN)-revc --title "Revision C" \
 	    -o runs/worst_paths_revc.rst
+	$(PYTHON) scripts/worst_paths.py build/signoff/$(DESIGN)-1250 --title "1.25 GHz speed grade" \
+	    -o runs/worst_paths_1250.rst
 
 # The probe runs the RTL of the file list at the period given.
 LATENCY_PERIOD_NS ?= 0.8889

@@ -23,3 +23,14 @@ SPEED_LAYOUT_DEF ?= $(SPEED)/6_final.def
 .PHONY: check-layout-1250
 check-layout-1250:
 	$(PYTHON) flow/check_layout_1250.py $(REVB)/6_final.def $(SPEED_LAYOUT_DEF)
+
+# REVISION B AT 800 PS
+# Revision B's routed layout timed with the speed grade's constraints: which registers the faster
+# clock breaks before anything is changed. Endpoints within 150 ps of failing, grouped by register.
+.PHONY: revb-at-800
+revb-at-800:
+	LAYOUT_DIR=$(REVB) LAYOUT_SDC=constraints/demap_func_1250.sdc LAYOUT_THREADS=$(THREADS) ENDPOINT_LIMIT=150 \
+	    ENDPOINT_OUT=$(REVB)/endpoints_800.txt $(PNR_RUN) -log $(REVB)/endpoints_800.log scripts/endpoint_slack.tcl \
+	    > /dev/null || { tail -n 20 $(REVB)/endpoints_800.log; exit 1; }
+	@grep -ah "^endpoint_slack: " $(REVB)/endpoints_800.log
+	$(PYTHON) scripts/endpoint_groups.py $(REVB)/endpoints_800.txt
