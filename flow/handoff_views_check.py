@@ -20,12 +20,17 @@ import statistics
 import sys
 
 # TOLERANCES
-# Implied minus signed-off slack, in ps. The view may be optimistic by up to 25 ps, because the
+# Implied minus signed-off slack, in ps. The view may be optimistic by up to 27 ps, because the
 # sign-off counts max checks from the reference register's late clock arrival and min checks from
-# its early one, 14 to 17 ps either side of the mean at SS, which the view cannot hold, and the
-# clock-to-output arcs carry no derate. The view was at most 4.4 ps pessimistic on the base
-# revision (interpolation at the constraints' slew and load, the output nets' wire), so 8 ps there.
-OPTIMISM_LIMIT = 25.0
+# its early one, which the view cannot hold, and neither the clock-to-output arcs nor the inputs'
+# hold arcs carry the derates. At SS the reference register's early arrival lies 14 to 17 ps below
+# the mean on the 1.125 GHz revisions and 18.1 ps below it on the speed grade, whose reference sits
+# behind a clock gate on a 218.5 ps tree; the largest optimism measured was 22.8 ps (base), 23.2 ps
+# (revisions B and C) and 25.8 ps (speed grade, hold of tone_data[67], whose path the sign-off
+# derates at both ends). The limit was 25 ps until the speed grade. The view was at most 4.4 ps
+# pessimistic on the base revision (interpolation at the constraints' slew and load, the output
+# nets' wire), 6.9 ps on the speed grade, so 8 ps there.
+OPTIMISM_LIMIT = 27.0
 PESSIMISM_LIMIT = 8.0
 # The bits of one bus share the reference register and the kind of path, so each bit stays within
 # 10 ps of the bus's median. What spreads them is the two extractions: the hand-off's parasitics
