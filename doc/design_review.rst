@@ -202,3 +202,82 @@ eased.
      - The ECO netlist fault leaves a sign bit un-negated
        (``llr_data[6j + 5]``, here ``j = 3``, bit 23).
      - revision C's sign-off faults: the ECO equivalence run must fail
+
+Speed grade
+-----------
+
+The plan of the 1.25 GHz speed grade, a fresh layout of revision B's
+function at 800 ps in revision B's outline and pins, was read against the
+project as released in 1.1. It found six cases, and the plan was fixed
+before any of it was built. No requirement was eased.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - The shift mode's constraints source the common file, which sets the
+       crossing bound to 888.88 ps for the reset pins and both Gray
+       pointers in every mode. The speed grade's limit of 0.8 ns is the
+       longest ``set_max_delay`` of any mode, so its ``sdc`` check would
+       fail in shift by 88.9 ps, and editing the common file would change
+       the released shift views.
+     - serious
+     - Each mode's file sets the bound. The released files keep 888.88 ps;
+       the speed grade's functional and shift files use 800 ps.
+     - the speed grade's sign-off (``sdc``, ``exceptions``); the released
+       revisions' ``[[rebuilt]]`` views and manifests after a rebuild
+   * - G2
+     - The floorplan script sizes the die from the netlist at 48%. The
+       split's 190 flops would give a die over the 16,500 um2 goal, with
+       the keep-out and every pin off revision B's.
+     - serious
+     - The speed grade's settings give revision B's outline; its start
+       utilization is stated in that outline (49.12%), and its utilization
+       fault moves the outline by one site. The floorplan places every
+       signal pin from revision B's abstract view.
+     - the speed grade's layout check (``make check-layout-1250``), its
+       ``goals`` (die area) and its utilization check
+   * - G3
+     - Port budgets as shares of 800 ps would be kinder than the top's
+       wires allow: 50% would give the tone inputs 400 ps of outside delay
+       against revision B's 445 ps, and 40% would give ``tone_ready``
+       320 ps against 356 ps.
+     - serious
+     - The limits give the budgets in ns: tone inputs 445 ps,
+       ``tone_ready`` 356 ps, LLR outputs 520 ps, ``llr_ready`` 400 ps, and
+       the speed grade's functional constraints use them.
+     - the speed grade's ``slack`` per port
+   * - G4
+     - ``unit_valid``, ``unit_start`` and ``unit_keep`` travel on a fixed
+       E1 to E9 delay line in ingress. A split of the demapper alone would
+       write the units one cycle after their tags.
+     - minor
+     - The tag delay line grows by the same stage (E2 to E10); the write
+       pointer, timed from the units' valid, follows.
+     - the speed grade's bench (10 runs at 0.8 ns) and latency probe
+       (13 demap cycles)
+   * - G5
+     - Synthesis, the latency probe and the four-state run read
+       ``rtl/files.f``, which takes no define.
+     - minor
+     - ``rtl/files_1250.f`` carries ``+define+DEMAP_SPEED_1250``;
+       synthesis, the equivalence reference, the latency probe and the
+       four-state reset run read it for the speed grade.
+     - the speed grade's ``rtl`` and ``equiv`` checks, ``make
+       speed-latency`` and ``make speed-xcheck-rtl``
+   * - G6
+     - A ``--release`` run admits no open item, while the plan let a target
+       missed after three attempts stand in ``signoff/pending``.
+     - minor
+     - Such a release run would end SIGNOFF OPEN on that item alone, and
+       the README and release notes would say that the speed grade is not
+       signed off. No target was missed: the static drop, the likeliest
+       case, was met on the second grid (2.90%), and ``signoff/pending``
+       stays empty.
+     - the speed grade's ``--release`` run

@@ -189,32 +189,78 @@ Pipeline and latency
 Stages are numbered by the demap clock edge after the edge ``E0`` that
 accepts a beat into the input registers.
 
-=====  ===================================================================
-edge   action
-=====  ===================================================================
-E0     beat into the input registers, channel-store read issued with the
+The 1.25 GHz speed grade (see `Speed grade`_) splits E9 in two, and every
+later edge moves by one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 80
+
+   * - 1.125 GHz
+     - 1.25 GHz
+     - action
+   * - E0
+     - E0
+     - beat into the input registers, channel-store read issued with the
        data group count as address (a read is issued every cycle in the
        data state, so no pin reaches the macro)
-E1     lane register: tone and channel word
-E2     products ``hI rI``, ``hQ rQ``, ``hI rQ``, ``hQ rI``, ``hI^2``,
+   * - E1
+     - E1
+     - lane register: tone and channel word
+   * - E2
+     - E2
+     - products ``hI rI``, ``hQ rQ``, ``hI rQ``, ``hQ rI``, ``hI^2``,
        ``hQ^2``
-E3     ``p``, ``m``, rounded to ``pr``, ``mr``
-E4     ``pr w``, ``mr w``
-E5     ``z``, ``g`` rounded and saturated; pair-buffer read issued for a
+   * - E3
+     - E3
+     - ``p``, ``m``, rounded to ``pr``, ``mr``
+   * - E4
+     - E4
+     - ``pr w``, ``mr w``
+   * - E5
+     - E5
+     - ``z``, ``g`` rounded and saturated; pair-buffer read issued for a
        second-half beat
-E6     alignment register: partner products selected and rotated; a
+   * - E6
+     - E6
+     - alignment register: partner products selected and rotated; a
        first-half beat's products written to the pair buffer
-E7     metrics
-E8     minima, LLRs before scaling (SQPSK selected here)
-E9     scaled and saturated LLRs
-E10    write crossbar register: bank, word, mask and data for each unit
-E11    bank write edge
-=====  ===================================================================
+   * - E7
+     - E7
+     - metrics
+   * - E8
+     - E8
+     - minima, LLRs before scaling (SQPSK selected here)
+   * - E9
+     - E9
+     - 1.125 GHz: scaled and saturated LLRs. 1.25 GHz: scaled and rounded
+       LLRs (11 bits each), before saturation
+   * - (none)
+     - E10
+     - 1.25 GHz: saturated LLRs
+   * - E10
+     - E11
+     - write crossbar register: bank, word, mask and data for each unit
+   * - E11
+     - E12
+     - bank write edge
+   * - E12
+     - E13
+     - write pointer moves, one demap cycle after the bank write edge of a
+       slot's last unit
+   * - 12
+     - 13
+     - stages from accept to bank write (E0 to the bank write edge,
+       inclusive), bound 13
+   * - 10.7 ns
+     - 10.4 ns
+     - the same in time (12 x 888.88 ps, 13 x 800 ps)
 
 A second tone accepted at E0 is in its bank at E11: 12 stages counted as
 the plan counts them (E0 to E11 inclusive), against the bound of 13. No
 stage waits for another beat, and no partial group is held back. MRC and
-demap take 7 of the 8 stages allowed.
+demap take 7 of the 8 stages allowed. The speed grade takes the one stage
+that the bound leaves: 13 stages, MRC and demap 8 of 8.
 
 The latency script reads the RTL simulation and reports, for every
 second-half tone, the count of demap edges from its accepting edge to the
@@ -515,6 +561,77 @@ revision B's clock tree, outline, pins and placement. The logic changes and
 is not frozen. The equivalence of the ECO netlist with the patched RTL stands
 in for it. A goal holds added and moved cells to 1% of the placed cells
 (``eco_cells_pct``).
+
+Speed grade
+-----------
+
+The 1.25 GHz speed grade is a derivative of revision B for the chip's faster
+bin: ``demap_clk`` at 800 ps (5.0 G tones/s at four lanes), ``dec_clk`` at
+1000 ps, scan shift at 10 ns. Its function is revision B's: the LLR sign,
+the bench, the cases and the model are revision B's, and only the pipeline
+depth changes. It keeps revision B's outline (152.01 x 108.54 um), the
+southeast keep-out, every pin of revision B (signal and supply shapes alike)
+and revision B's port budgets in ps, since the top's wires do not get faster
+with the clock: tone inputs 445 ps (56% of 800 ps), ``tone_ready`` 356 ps,
+LLR outputs 520 ps and ``llr_ready`` 400 ps. The uncertainties, corners,
+derates, skew targets, SLVT limit, layers, the 3% drop and the latency
+bound of 13 demap cycles are those of the 1.125 GHz block. The macro power
+that the sign-off adds is scaled by the clock ratio: 1.78 mW for each
+256x32 and 128x64 macro, 1.34 mW for each bank.
+
+RTL. The define ``DEMAP_SPEED_1250`` selects the speed grade. Without it
+the RTL elaborates as before, and the released revisions' netlists are
+unchanged. With it:
+
+- E9 of each joint demapper registers the four rounded products
+  (``shifted_*_e9``, 11 bits each) and E10 saturates them into
+  ``units_e10``. Each stage has its own clock gate, enabled by the valid
+  bit of the stage before, as E7 to E9 have.
+- The unit tags (``unit_valid``, ``unit_start``, ``unit_keep``) come from
+  a fixed delay line in ingress, not from the demappers, so that line
+  grows by the same stage (E2 to E10, 90 bits).
+- The deinterleaver takes the units one edge later, so every edge from its
+  input on moves by one: the write crossbar register is E11, the bank write
+  E12. The write pointer is timed from the units' valid
+  (``codeword_end`` one edge after the last unit is taken, then
+  ``codeword_written``), so it moves at E13, still one demap cycle after
+  the bank write edge of the slot's last unit. The read side and the
+  decoder clock do not change.
+- Slot credits count from the tone accepted at E0, so the deeper pipeline
+  changes no credit rule.
+
+``rtl/files_1250.f`` (the file list with ``+define+DEMAP_SPEED_1250``) is
+what synthesis, the equivalence reference, the latency probe and the
+four-state reset run read for the speed grade, and the design file
+``design_1250.json`` gives the sign-off the same define and a 0.8 ns clock.
+Every other path that 800 ps breaks is fixed within its stage, by synthesis
+at 800 ps, placement, sizing and threshold voltage, never by another cycle.
+
+Constraints. Each mode's file sets the crossing bound. The released
+revisions' files keep 888.88 ps; the speed grade's functional and shift
+files (``constraints/demap_func_1250.sdc``, ``demap_shift_1250.sdc``) use
+800 ps, the longest ``set_max_delay`` that its limits allow.
+
+Layout. A fresh layout of the speed grade's synthesis, by the same scripts
+as the base revision, with ``flow/settings_1250.tcl`` read after the common
+settings (``make speed-TARGET``). It gives the outline as revision B's
+instead of sizing it from the netlist at 48%, which would give a larger
+die past the 16,500 um2 goal and move every pin. Its start utilization in
+that outline is stated, not held to 48%. The floorplan places every signal
+pin from revision B's abstract view, so the LLR bus starts on the south
+edge. The macros stand where revision B has them, and revision B's band
+along the south edge stays, since it keeps the LLR registers and logic off
+the rows furthest from the ground bumps.
+
+Power grid. With revision B's grid the speed grade's ground drop was 3.8%
+against 3%: a clock buffer on the top row of the pocket between the west
+pair macro and the southwest channel macro sat 5 um along the rails from
+the nearest M5 strap, and the MRC rows of lane 2 west of that macro read 19
+to 21 mV. The speed grade's M5 and M7 straps stand at half revision B's
+pitch (2.7 and 5.4 um), and the macros' grids keep the core straps 1 um from
+each macro instead of 2. M6 keeps its pitch, because its straps end at the
+west and east edges as supply pin shapes, which must stay revision B's. M8
+is at its largest width, and the M9 straps are the supply pins.
 
 RTL freeze
 ----------

@@ -1,4 +1,18 @@
 name,figure,value
+demap-1250,bench_tone_rate_mtps,4986
+demap-1250,cell_area_um2,4701.38
+demap-1250,core_area_um2,16499.2
+demap-1250,die_area_um2,16499.2
+demap-1250,excepted_endpoints,40
+demap-1250,exceptions,7
+demap-1250,hold_slack_ns,0.007611
+demap-1250,max_delays_ns,0.8
+demap-1250,period_ns,0.8
+demap-1250,power_mw,110.173
+demap-1250,setup_slack_ns,0.025039
+demap-1250,synth_cells,29145
+demap-1250,timed_endpoints,21288
+demap-1250,wire_length_um,181699
 demap-base,bench_tone_rate_mtps,4487
 demap-base,cell_area_um2,4531.68
 demap-base,core_area_um2,16499.2
