@@ -123,7 +123,7 @@ signoff: $(BUILD)/6_final.def $(BUILD)/6_final.gds $(BUILD)/6_final.v revb revc 
 	$(MAKE) --no-print-directory handoff HANDOFF_REVISION=base
 	$(MAKE) --no-print-directory handoff HANDOFF_REVISION=revb
 	$(MAKE) --no-print-directory handoff HANDOFF_REVISION=revc
-	$(MAKE) --no-print-directory speed-gds speed-final speed-build/own_checks/1250/2_floorplan.def
+	$(MAKE) --no-print-directory speed-gds speed-final speed-floorplan-def
 	$(MAKE) --no-print-directory handoff HANDOFF_REVISION=1250
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D variant=revb -j $(THREADS)

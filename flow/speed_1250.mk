@@ -14,6 +14,12 @@ SPEED_MAKE_ARGS ?=
 speed-%:
 	$(MAKE) --no-print-directory $* $(SPEED_VARS) $(SPEED_MAKE_ARGS)
 
+# The floorplan DEF of the utilization check, by name: a pattern rule matches a target with a
+# folder in it by its file name alone.
+.PHONY: speed-floorplan-def
+speed-floorplan-def:
+	$(MAKE) --no-print-directory build/own_checks/1250/2_floorplan.def $(SPEED_VARS) $(SPEED_MAKE_ARGS)
+
 # LAYOUT CHECK
 # The speed grade's DEF against revision B's routed DEF: outline, every pin and the keep-out as
 # revision B's, the macros listed. The DEFs are no prerequisites, so that the check never starts a
