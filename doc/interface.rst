@@ -26,7 +26,7 @@ port               dir  width  edge   clock       meaning
 ``llr_data``       out  96     east   dec_clk     16 LLRs, LLR ``j`` in bits ``6j + 5 : 6j``,
                                                   6-bit two's complement, -31 to 31, sign
                                                   by revision (see LLR bus)
-``demap_clk``      in   1      north              1.125 GHz
+``demap_clk``      in   1      north              1.125 GHz; 1.25 GHz in the speed grade
 ``dec_clk``        in   1      north              1.0 GHz, asynchronous to ``demap_clk``
 ``demap_rst_n``    in   1      north  async       low resets the block (see Resets)
 ``dec_rst_n``      in   1      north  async       low resets the block (see Resets)

@@ -1,6 +1,99 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 adds the 1.25 GHz speed grade to the three revisions of
+releases 1.0 and 1.1, which stand as released and rebuild byte for byte.
+The speed grade is revision B's function at an 800 ps demap clock for the
+chip's faster bin: the joint demappers' E9 stage split in two under a
+define, synthesized at 800 ps and laid out afresh in revision B's outline,
+with every pin of revision B, revision B's port budgets in ps and a finer
+power grid. It signs off under its own locked limits
+(``signoff/demap_1250.toml``).
+
+Release 1.2 is commit d02ffba. Every figure below comes from that commit,
+built in a clean clone with ``make signoff`` and checked by the release runs
+of all four, which ended with SIGNOFF PASS, nothing open and every planted
+fault caught (the release record). The speed grade's run record, these
+notes and the README were committed after it and change no other file.
+Figures that rest on the macros' typical-only views are estimates.
+
+The speed grade against its targets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=============================================  ======================  ======================
+target (limit)                                 speed grade             run
+=============================================  ======================  ======================
+setup, all modes and corners (>= 0)            +25.0 ps                sign-off ``slack``
+hold, all modes and corners (>= 0)             +7.6 ps                 sign-off ``slack``
+tone inputs, SS (budget 445 ps)                +132.3 ps               sign-off, per port
+``tone_ready``, SS (budget 356 ps)             +200.8 ps               sign-off, per port
+``llr_ready``, SS (budget 400 ps)              +280.0 ps               sign-off, per port
+LLR outputs, SS (budget 520 ps)                +264.9 ps               sign-off, per port
+static drop, VDD / VSS (3%)                    2.09% / 2.90%           sign-off ``ir``
+power, workload at TT                          110.2 mW                sign-off ``power``
+DRC, LVS, routing (clean)                      pass; DRC also on       sign-off (``drc`` also
+                                               two further draws       with ``--seed 1``, ``2``)
+die area (goal 16,500 um2)                     16,499.2 um2            sign-off ``goals``
+tone rate at 0.8 ns (goal 4,890 Mtones/s)      4,986                   bench ``workload``
+latency (13 demap cycles)                      13 (10.4 ns)            ``make speed-latency``
+outline, pins and keep-out as revision B       pass, no macro moved    ``make check-layout-1250``
+start utilization in the fixed outline         49.12% (stated)         ``make speed-utilization``
+SLVT share (28%)                               17.82%                  own checks (below)
+clock skew SS / FF (80 ps)                     29.6 / 21.6 ps,         own checks
+                                               16.3 / 17.3 ps
+scan: 8 chains, every flop                     4,557 flops shifted     own checks
+no unknown control output after reset          none (RTL, netlist)     own checks,
+                                                                       ``make speed-xcheck-rtl``
+equivalence with the speed grade's RTL         proved                  sign-off ``equiv``, ``rtl``
+coverage, lines and branches (90%)             100% / 100%             sign-off ``coverage``
+mutants caught, all and control                93% / 90%               sign-off ``mutants``
+=============================================  ======================  ======================
+
+Skews are ``demap_clk`` then ``dec_clk``. The own checks are ``make
+speed-own-checks-final`` on the final netlist and database. The run record
+gives the path from revision B's layout timed at 800 ps (439 endpoints
+failing, worst -57.2 ps) to the sign-off, and the figures against revision
+B's.
+
+Closed in 1.2
+~~~~~~~~~~~~~
+
+- The speed grade's RTL under ``DEMAP_SPEED_1250`` (E9 split, tag line one
+  stage longer), its file list, design file, constraints with the crossing
+  bound set in each mode's file (the released revisions keep 888.88 ps and
+  their views), its layout settings (revision B's outline, pins and band, a
+  finer grid) and its sign-off configuration with 13 planted faults, its own
+  layout check and a fault for it and for its fixed outline.
+- Sign-off of the speed grade under its locked limits, with the record
+  compared, and its release run with nothing open and every fault caught.
+  The three 1.125 GHz revisions signed off again from the same clean clone,
+  with their committed views, manifests and recorded figures unchanged.
+- The speed grade's hand-off views in ``handoff/1250``, held to a fresh
+  build, with their manifest and the integrator's view check. The design
+  review's G1 to G6 each have their run.
+
+Open in 1.2
+~~~~~~~~~~~
+
+Releases 1.0 and 1.1's open items hold. The speed grade adds these:
+
+- Drop margin. The ground drop is 2.90% against 3%, at one macro clock
+  buffer whose rail row ends against the southwest channel macro's grid,
+  2.7 um from the nearest core strap; the next point reads 18.0 mV
+  (2.57%). A denser M6 grid gave 2.46% but adds supply pin shapes at the
+  west and east edges, which would change revision B's abstract.
+- View-check tolerance. The integrator's check now allows 27 ps of
+  optimism (25 ps before): the speed grade's views read up to 25.8 ps
+  better than its sign-off on the hold of three tone inputs at SS, whose
+  reference register sits 18.1 ps below the mean clock arrival.
+- DRC windows. Besides the default draw, DRC ran on two further draws
+  (``--seed 1``, ``2``), not five as for revision C.
+- The exploration builds of the grid were made at 4 threads and are not
+  reproduced by make; only their settings are recorded.
+
 Release 1.1
 -----------
 

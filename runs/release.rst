@@ -1,6 +1,64 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 is commit d02ffba. It was built as for release 1.1, from a
+clean clone with the locked limits beside it and an empty home folder:
+``make signoff``, then the sign-off's release bars for each of the three
+revisions and the speed grade, each with its own ``--out``. An earlier
+candidate, cb2ac77, stopped in ``make signoff`` at the speed grade's
+floorplan DEF, which a pattern rule could not make (fixed in d02ffba);
+its clean-clone CI passed (19 passed, 0 failed, 8 min).
+
+==================================================  =======  ==========================================
+step                                                time     result
+==================================================  =======  ==========================================
+``make signoff`` (d02ffba)                          68 min   all four SIGNOFF PASS, own checks,
+                                                             revision C's equivalence, the speed
+                                                             grade's layout check, view checks and
+                                                             manifests pass
+``signoff run signoff/demap.toml --release``        19 min   SIGNOFF PASS demap-base, 12 of 12 faults
+the same with ``-D variant=revb``                   20 min   SIGNOFF PASS demap-revb, 13 of 13 faults
+the same with ``-D variant=revc``                   23 min   SIGNOFF PASS demap-revc, 15 of 15 faults
+``signoff run signoff/demap_1250.toml --release``   17 min   SIGNOFF PASS demap-1250, 13 of 13 faults
+==================================================  =======  ==========================================
+
+The release runs started as soon as their layouts were built, beside the
+rest of ``make signoff``, at 4 to 6 threads each. The clone had no changed
+file after ``make signoff``: the committed views of all four, the scan
+tables and the worst-path excerpts came out the same, the GDS, netlist and
+SPEF of each matched the committed manifests, and every run compared its
+record. The speed grade's runs caught the write-pointer synchronizer fault
+and the bank-address fault in its own build, as well as its own faults.
+
+Commit d02ffba, ``signoff run signoff/demap_1250.toml --release -j 6``::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  rebuilt      8 of 8 items passed, 1 s
+    PASS  equiv        6 of 6 items passed, 130 s
+    PASS  slack        36 of 36 items passed, 135 s
+    PASS  rtl          7 of 7 items passed, 490 s
+    PASS  bench        14 of 14 items passed, 571 s
+    PASS  drc          3 of 3 items passed, 714 s
+    PASS  ir           2 of 2 items passed, 746 s
+    PASS  mutants      2 of 2 items passed, 800 s
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  faults       13 of 13 items passed, 203 s
+    PASS  record       16 of 16 items passed, 0 s
+    figures: bench_tone_rate_mtps=4986 synth_cells=29145 die_area_um2=16499 core_area_um2=16499
+      cell_area_um2=4701.4 wire_length_um=1.817e+05 power_mw=110.17 period_ns=0.8
+      setup_slack_ns=0.025039 hold_slack_ns=0.007611 timed_endpoints=21288 exceptions=7
+      excepted_endpoints=40 max_delays_ns=0.8
+    SIGNOFF PASS demap-1250: 31 passed; not applicable: frozen, antenna, levels
+
+The base run ended ``SIGNOFF PASS demap-base: 31 passed; not applicable:
+frozen, antenna, levels``, revision B's ``SIGNOFF PASS demap-revb: 32
+passed; not applicable: antenna, levels`` and revision C's ``SIGNOFF PASS
+demap-revc: 32 passed; not applicable: antenna, levels``, with the figures
+of releases 1.0 and 1.1.
+
 Release 1.1
 -----------
 
