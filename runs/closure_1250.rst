@@ -156,8 +156,10 @@ Not checked
 
 - No macro was moved. The placed paths and the congestion map gave no
   reason to move one.
-- DRC ran on the sign-off's default draw of windows only (36 of 176), not
-  on further ``--seed`` draws.
+- DRC ran on the sign-off's default draw of windows (36 of 176) and on the
+  draws of ``--seed 1`` and ``2`` (``signoff run signoff/demap_1250.toml
+  --only drc --seed N``, both pass on this layout); how many windows the
+  three covered together was not counted.
 - The exploration builds were made at 4 threads; their figures are not
   those of the 8-thread flow, which alone is reproduced by make.
 - Power and drop rest on the macros' typical-only views and the scaled
