@@ -5,7 +5,7 @@
 # A variant's settings file (LAYOUT_VARIANT) is read after flow/settings.tcl.
 LAYOUT_VARIANT ?=
 LAYOUT_ENV = LAYOUT_DIR=$(BUILD) LAYOUT_NETLIST=$(BUILD)/1_synth.v LAYOUT_SDC=$(SDC_FUNC) LAYOUT_THREADS=$(THREADS) \
-    LAYOUT_VARIANT=$(LAYOUT_VARIANT)
+    LAYOUT_VARIANT=$(LAYOUT_VARIANT) LAYOUT_PLACE_INPUT=$(PLACE_INPUT)
 LAYOUT_COMMON := flow/settings.tcl flow/layout.mk $(SDC_FUNC) $(SDC_COMMON) $(SIGNOFF_SDC_HELPER) $(LAYOUT_VARIANT)
 OPENROAD ?= openroad
 
@@ -57,8 +57,19 @@ $(STAMPS)/scan_stitch.sha: private STAMP_SETTINGS = $(THREADS)
 $(BUILD)/3_place_global.odb: $(STAMPS)/scan_stitch.sha
 	$(call layout_stage,flow/scan_stitch.tcl,$(BUILD)/3_2_scan_stitch.log)
 
+# SPARE CELLS
+# A variant that plans spare cells places them after global placement, and detailed placement then
+# starts from that database (PLACE_INPUT).
+PLACE_INPUT ?= 3_place_global
+
+$(STAMPS)/spares.sha: $(BUILD)/3_place_global.odb flow/spares.tcl $(LAYOUT_COMMON)
+$(STAMPS)/spares.sha: private STAMP_SETTINGS = $(THREADS)
+
+$(BUILD)/3_3_spares.odb $(BUILD)/3_3_spares.txt &: $(STAMPS)/spares.sha
+	$(call layout_stage,flow/spares.tcl,$(BUILD)/3_3_spares.log)
+
 # DETAILED PLACEMENT
-$(STAMPS)/place_detail.sha: $(BUILD)/3_place_global.odb flow/place_detail.tcl $(LAYOUT_COMMON)
+$(STAMPS)/place_detail.sha: $(BUILD)/$(PLACE_INPUT).odb flow/place_detail.tcl $(LAYOUT_COMMON)
 $(STAMPS)/place_detail.sha: private STAMP_SETTINGS = $(THREADS)
 
 $(BUILD)/4_place.odb $(BUILD)/4_place.def $(BUILD)/4_place.v $(BUILD)/4_place_timing.rpt &: $(STAMPS)/place_detail.sha

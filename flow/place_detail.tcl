@@ -1,6 +1,6 @@
 source flow/settings.tcl
 
-read_stage 3_place_global.odb
+read_stage [setting_from_env LAYOUT_PLACE_INPUT 3_place_global].odb
 
 # PORT BUFFERS AND REPAIR
 # Case analysis holds scan_en at its functional 0, which hides the enable from buffer_ports and

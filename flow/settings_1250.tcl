@@ -21,3 +21,15 @@ set pin_view handoff/revb/demap.lef
 dict set pdn_straps M5 {0.12 0.072 2.7 0.3}
 dict set pdn_straps M7 {0.544 0.544 5.4 2.7}
 set pdn_macro_halo 1.0
+
+# SPARE CELLS
+# Groups on a grid of at most 20 um, so that no cell is more than about 14 um from one. Each group
+# holds the gates that a change of control logic takes (an enable gated or decoded, a select, a
+# polarity, a signal delayed by a cycle), every input on a tie cell of its row and every output
+# open. The flop is the design's own scan flop, on its area's clock.
+set spare_pitch 20.0
+set spare_macro_margin 0.5          ;# um kept free beside a macro
+set spare_default_clock demap_clk
+set spare_lower_row {{nand2 NAND2x1} {nor2 NOR2x1} {and2 AND2x2} {or2 OR2x2} {inv0 INVx1} {inv1 INVx1}
+                     {buf BUFx2} {xor2 XOR2x1} {tie0 TIELOx1}}
+set spare_upper_row {{aoi21 AOI21x1} {oai21 OAI21x1} {ao22 AO22x1} {flop SDFHx1} {tie1 TIELOx1}}

@@ -6,7 +6,7 @@
 SPEED := build/demap_1250
 SPEED_VARS := BUILD=$(SPEED) RTL_LIST=rtl/files_1250.f SDC_FUNC=constraints/demap_func_1250.sdc \
     LAYOUT_VARIANT=flow/settings_1250.tcl LATENCY_PERIOD_NS=0.8 LATENCY_BUILD=$(SPEED)/latency \
-    OWN_CHECKS=build/own_checks/1250 UTILIZATION_ARGS="--outline 152.01 108.54"
+    OWN_CHECKS=build/own_checks/1250 UTILIZATION_ARGS="--outline 152.01 108.54" PLACE_INPUT=3_3_spares
 
 # SPEED_MAKE_ARGS reaches the inner make, which takes no -o from the outer one.
 SPEED_MAKE_ARGS ?=

@@ -1,0 +1,276 @@
+source flow/settings.tcl
+
+read_stage 3_place_global.odb
+
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+proc um {value} { expr {double($value) / $::dbu} }
+
+# GRID
+# Group centres on a regular grid over the core, at most spare_pitch apart in each direction.
+set core [$block getCoreArea]
+set core_x0 [um [$core xMin]]
+set core_y0 [um [$core yMin]]
+set core_width [expr {[um [$core xMax]] - $core_x0}]
+set core_height [expr {[um [$core yMax]] - $core_y0}]
+set columns [expr {int(ceil($core_width / $spare_pitch - 1e-9))}]
+set grid_rows [expr {int(ceil($core_height / $spare_pitch - 1e-9))}]
+set step_x [expr {$core_width / $columns}]
+set step_y [expr {$core_height / $grid_rows}]
+puts [format "spares: grid of %d x %d points, %.2f x %.2f um apart" $columns $grid_rows $step_x $step_y]
+
+# OCCUPIED SPANS
+# Each row's spans that a group may not take: fixed cells (taps, macros with a margin) and every
+# blockage, soft ones included, so that the keep-out and revision B's band stay free.
+set margin [expr {round($spare_macro_margin * $dbu)}]
+set taken {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED FIXED COVER}} continue
+  set box [$inst getBBox]
+  set pad [expr {[[$inst getMaster] isBlock] ? $margin : 0}]
+  lappend taken [list [expr {[$box xMin] - $pad}] [expr {[$box yMin] - $pad}] \
+    [expr {[$box xMax] + $pad}] [expr {[$box yMax] + $pad}]]
+}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  lappend taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+# Rows by their lower edge, each with its extent, orientation and site width.
+set rows {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$row getOrient] [[$row getSite] getWidth]]
+}
+set row_pitch [expr {round($row_height * $dbu)}]
+
+# Free spans of the row at y, as a sorted list of {x0 x1}, kept until a group takes the row.
+set span_cache {}
+proc free_spans {y} {
+  if {[dict exists $::span_cache $y]} { return [dict get $::span_cache $y] }
+  if {![dict exists $::rows $y]} { return {} }
+  set spans {}
+  foreach row [dict get $::rows $y] {
+    lassign $row x0 x1
+    set cuts {}
+    foreach box $::taken {
+      lassign $box bx0 by0 bx1 by1
+      if {$by1 <= $y || $by0 >= $y + $::row_pitch || $bx1 <= $x0 || $bx0 >= $x1} continue
+      lappend cuts [list $bx0 $bx1]
+    }
+    set start $x0
+    foreach cut [lsort -integer -index 0 $cuts] {
+      lassign $cut cx0 cx1
+      if {$cx0 > $start} { lappend spans [list $start $cx0] }
+      set start [expr {max($start, $cx1)}]
+    }
+    if {$start < $x1} { lappend spans [list $start $x1] }
+  }
+  dict set ::span_cache $y $spans
+  return $spans
+}
+
+proc intersect_spans {a b} {
+  set result {}
+  foreach first $a {
+    foreach second $b {
+      set low [expr {max([lindex $first 0], [lindex $second 0])}]
+      set high [expr {min([lindex $first 1], [lindex $second 1])}]
+      if {$high > $low} { lappend result [list $low $high] }
+    }
+  }
+  return $result
+}
+
+# GROUP SHAPE
+# Each group takes two abutting rows, its gates and a tie cell in the lower and the rest with the
+# flop and the second tie cell in the upper, so that every tie net stays within its row.
+set flavor _ASAP7_75t_R
+proc row_width {kinds} {
+  set width 0
+  foreach kind $kinds {
+    set master [[ord::get_db] findMaster [lindex $kind 1]$::flavor]
+    if {$master eq "NULL"} { error "spares: no cell [lindex $kind 1]$::flavor" }
+    incr width [$master getWidth]
+  }
+  return $width
+}
+set group_width [expr {max([row_width $spare_lower_row], [row_width $spare_upper_row])}]
+
+# The place nearest a grid point where both rows are free over the group's width.
+proc group_place {gx gy} {
+  set best {}
+  set best_distance 1e30
+  set by_distance [lmap y [dict keys $::rows] { list [expr {abs($y + $::row_pitch - $gy)}] $y }]
+  foreach entry [lsort -integer -index 0 $by_distance] {
+    lassign $entry dy y
+    if {$dy >= $best_distance} break
+    set upper [expr {$y + $::row_pitch}]
+    if {![dict exists $::rows $upper]} continue
+    set site [lindex [dict get $::rows $y] 0 3]
+    foreach span [intersect_spans [free_spans $y] [free_spans $upper]] {
+      lassign $span x0 x1
+      set first [expr {$x0 + (($site - ($x0 % $site)) % $site)}]
+      set last [expr {$x1 - $::group_width}]
+      set last [expr {$last - ($last % $site)}]
+      if {$last < $first} continue
+      set x [expr {round(double($gx - $::group_width / 2 - $first) / $site) * $site + $first}]
+      set x [expr {min(max($x, $first), $last)}]
+      set distance [expr {$dy + abs($x + $::group_width / 2 - $gx)}]
+      if {$distance < $best_distance} {
+        set best_distance $distance
+        set best [list $x $y]
+      }
+    }
+  }
+  return $best
+}
+
+# CLOCKS
+# The clock port behind a flop, through buffers, inverters and clock gates.
+proc clock_root {flop} {
+  set net [[$flop findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] { if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] } }
+    set driver {}
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+    if {$driver eq {}} { return {} }
+    set net "NULL"
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {A CLK}} { set net [$iterm getNet] }
+    }
+  }
+  return {}
+}
+
+set flops {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    set box [$inst getBBox]
+    lappend flops [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $inst]
+  }
+}
+
+# A group's flop takes the clock of most registers within a grid step of the group, or the demap
+# clock where there is none.
+proc area_clock {x y} {
+  set counts {}
+  set reach [expr {round(max($::step_x, $::step_y) * $::dbu)}]
+  foreach flop $::flops {
+    lassign $flop fx fy inst
+    if {abs($fx - $x) > $reach || abs($fy - $y) > $reach} continue
+    dict incr counts [clock_root $inst]
+  }
+  set clock $::spare_default_clock
+  set most 0
+  dict for {name count} $counts {
+    if {$name ne {} && $count > $most} {
+      set clock $name
+      set most $count
+    }
+  }
+  return $clock
+}
+
+# GROUPS
+# A group is named for its grid column and row, counted from the southwest. A grid point inside a
+# macro takes the nearest free place, unless a group already stands within half a step of it.
+proc connect {inst pin net} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} { error "spares: [$inst getName] has no pin $pin" }
+  $iterm connect $net
+}
+
+set map {}
+set placed {}
+set group_count 0
+for {set row 0} {$row < $grid_rows} {incr row} {
+  for {set column 0} {$column < $columns} {incr column} {
+    set gx [expr {round(($core_x0 + ($column + 0.5) * $step_x) * $dbu)}]
+    set gy [expr {round(($core_y0 + ($row + 0.5) * $step_y) * $dbu)}]
+    set place [group_place $gx $gy]
+    if {$place eq {}} { error "spares: no free place for the group at column $column row $row" }
+    lassign $place x y
+    set centre_x [expr {$x + $group_width / 2}]
+    set centre_y [expr {$y + $row_pitch}]
+    set crowded 0
+    foreach other $placed {
+      if {abs([lindex $other 0] - $centre_x) < $step_x * $dbu / 2 && abs([lindex $other 1] - $centre_y) < $step_y * $dbu / 2} {
+        set crowded 1
+      }
+    }
+    if {$crowded} {
+      puts "spares: column $column row $row left out, its nearest free place has a group"
+      continue
+    }
+    lappend placed [list $centre_x $centre_y]
+    incr group_count
+
+    set group [format "spare_c%dr%d" $column $row]
+    set clock [area_clock $centre_x $centre_y]
+    set clock_net [[$block findBTerm $clock] getNet]
+    foreach {offset kinds} [list 0 $spare_lower_row $row_pitch $spare_upper_row] {
+      set row_y [expr {$y + $offset}]
+      set orient [lindex [dict get $rows $row_y] 0 2]
+      set tie {}
+      set members {}
+      set cursor $x
+      foreach kind $kinds {
+        lassign $kind suffix cell
+        set master [[ord::get_db] findMaster $cell$flavor]
+        set inst [odb::dbInst_create $block $master ${group}_$suffix]
+        $inst setOrient $orient
+        $inst setLocation $cursor $row_y
+        $inst setPlacementStatus FIRM
+        lappend map [list ${group}_$suffix $cell$flavor [um $cursor] [um $row_y] $orient $group $clock]
+        incr cursor [$master getWidth]
+        if {[string match TIE* $cell]} {
+          set tie [odb::dbNet_create $block ${group}_${suffix}_net]
+          connect $inst [lindex [lmap mterm [$master getMTerms] {
+            if {[$mterm getIoType] eq "OUTPUT"} { $mterm getName } else continue }] 0] $tie
+        }
+        lappend members $inst
+      }
+      foreach inst $members {
+        set master [$inst getMaster]
+        if {[string match TIE* [$master getName]]} {
+          $inst setDoNotTouch 1
+          continue
+        }
+        foreach mterm [$master getMTerms] {
+          if {[$mterm getSigType] in {POWER GROUND} || [$mterm getIoType] ne "INPUT"} continue
+          if {[$mterm getName] eq "CLK"} {
+            connect $inst CLK $clock_net
+          } else {
+            connect $inst [$mterm getName] $tie
+          }
+        }
+        # A flop stays free of dont_touch, which stops the tree builder; its fixed place keeps it.
+        if {![string match SDF* [$master getName]]} { $inst setDoNotTouch 1 }
+      }
+      $tie setDoNotTouch 1
+    }
+    lappend taken [list $x $y [expr {$x + $group_width}] [expr {$y + 2 * $row_pitch}]]
+    dict unset span_cache $y
+    dict unset span_cache [expr {$y + $row_pitch}]
+  }
+}
+
+global_connect
+check_supplies -floorplanning
+
+# MAP
+# Each spare's name, cell, lower-left corner in um, orientation, group and clock, for the spare
+# check and the integration notes.
+set channel [open $layout_dir/3_3_spares.txt w]
+foreach entry $map {
+  puts $channel [format "%s %s %.3f %.3f %s %s %s" {*}$entry]
+}
+close $channel
+set cells [llength $map]
+set instances [llength [lmap inst [$block getInsts] {
+  if {[[$inst getMaster] getType] in {CORE_WELLTAP CORE_SPACER}} continue else { set inst } }]]
+puts [format "spares: %d groups, %d cells, %.2f%% of %d instances" $group_count $cells \
+  [expr {100.0 * $cells / $instances}] $instances]
+
+write_db $layout_dir/3_3_spares.odb
