@@ -50,6 +50,7 @@ include eco/revc_source.mk
 include eco/revc.mk
 include flow/handoff_views.mk
 include flow/speed_1250.mk
+include eco/revd.mk
 
 # STAGES
 synth: $(BUILD)/1_synth.v
