@@ -47,6 +47,7 @@ include eco/revb.mk
 include tests/tests.mk
 include eco/checks.mk
 include eco/revc_source.mk
+include eco/revd_source.mk
 include eco/revc.mk
 include flow/handoff_views.mk
 include flow/speed_1250.mk

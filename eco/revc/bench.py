@@ -16,17 +16,25 @@ def run_name(plusargs):
     return plusargs.replace("+", "").replace(" ", ",")
 
 
+# A list's +define+ lines go to Verilator as they are.
 def read_list(path):
     files = []
+    options = []
     for line in path.read_text().splitlines():
         line = line.split("//")[0].strip()
-        if line:
+        if line.startswith("+"):
+            options.append(line)
+        elif line:
             files.append(line)
-    return files
+    return files, options
 
 
 def build(arguments, design, out):
-    sources = read_list(arguments.files) if arguments.files else design["files"]
+    if arguments.files:
+        sources, defines = read_list(arguments.files)
+    else:
+        sources = design["files"]
+        defines = [f"+define+{name}={value}" for name, value in (design.get("defines") or {}).items()]
     benches = arguments.bench or design["bench"]["files"]
     for path in sources + arguments.models + benches:
         if not pathlib.Path(path).is_file():
@@ -36,7 +44,7 @@ def build(arguments, design, out):
     shutil.rmtree(objects, ignore_errors=True)
     command = [arguments.verilator, *VERILATOR_FLAGS, "-j", str(arguments.threads),
                "--top-module", design["bench"]["top"], "-Mdir", str(objects),
-               *sources, *arguments.models, *benches]
+               *defines, *sources, *arguments.models, *benches]
     log = out / "build.log"
     try:
         result = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
@@ -84,14 +92,15 @@ def passed(code, lines):
 
 
 # A run on the wrong expected values must reach the bench's own verdict, with at least one
-# beat whose llr_data differs, rather than stop on a build error, a crash or the watchdog.
-def failed_on_data(code, lines):
+# beat whose llr_data differs, rather than stop on a build error, a crash or, unless the verdict
+# pattern allows it, the watchdog.
+def failed_on_data(code, lines, verdict_pattern, mismatch_pattern):
     if code is None:
         return False, f"no end after {RUN_SECONDS} s"
     if code < 0:
         return False, f"crashed with signal {-code}"
-    verdict = next((line for line in lines if re.search(r"BENCH FAIL: \d+ errors", line)), None)
-    mismatch = next((line for line in lines if re.search(r"ERROR codeword \d+ beat \d+: llr_data", line)), None)
+    verdict = next((line for line in lines if re.search(verdict_pattern, line)), None)
+    mismatch = next((line for line in lines if re.search(mismatch_pattern, line)), None)
     if any(line.strip() == "BENCH PASS" for line in lines):
         return False, "the bench passed"
     if not verdict or not mismatch:
@@ -110,6 +119,10 @@ def main():
     parser.add_argument("--run", action="append", help="only this plusargs entry (repeatable)")
     parser.add_argument("--expect-failure", action="store_true",
                         help="every run must fail on llr_data with the bench's own verdict")
+    parser.add_argument("--verdict", default=r"BENCH FAIL: \d+ errors",
+                        help="the failing verdict that --expect-failure requires (a regular expression)")
+    parser.add_argument("--mismatch", default=r"ERROR codeword \d+ beat \d+: llr_data",
+                        help="the error line that --expect-failure requires (a regular expression)")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--verilator", default="verilator")
     arguments = parser.parse_args()
@@ -130,7 +143,11 @@ def main():
     binary = build(arguments, design, arguments.out)
     print(f"bench: built in {time.monotonic() - start:.1f} s")
 
-    judge = failed_on_data if arguments.expect_failure else passed
+    if arguments.expect_failure:
+        def judge(code, lines):
+            return failed_on_data(code, lines, arguments.verdict, arguments.mismatch)
+    else:
+        judge = passed
     good = 0
     for plusargs in runs:
         name = run_name(plusargs)
