@@ -158,3 +158,58 @@ revc-equiv: $(REVC_SYNTH)/equiv/ref/ref.v $(REVC_SYNTH)/1_synth.v $(EQ_JOB_FILES
 	elif [ $$status -ne 0 ]; then echo "FAIL revc-equiv: no proof for $(REVC_EQUIV_NETLIST) (status $$status)"; exit 1; fi
 	@echo "PASS revc-equiv: $(REVC_EQUIV_NETLIST) equals the patched RTL"
 	touch $(REVC_EQUIV_DIR).pass
+
+# REVISION D
+# The patched copy of the speed grade's RTL, synthesized at the speed grade's clock into a folder of
+# its own: the sign-off's equivalence check takes that netlist as revision D's resynthesized RTL.
+REVD_SYNTH := build/demap_revd_synth
+REVD_SYNTH_STAMPS := $(REVD_SYNTH)/stamps
+REVD_SYNTH_LIST = $(REVD_SRC)/rtl/files_1250.f
+REVD_SDC_FUNC := constraints/demap_func_1250.sdc
+
+$(REVD_SYNTH_STAMPS)/synth.sha: revd-source FORCE
+	@mkdir -p $(@D)
+	@{ printf '%s\n' "$(shell $(GATESYN) --version) $(SYNTH_LIBS)"; \
+	    sha256sum $(REVD_SYNTH_LIST) $$(sed -e 's|//.*||' -e '/^[-+]/d' $(REVD_SYNTH_LIST)) \
+	        $(REVD_SDC_FUNC) $(SDC_COMMON) tools/synth.tcl $(SIGNOFF_SDC_HELPER) tools/tools.mk; } | sha256sum > $@.next
+	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; echo "inputs of revision D's synthesis changed"; fi
+
+# Held at 8 threads whatever THREADS says, so that it repeats exactly.
+$(REVD_SYNTH)/1_synth.v: private override THREADS := 8
+$(REVD_SYNTH)/1_synth.v: $(REVD_SYNTH_STAMPS)/synth.sha
+	@mkdir -p $(@D)
+	rm -rf $(REVD_SYNTH)/1_synth_stages
+	$(GATESYN) tools/synth.tcl $(REVD_SYNTH_LIST) $(REVD_SDC_FUNC) $(REVD_SYNTH) $(THREADS) $(SYNTH_LIBS) \
+	    > $(REVD_SYNTH)/1_synth.log 2>&1 || { tail -n 30 $(REVD_SYNTH)/1_synth.log; exit 1; }
+	@! grep "Warning: \[SDC-" $(REVD_SYNTH)/1_synth.log || { echo "the constraints do not read cleanly"; exit 1; }
+	@cat $(REVD_SYNTH)/1_synth.figures
+
+.PHONY: revd-synth revd-equiv
+revd-synth: $(REVD_SYNTH)/1_synth.v
+
+# EQUIVALENCE OF REVISION D
+# The ECO netlist against the patched RTL, with the patched RTL's own synthesis stages as hints.
+$(REVD_SYNTH_STAMPS)/eqcheck-ref.sha: revd-source FORCE
+	@mkdir -p $(@D)
+	@{ printf '%s\n' "$(shell $(GATESYN) --version) $(SYNTH_LIBS)"; \
+	    sha256sum $(REVD_SYNTH_LIST) $$(sed -e 's|//.*||' -e '/^[-+]/d' $(REVD_SYNTH_LIST)) tools/tools.mk; } \
+	    | sha256sum > $@.next
+	@if cmp -s $@.next $@; then rm $@.next; else mv $@.next $@; echo "inputs of revision D's reference changed"; fi
+
+$(REVD_SYNTH)/equiv/ref/ref.v: $(REVD_SYNTH_STAMPS)/eqcheck-ref.sha
+	@mkdir -p $(@D)
+	$(GATESYN) ref --top demap $(addprefix --lib ,$(SYNTH_LIBS)) --remove-port scan_out \
+	    --findings $(REVD_SYNTH)/equiv/ref/ref.findings -o $@ -f $(REVD_SYNTH_LIST)
+
+REVD_EQUIV_NETLIST ?= build/demap_1250d/6_final.v
+REVD_EQUIV_DIR ?= build/demap_1250d/equiv
+
+# Exit 1 is a difference, anything else but 0 no answer; both fail.
+revd-equiv: $(REVD_SYNTH)/equiv/ref/ref.v $(REVD_SYNTH)/1_synth.v $(EQ_JOB_FILES)
+	rm -f $(REVD_EQUIV_DIR).pass
+	@status=0; EQCHECK=$(EQCHECK) tools/eqcheck/run.sh $(REVD_EQUIV_DIR) $(REVD_EQUIV_NETLIST) $(REVD_SYNTH)/1_synth_stages \
+	    $(REVD_SYNTH)/equiv/ref $(THREADS) $(EQ_WALL_S) $(SYNTH_LIBS) || status=$$?; \
+	if [ $$status -eq 1 ]; then echo "FAIL revd-equiv: $(REVD_EQUIV_NETLIST) differs from the patched RTL"; exit 1; \
+	elif [ $$status -ne 0 ]; then echo "FAIL revd-equiv: no proof for $(REVD_EQUIV_NETLIST) (status $$status)"; exit 1; fi
+	@echo "PASS revd-equiv: $(REVD_EQUIV_NETLIST) equals the patched RTL"
+	touch $(REVD_EQUIV_DIR).pass
