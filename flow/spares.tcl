@@ -20,8 +20,9 @@ set step_y [expr {$core_height / $grid_rows}]
 puts [format "spares: grid of %d x %d points, %.2f x %.2f um apart" $columns $grid_rows $step_x $step_y]
 
 # OCCUPIED SPANS
-# Each row's spans that a group may not take: fixed cells (taps, macros with a margin) and every
-# blockage, soft ones included, so that the keep-out and revision B's band stay free.
+# Each row's spans that a group may not take: fixed cells (taps, macros with a margin) and the hard
+# blockages (the keep-out, the channel slivers). Revision B's band is soft and takes groups, since
+# the LLR output buffers along the south edge are out of reach of any group above it.
 set margin [expr {round($spare_macro_margin * $dbu)}]
 set taken {}
 foreach inst [$block getInsts] {
@@ -32,6 +33,7 @@ foreach inst [$block getInsts] {
     [expr {[$box xMax] + $pad}] [expr {[$box yMax] + $pad}]]
 }
 foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} continue
   set box [$blockage getBBox]
   lappend taken [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
@@ -172,9 +174,45 @@ proc area_clock {x y} {
   return $clock
 }
 
+# TARGETS
+# A grid point on a free site is its group's target. A point inside a macro or the keep-out stands
+# for the cells nearest to it, so its group goes as near as it can to the nearest cell (by global
+# placement): a group merely nearest the point could land on the far side of the obstacle from them.
+set cells {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  lappend cells [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc on_free_site {x y} {
+  foreach row_y [dict keys $::rows] {
+    if {$y < $row_y || $y >= $row_y + $::row_pitch} continue
+    foreach span [free_spans $row_y] {
+      if {$x >= [lindex $span 0] && $x < [lindex $span 1]} { return 1 }
+    }
+  }
+  return 0
+}
+
+proc group_target {x y} {
+  if {[on_free_site $x $y]} { return [list $x $y] }
+  set best {}
+  set best_distance 1e30
+  foreach cell $::cells {
+    lassign $cell cx cy
+    set distance [expr {hypot($cx - $x, $cy - $y)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set best $cell
+    }
+  }
+  return $best
+}
+
 # GROUPS
-# A group is named for its grid column and row, counted from the southwest. A grid point inside a
-# macro takes the nearest free place, unless a group already stands within half a step of it.
+# A group is named for its grid column and row, counted from the southwest. A group whose place
+# lies within half a step of another group's is left out.
 proc connect {inst pin net} {
   set iterm [$inst findITerm $pin]
   if {$iterm eq "NULL"} { error "spares: [$inst getName] has no pin $pin" }
@@ -188,7 +226,8 @@ for {set row 0} {$row < $grid_rows} {incr row} {
   for {set column 0} {$column < $columns} {incr column} {
     set gx [expr {round(($core_x0 + ($column + 0.5) * $step_x) * $dbu)}]
     set gy [expr {round(($core_y0 + ($row + 0.5) * $step_y) * $dbu)}]
-    set place [group_place $gx $gy]
+    lassign [group_target $gx $gy] tx ty
+    set place [group_place $tx $ty]
     if {$place eq {}} { error "spares: no free place for the group at column $column row $row" }
     lassign $place x y
     set centre_x [expr {$x + $group_width / 2}]

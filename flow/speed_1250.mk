@@ -6,7 +6,8 @@
 SPEED := build/demap_1250
 SPEED_VARS := BUILD=$(SPEED) RTL_LIST=rtl/files_1250.f SDC_FUNC=constraints/demap_func_1250.sdc \
     LAYOUT_VARIANT=flow/settings_1250.tcl LATENCY_PERIOD_NS=0.8 LATENCY_BUILD=$(SPEED)/latency \
-    OWN_CHECKS=build/own_checks/1250 UTILIZATION_ARGS="--outline 152.01 108.54" PLACE_INPUT=3_3_spares
+    OWN_CHECKS=build/own_checks/1250 UTILIZATION_ARGS="--outline 152.01 108.54 --spares $(SPEED)/3_3_spares.txt" \
+    PLACE_INPUT=3_3_spares
 
 # SPEED_MAKE_ARGS reaches the inner make, which takes no -o from the outer one.
 SPEED_MAKE_ARGS ?=
@@ -29,6 +30,33 @@ SPEED_LAYOUT_DEF ?= $(SPEED)/6_final.def
 .PHONY: check-layout-1250
 check-layout-1250:
 	$(PYTHON) flow/check_layout_1250.py $(REVB)/6_final.def $(SPEED_LAYOUT_DEF)
+
+# SPARE CELLS
+# The spare groups of the final layout against the plan in the layout settings and the insertion
+# map. The layout files are no prerequisites, so that the check never starts a layout run; a
+# missing one fails it. The broken copies each fail for their own reason, and the unchanged copy
+# must pass.
+SPARES_BAD := build/own_checks/1250_spares/bad
+spares_check = $(PYTHON) flow/check_spares.py $(1)/6_final.def $(1)/6_final.v $(1)/3_3_spares.txt
+
+.PHONY: check-spares-1250 check-spares-1250-bad
+check-spares-1250:
+	$(call spares_check,$(SPEED))
+
+check-spares-1250-bad:
+	$(PYTHON) tests/scripts/bad_spares.py $(SPEED) $(SPARES_BAD)
+	$(call must_fail,$(call spares_check,$(SPARES_BAD)/moved),one spare moved by a site,$(SPARES_BAD)/moved.log,^FAIL spare place: .*inserted as)
+	$(call must_fail,$(call spares_check,$(SPARES_BAD)/far_group),a group 32.4 um off its grid point,$(SPARES_BAD)/far_group.log,^FAIL spare grid: .*from its point)
+	$(call must_fail,$(call spares_check,$(SPARES_BAD)/removed),one spare removed,$(SPARES_BAD)/removed.log,^FAIL spare groups: .*: no [a-z])
+	$(call must_fail,$(call spares_check,$(SPARES_BAD)/functional_input),a gate input on a functional net,$(SPARES_BAD)/functional_input.log,^FAIL spare ties: .*which is no tie cell)
+	$(call must_fail,$(call spares_check,$(SPARES_BAD)/gated_clock),a spare flop behind a clock gate,$(SPARES_BAD)/gated_clock.log,^FAIL spare clocks: .*behind clock gate)
+	$(call must_fail,$(call spares_check,$(SPARES_BAD)/output_load),a spare output with a load,$(SPARES_BAD)/output_load.log,^FAIL spare outputs: .*drives)
+	$(call must_fail,$(call spares_check,$(SPARES_BAD)/scan_chain),a spare flop's QN on the SI of a chain flop,$(SPARES_BAD)/scan_chain.log,^FAIL spare scan: .*reaches .*/SI)
+	$(call must_fail,$(call spares_check,$(SPARES_BAD)/shared_tie),a tie net shared by two groups,$(SPARES_BAD)/shared_tie.log,^FAIL spare ties: .*a tie net of spare_)
+	@echo "expect a pass: an unchanged copy"
+	@$(call spares_check,$(SPARES_BAD)/unchanged) > $(SPARES_BAD)/unchanged.log 2>&1 \
+	    || { grep -a "^FAIL " $(SPARES_BAD)/unchanged.log; echo "the check failed on an unchanged copy"; exit 1; }
+	@grep -a "passed, " $(SPARES_BAD)/unchanged.log
 
 # REVISION B AT 800 PS
 # Revision B's routed layout timed with the speed grade's constraints: which registers the faster

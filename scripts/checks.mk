@@ -74,6 +74,8 @@ own-checks-bad: $(BUILD)/4_place.v $(BUILD)/4_place.odb $(OWN_CHECKS)/2_floorpla
 	    tests/scripts/clock_tree_skewed.tcl > /dev/null || { tail -n 20 $(BAD)/clock_tree_skewed.log; exit 1; }
 	$(call expect_failure,$(CHECK_ENV) $(PYTHON) scripts/scan_shift.py $(BAD)/scan_se_cut.v --out $(BAD)/scan_se_cut,one scan flop without scan enable)
 	$(call expect_failure,$(CHECK_ENV) $(PYTHON) scripts/scan_shift.py $(BAD)/scan_crossed.v --out $(BAD)/scan_crossed,scan outputs 2 and 3 crossed)
+	$(call must_fail,$(CHECK_ENV) $(PYTHON) scripts/scan_shift.py $(BAD)/scan_spare_on_chain.v --out $(BAD)/scan_spare_on_chain,a chain flop named as a spare,$(BAD)/scan_spare_on_chain.log,^FAIL scan_shift: .*1 spare flops on a chain)
+	$(call must_fail,$(CHECK_ENV) $(PYTHON) scripts/scan_shift.py $(BAD)/scan_off_chain.v --out $(BAD)/scan_off_chain,a flop on no chain,$(BAD)/scan_off_chain.log,^FAIL scan_shift: .*1 registers on no chain)
 	$(call expect_failure,$(CHECK_ENV) $(PYTHON) scripts/xcheck.py --rtl $(BAD)/rtl_llr_first/files.f --out $(BAD)/xcheck,llr_first without reset)
 	$(call expect_failure,$(PYTHON) scripts/slvt_share.py $(BAD)/slvt_everywhere.v,every RVT cell made SLVT)
 	$(call expect_failure,$(PYTHON) scripts/utilization.py $(BAD)/wide_core.def $(BUILD)/1_synth.v,rows spread by a tenth)

@@ -125,6 +125,12 @@ foreach clock $clocks {
     append line [format ", %d macro clock pins %.1f to %.1f ps" [llength $macros] $macro_least $macro_most]
   }
   puts $line
+  set spares [lmap item $registers { if {[string match spare_* [lindex $item 1]]} { lindex $item 0 } else continue }]
+  if {[llength $spares]} {
+    lassign [summary $spares] spare_least spare_mean spare_most
+    puts [format "clock_tree %s: %s, %d spare flops among the registers, insertion %.1f to %.1f ps" \
+      $corner $clock [llength $spares] $spare_least $spare_most]
+  }
   puts [format "FIGURE clock_skew_%s_%s_ps %.1f" $clock $corner $skew]
   puts [format "FIGURE clock_insertion_%s_%s_ps %.1f/%.1f/%.1f" $clock $corner $least $mean $most]
   if {$skew > $skew_limit} {

@@ -15,6 +15,7 @@ HALF_PERIOD_NS = 5.0          # shift runs both clocks at 10 ns
 DEC_OFFSET_NS = 2.5           # the clocks are asynchronous, so their edges are kept apart
 EXTRA_SHIFTS = 8              # known bits seen at scan_out beyond the longest chain, per phase
 SEQUENTIAL = ("SDF", "DFF", "DHL", "DLL")
+SPARE_PREFIX = "spare_"       # spare cells, which stay off the chains
 
 
 def fail(message):
@@ -177,11 +178,21 @@ def trace_chains(graph):
             if flop in seen:
                 faults.append(f"{flop} is on chains {seen[flop]} and {index}")
             seen[flop] = index
+    spares = set(spare_registers(graph.module))
+    spares_on_chain = [flop for flop in seen if flop in spares]
+    if spares_on_chain:
+        faults.append(f"{len(spares_on_chain)} spare flops on a chain, such as {spares_on_chain[0]} "
+                      f"on chain {seen[spares_on_chain[0]]}")
     off_chain = [name for name, (master, _) in graph.module.instances.items()
-                 if master.startswith(SEQUENTIAL) and name not in seen]
+                 if master.startswith(SEQUENTIAL) and name not in seen and name not in spares]
     if off_chain:
         faults.append(f"{len(off_chain)} registers on no chain, such as {off_chain[0]}")
     return chains, faults
+
+
+def spare_registers(module):
+    return sorted(name for name, (master, _) in module.instances.items()
+                  if master.startswith(SEQUENTIAL) and name.startswith(SPARE_PREFIX))
 
 
 # BENCH
@@ -417,6 +428,10 @@ def main():
     lengths = [len(chain) for chain, _ in chains]
     print(f"scan_shift: {args.netlist}, chains of {lengths} flops, "
           f"scan_out inverted on chains {[i for i, (_, p) in enumerate(chains) if p]}")
+    on_chain = {flop for chain, _ in chains for flop, _ in chain}
+    spares_off_chain = [flop for flop in spare_registers(module) if flop not in on_chain]
+    if spares_off_chain:
+        print(f"scan_shift: {len(spares_off_chain)} spare flops on no chain: {', '.join(spares_off_chain)}")
     if faults:
         print(f"FIGURE scan_chain_lengths {','.join(map(str, lengths))}")
         fail("; ".join(faults[:6]))

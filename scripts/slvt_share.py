@@ -32,6 +32,11 @@ def main():
     slvt = sum(1 for master in counted if master.endswith("_SL"))
     share = 100.0 * slvt / len(counted)
     print(f"slvt_share: {args.netlist}, {slvt} SLVT of {len(counted)} instances ({physical} physical-only cells left out)")
+    spares = [master for name, (master, pins) in module.instances.items()
+              if name.startswith("spare_") and any(pins.values())]
+    if spares:
+        print(f"slvt_share: {len(spares)} spare cells counted among them, "
+              f"{sum(1 for master in spares if master.endswith('_SL'))} SLVT")
     print(f"FIGURE slvt_pct {share:.2f}")
     if share > LIMIT_PCT:
         fail(f"{share:.2f}% SLVT, above {LIMIT_PCT:g}%")

@@ -36,6 +36,20 @@ def read_def(path):
     return rows, sites.pop(), components
 
 
+def read_spare_map(path):
+    masters = []
+    names = set()
+    for number, line in enumerate(open(path), 1):
+        fields = line.split()
+        if len(fields) != 7 or not fields[0].startswith("spare_") or fields[0] in names:
+            raise ValueError(f"{path}:{number} is not one spare's line")
+        names.add(fields[0])
+        masters.append(fields[1])
+    if not masters:
+        raise ValueError(f"{path} lists no spare")
+    return masters
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file")
@@ -43,8 +57,10 @@ def main():
     parser.add_argument("--outline", nargs=2, type=float, metavar=("WIDTH", "HEIGHT"),
                         help="a variant laid out in a fixed outline: the core must be this one (um), and the "
                              "start utilization is stated, not held to the target")
+    parser.add_argument("--spares", metavar="MAP",
+                        help="the insertion map of a layout with spare cells, whose area counts at start")
     args = parser.parse_args()
-    for path in (args.def_file, args.synth_netlist):
+    for path in (args.def_file, args.synth_netlist) + ((args.spares,) if args.spares else ()):
         if not os.path.isfile(path):
             fail(f"no file {path}")
 
@@ -53,7 +69,8 @@ def main():
         row_height = netlist.site_size(site)[1]
         module = netlist.read(args.synth_netlist, "demap")
         masters = [master for master, _ in module.instances.values()]
-        sizes = netlist.area(set(masters) | {master for _, master in components})
+        spares = read_spare_map(args.spares) if args.spares else []
+        sizes = netlist.area(set(masters) | set(spares) | {master for _, master in components})
         pins = netlist.pin_directions({master for _, master in components})
     except (ValueError, netlist.NetlistError) as error:
         fail(str(error))
@@ -69,7 +86,8 @@ def main():
     # UTILIZATION
     cell_area = sum(sizes[m][0] for m in masters if not sizes[m][1])
     macro_area = sum(sizes[m][0] for m in masters if sizes[m][1])
-    utilization = 100.0 * (cell_area + macro_area) / core
+    spare_area = sum(sizes[m][0] for m in spares)
+    utilization = 100.0 * (cell_area + macro_area + spare_area) / core
 
     macros = sum(1 for _, master in components if sizes[master][1])
     physical = sum(1 for _, master in components
@@ -77,6 +95,9 @@ def main():
     print(f"utilization: core {x1 - x0:.3f} x {y1 - y0:.3f} um from the rows of {args.def_file}")
     print(f"utilization: {len(masters)} instances of {args.synth_netlist}, cells {cell_area:.1f} um2, "
           f"macros {macro_area:.1f} um2")
+    if args.spares:
+        print(f"utilization: {len(spares)} spare cells of {args.spares}, {spare_area:.1f} um2, counted at start "
+              f"({100.0 * spare_area / core:.2f} points)")
     print(f"utilization: {len(components)} instances in the DEF: {macros} macros, {physical} physical-only cells, "
           f"{len(components) - macros - physical} logic cells")
     print(f"FIGURE start_utilization_pct {utilization:.2f}")
@@ -86,6 +107,7 @@ def main():
         if abs((x1 - x0) - width) > 1e-3 or abs((y1 - y0) - height) > 1e-3:
             fail(f"core {x1 - x0:.3f} x {y1 - y0:.3f} um, not the fixed outline {width:.3f} x {height:.3f} um")
         print(f"PASS utilization: {utilization:.2f}% at start in the fixed outline {width:.3f} x {height:.3f} um "
+              f"{'with the spare cells ' if spares else ''}"
               f"(stated; the {TARGET_PCT:g}% target sizes only a core that the netlist decides)")
         return
     if abs(utilization - TARGET_PCT) > TOLERANCE_PCT:

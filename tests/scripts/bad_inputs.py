@@ -29,7 +29,7 @@ def main():
 
     # SCAN ENABLE CUT
     # One scan flop takes D instead of SI, which only the shift simulation can see.
-    cut, count = re.subn(r"(SDFHx\w+\s+\S+\s*\([^;]*?\.SE\()[^)]*(\))", r"\g<1>1'b0\2", netlist, count=1)
+    cut, count = re.subn(r"(SDFHx\w+\s+(?!spare_)\S+\s*\([^;]*?\.SE\()[^)]*(\))", r"\g<1>1'b0\2", netlist, count=1)
     if count != 1:
         sys.exit("bad_inputs: no scan flop in the netlist")
     write(os.path.join(args.out, "scan_se_cut.v"), cut)
@@ -37,6 +37,19 @@ def main():
     # CROSSED CHAINS
     body = netlist.index(");") + 2
     write(os.path.join(args.out, "scan_crossed.v"), netlist[:body] + swap(netlist[body:], "scan_out[2]", "scan_out[3]"))
+
+    # SPARE NAME ON A CHAIN
+    # A chain flop under a spare's name: spares must stay off the chains.
+    renamed, count = re.subn(r"^( SDFHx\w+ )(?!spare_)(\\\S+ |\w+ )", r"\g<1>spare_chain_flop ", netlist,
+                             count=1, flags=re.M)
+    if count != 1:
+        sys.exit("bad_inputs: no scan flop in the netlist")
+    write(os.path.join(args.out, "scan_spare_on_chain.v"), renamed)
+
+    # FLOP ON NO CHAIN
+    end = netlist.rindex("endmodule")
+    extra = " SDFHx1_ASAP7_75t_R u_off_chain (.CLK(demap_clk),\n    .D(1'b0),\n    .SE(1'b0),\n    .SI(1'b0));\n"
+    write(os.path.join(args.out, "scan_off_chain.v"), netlist[:end] + extra + netlist[end:])
 
     # SLVT EVERYWHERE
     write(os.path.join(args.out, "slvt_everywhere.v"), re.sub(r"_ASAP7_75t_R\b", "_ASAP7_75t_SL", netlist))
@@ -59,6 +72,9 @@ def main():
     sources = [re.sub(r"//.*", "", line).strip() for line in open(args.rtl_list)]
     copies = []
     for source in filter(None, sources):
+        if re.fullmatch(r"\+define\+\w+", source):
+            copies.append(source)
+            continue
         copy = os.path.join(rtl_dir, os.path.basename(source))
         shutil.copyfile(source, copy)
         copies.append(copy)
