@@ -518,6 +518,50 @@ def check_outputs(report, graph, spare_names):
                  + (": " + listed(faults) if faults else ""))
 
 
+def output_stub_vias(def_path):
+    """The VIA12 places of every net's wiring, regular or special, by net name."""
+    vias = {}
+    net = None
+    section = None
+    with open(def_path) as lines:
+        for line in lines:
+            if line.startswith(("NETS ", "SPECIALNETS ")):
+                section = line.split()[0]
+                continue
+            if line.startswith("END "):
+                section = None
+                continue
+            if section is None:
+                continue
+            entry = re.match(r"\s*- (\S+)", line)
+            if entry:
+                net = entry.group(1)
+            for x, y in re.findall(r"\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*VIA12\b", line):
+                vias.setdefault(net, []).append((int(x), int(y)))
+    return vias
+
+
+def check_stubs(report, graph, spare_names, used, def_path):
+    """Every open spare output is on a net of its own whose wiring holds a VIA12, so that an ECO reaches it
+    without a new via onto M1."""
+    vias = output_stub_vias(def_path)
+    faults = []
+    count = 0
+    for name in spare_names:
+        if graph.master(name).startswith(TIE) or name in used:
+            continue
+        for pin in graph.signal_pins(name, "OUTPUT"):
+            count += 1
+            net = graph.pin_net.get((name, pin))
+            if net is None:
+                faults.append(f"{name}/{pin} is on no net")
+            elif not vias.get(net) and not vias.get(net.replace("[", "\\[").replace("]", "\\]")):
+                faults.append(f"{name}/{pin} is on {net}, which has no VIA12")
+    report.check("spare stubs", not faults and count > 0,
+                 f"{count - len(faults)} of {count} open spare outputs on a net of their own with a VIA12 on the pin"
+                 + (": " + listed(faults) if faults else ""))
+
+
 def scan_reach(graph, net, depth=0):
     """Scan and data inputs of registers, and scan outputs, that a net reaches through buffers and inverters."""
     reached = []
@@ -687,6 +731,7 @@ def main():
     check_ties(report, graph, free, group_of)
     check_clocks(report, graph, flops, spare_map)
     check_outputs(report, graph, free)
+    check_stubs(report, graph, spare_names, used, args.def_file)
     check_scan(report, graph, [name for name in flops if name not in used])
     try:
         check_coverage(report, components, masters, centres, units)

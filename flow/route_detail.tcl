@@ -10,6 +10,19 @@ set violation_report $layout_dir/6_2_route_drc.rpt
 detailed_route -output_drc $violation_report -verbose 1 \
   -bottom_routing_layer $detail_bottom_layer -top_routing_layer $detail_top_layer
 set violations [detailed_route_num_drvs]
+
+# The spare stage's M2 blockages at the spare outputs' stub ends served the route only.
+if {[info exists spare_pitch]} {
+  set m2 [[ord::get_db_tech] findLayer M2]
+  set removed 0
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[$box getTechLayer] ne $m2 || [$box getDX] > 100 || [$box getDY] > 100} continue
+    odb::dbObstruction_destroy $obstruction
+    incr removed
+  }
+  puts "route_detail: $removed stub end blockages removed"
+}
 set faults [wiring_faults]
 puts "route_detail: $violations violations, $faults wiring faults"
 

@@ -298,6 +298,112 @@ for {set row 0} {$row < $grid_rows} {incr row} {
 global_connect
 check_supplies -floorplanning
 
+# OUTPUT STUBS
+# A later ECO must leave M1 as it is, and every M1 pin is reached through a VIA12, whose M1 pad is
+# M1. Inputs get theirs from the tie nets' routes, but an open output would get a new one. So each
+# spare output is put on a net of its own with a VIA12 on its pin and a short M2 stub, held as
+# fixed shapes that the routers keep clear of. The via stands at the middle of the pin's longest
+# upright bar, on the M2 track nearest the bar's middle that keeps the stub clear of the cells' own
+# M2 shapes.
+set m1 [[ord::get_db_tech] findLayer M1]
+set m2 [[ord::get_db_tech] findLayer M2]
+set via12 [[ord::get_db_tech] findVia VIA12]
+set m2_tracks [[$block findTrackGrid $m2] getGridY]
+set stub_half_length 27                 ;# nm, past the M2 minimum length of 37 nm
+set via_reach 11                        ;# nm, the VIA12 pad's M1 half height
+
+# A master's shapes on a layer (a pin's, or the obstructions if no pin is given) in die coordinates.
+# The spares stand in rows of orientation R0 or MX only.
+proc master_boxes {inst layer {mterm {}}} {
+  lassign [$inst getLocation] x0 y0
+  set height [[$inst getMaster] getHeight]
+  set flipped [expr {[$inst getOrient] eq "MX"}]
+  set shapes {}
+  if {$mterm eq {}} {
+    set shapes [[$inst getMaster] getObstructions]
+  } else {
+    foreach mpin [$mterm getMPins] { lappend shapes {*}[$mpin getGeometry] }
+  }
+  set boxes {}
+  foreach box $shapes {
+    if {[$box getTechLayer] ne $layer} continue
+    set low [expr {$flipped ? $height - [$box yMax] : [$box yMin]}]
+    set high [expr {$flipped ? $height - [$box yMin] : [$box yMax]}]
+    lappend boxes [list [expr {$x0 + [$box xMin]}] [expr {$y0 + $low}] [expr {$x0 + [$box xMax]}] [expr {$y0 + $high}]]
+  }
+  return $boxes
+}
+
+# The cells' own M2 shapes (the flop's obstructions) that a stub must keep clear of, by the M2
+# spacing, end-of-line and corner rules: 40 nm along the track and 20 nm across it.
+set m2_obstructions {}
+foreach entry $map {
+  lappend m2_obstructions {*}[master_boxes [$block findInst [lindex $entry 0]] $m2]
+}
+set clear_along 40
+set clear_across 20
+
+proc stub_is_clear {x y} {
+  set x0 [expr {$x - $::stub_half_length - $::clear_along}]
+  set x1 [expr {$x + $::stub_half_length + $::clear_along}]
+  set y0 [expr {$y - 9 - $::clear_across}]
+  set y1 [expr {$y + 9 + $::clear_across}]
+  foreach box $::m2_obstructions {
+    lassign $box bx0 by0 bx1 by1
+    if {$bx0 < $x1 && $x0 < $bx1 && $by0 < $y1 && $y0 < $by1} { return 0 }
+  }
+  return 1
+}
+
+# The detailed router keeps other wires clear of a fixed shape, but not of its line ends. So each
+# stub end gets an M2 blockage while routing, 25 nm past the end (the end-of-line space) and 29 nm
+# to each side (the neighbour tracks within the rule's 20 nm of the stub's edges). The routing stage
+# removes the blockages after the detailed route.
+set stub_end_keepout 25
+set stub_side_keepout 29
+
+set stubs 0
+foreach entry $map {
+  set inst [$block findInst [lindex $entry 0]]
+  if {[string match TIE* [[$inst getMaster] getName]]} continue
+  foreach mterm [[$inst getMaster] getMTerms] {
+    if {[$mterm getIoType] ne "OUTPUT" || [$mterm getSigType] in {POWER GROUND}} continue
+    set bar {}
+    foreach box [master_boxes $inst $m1 $mterm] {
+      lassign $box bx0 by0 bx1 by1
+      if {$bar eq {} || $by1 - $by0 > [lindex $bar 3] - [lindex $bar 1]} { set bar $box }
+    }
+    lassign $bar bx0 by0 bx1 by1
+    set x [expr {($bx0 + $bx1) / 2}]
+    set middle [expr {($by0 + $by1) / 2}]
+    set y {}
+    foreach track $m2_tracks {
+      if {$track - $via_reach < $by0 || $track + $via_reach > $by1 || ![stub_is_clear $x $track]} continue
+      if {$y eq {} || abs($track - $middle) < abs($y - $middle)} { set y $track }
+    }
+    if {$y eq {}} { error "spares: no M2 track clear of the cells' M2 shapes crosses [$inst getName]/[$mterm getName]" }
+    set net [odb::dbNet_create $block [$inst getName]_out]
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    [$inst findITerm [$mterm getName]] connect $net
+    $inst setDoNotTouch $held
+    set wire [odb::dbSWire_create $net ROUTED]
+    odb::dbSBox_create $wire $via12 $x $y NONE
+    odb::dbSBox_create $wire $m2 [expr {$x - $stub_half_length}] [expr {$y - 9}] [expr {$x + $stub_half_length}] \
+      [expr {$y + 9}] NONE
+    $net setSpecial
+    $net setDoNotTouch 1
+    foreach side {-1 1} {
+      set end [expr {$x + $side * $stub_half_length}]
+      set beyond [expr {$end + $side * $stub_end_keepout}]
+      odb::dbObstruction_create $block $m2 [expr {min($end, $beyond)}] [expr {$y - $stub_side_keepout}] \
+        [expr {max($end, $beyond)}] [expr {$y + $stub_side_keepout}]
+    }
+    incr stubs
+  }
+}
+puts "spares: $stubs outputs with a VIA12 and an M2 stub"
+
 # MAP
 # Each spare's name, cell, lower-left corner in um, orientation, group and clock, for the spare
 # check and the integration notes.
