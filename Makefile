@@ -23,7 +23,7 @@ RTL_FILES = $(shell sed -e 's|//.*||' -e '/^[-+]/d' $(RTL_LIST) 2>/dev/null)
 SDC_FUNC := constraints/demap_func.sdc
 SDC_COMMON := constraints/demap_common.sdc
 
-.PHONY: bench-1250 revb handoff signoff latency worst-paths path-margin runs-picture unit bench-four-state all synth place equiv equiv-synth early early-synth bench check-layout ci ci-steps FORCE
+.PHONY: bench-1250 bench-1250d revb handoff signoff latency worst-paths path-margin runs-picture unit bench-four-state all synth place equiv equiv-synth early early-synth bench check-layout ci ci-steps FORCE
 all: place
 
 # CONTENT STAMPS
@@ -82,6 +82,10 @@ bench:
 bench-1250:
 	$(SIGNOFF) run signoff/demap_1250.toml -j $(THREADS) --only lock,design,bench --out $(SPEED)/bench
 
+# Revision D's on its patched copy, with coverage and mutants, since its RTL and bench differ.
+bench-1250d: revd-source
+	$(SIGNOFF) run signoff/demap_1250d.toml -j $(THREADS) --only $(BENCH_CHECKS) --out $(REVD_TESTS)/signoff_bench
+
 LAYOUT_CHECK_ARGS ?= $(BUILD)/4_place.def
 check-layout: $(BUILD)/4_place.def
 	$(PYTHON) flow/check_layout.py $(LAYOUT_CHECK_ARGS)
@@ -90,7 +94,8 @@ check-layout: $(BUILD)/4_place.def
 # Each step leaves a mark when it passes; .ci/run counts the marks.
 CI_STEPS := bench place equiv early check-layout model-tests cases-check unit-verilator revc-source \
     revc-model-tests revc-cases-check revc-unit-verilator revc-bench revc-bench-unpatched \
-    bench-1250 speed-place-global speed-latency
+    bench-1250 speed-place-global speed-latency revd-source revd-model-tests revd-cases-check revd-unit-verilator \
+    revd-bench revd-bench-unpatched bench-1250d
 CI_MARKS := $(BUILD)/ci
 
 ci: $(addprefix ci-,$(CI_STEPS))
@@ -113,6 +118,8 @@ runs-picture: $(BUILD)/6_final.png $(REVB)/6_final.png $(REVC)/6_final.png
 	convert $(REVB)/6_final.png -resize 700x -colors 64 runs/demap_revb_final.png
 	convert $(REVC)/6_final.png -resize 700x -colors 64 runs/demap_revc_final.png
 	convert $(SPEED)/6_final.png -resize 700x -colors 64 runs/demap_1250_final.png
+	$(MAKE) --no-print-directory $(REVD_MARKED)
+	convert $(REVD_MARKED) -resize 760x -colors 64 runs/demap_1250d_spares.png
 
 # SIGN-OFF
 # The whole run from a clean checkout: the three layouts of 1.125 GHz and the speed grade's to GDS,

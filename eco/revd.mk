@@ -1,8 +1,9 @@
 # REVISION D LAYOUT
 # A metal-only ECO on the spare-cell speed grade's routed database, in its own folder. Its first
 # stage rewires two spare gates into the valid's input register and lists the nets whose pins
-# changed. The detailed route, the splice and the finish are revision C's stages, run here with the
-# speed grade's constraints and settings. No cell is added, removed, moved or resized, fill
+# changed, with the start VIA12 of each of their pins. The detailed route reaches those vias' M2
+# pads, and the splice puts the vias back, so M1 stays as it was. The import and the finish are
+# revision C's stages, run here with the speed grade's constraints and settings. No cell is added, removed, moved or resized, fill
 # included.
 REVD := build/demap_1250d
 REVD_STAMPS := $(REVD)/stamps
@@ -38,23 +39,24 @@ endef
 $(REVD_STAMPS)/eco.sha: $(SPEED)/6_final.odb eco/revd.tcl $(REVD_COMMON)
 $(REVD_STAMPS)/eco.sha: private STAMP_SETTINGS = $(REVD_THREADS)
 
-$(REVD)/6_1_route_global.odb $(REVD)/6_1_route_global.def $(REVD)/6_1_eco_nets.txt $(REVD)/6_1_spares_used.txt &: \
+$(REVD)/6_1_route_global.odb $(REVD)/6_1_route_global.def $(REVD)/6_1_eco_nets.txt $(REVD)/6_1_pin_vias.txt \
+    $(REVD)/6_1_spares_used.txt &: \
     $(REVD_STAMPS)/eco.sha
 	$(call revd_stage,eco/revd.tcl,$(REVD)/6_1_eco.log)
 
 # DETAILED ROUTE OF THE CHANGED NETS
-$(REVD_STAMPS)/route_detail.sha: $(REVD)/6_1_route_global.def $(REVD)/6_1_eco_nets.txt eco/route_detail.tcl \
-    $(REVD_COMMON)
+$(REVD_STAMPS)/route_detail.sha: $(REVD)/6_1_route_global.def $(REVD)/6_1_eco_nets.txt $(REVD)/6_1_pin_vias.txt \
+    eco/revd_route.tcl $(REVD_COMMON)
 $(REVD_STAMPS)/route_detail.sha: private STAMP_SETTINGS = $(REVD_THREADS)
 
 $(REVD)/6_2_route_eco_nets.def $(REVD)/6_2_routed_nets.txt $(REVD)/6_2_released_nets.txt &: $(REVD_STAMPS)/route_detail.sha
-	$(call revd_stage,eco/route_detail.tcl,$(REVD)/6_2_route.log)
+	$(call revd_stage,eco/revd_route.tcl,$(REVD)/6_2_route.log)
 
 # SPLICE AND ROUTED DATABASE
 $(REVD)/6_2_route.def: $(REVD)/6_1_route_global.def $(REVD)/6_2_route_eco_nets.def $(REVD)/6_2_routed_nets.txt \
-    $(REVD)/6_2_released_nets.txt eco/splice_routes.py
+    $(REVD)/6_2_released_nets.txt $(REVD)/6_1_pin_vias.txt eco/splice_routes.py
 	$(PYTHON) eco/splice_routes.py $(REVD)/6_1_route_global.def $(REVD)/6_2_route_eco_nets.def \
-	    $(REVD)/6_2_routed_nets.txt $@ --released $(REVD)/6_2_released_nets.txt
+	    $(REVD)/6_2_routed_nets.txt $@ --released $(REVD)/6_2_released_nets.txt --pin-vias $(REVD)/6_1_pin_vias.txt
 
 $(REVD)/6_2_route.odb: $(REVD)/6_2_route.def eco/route_import.tcl
 	$(call revd_stage,eco/route_import.tcl,$(REVD)/6_2_route_import.log)
@@ -112,3 +114,23 @@ revd-latency: revd-source
 
 revd-xcheck-rtl: revd-source
 	$(MAKE) --no-print-directory xcheck-rtl RTL_LIST=$(REVD_SRC)/rtl/files_1250.f OWN_CHECKS=$(REVD_OWN_CHECKS)
+
+# PICTURE WITH THE SPARES
+# The die at 0.1 um a pixel, every spare group boxed in yellow and the spares that the ECO used
+# ringed in red.
+REVD_MARKED := $(REVD)/6_final_spares.png
+
+$(REVD_MARKED): $(REVD)/6_final.def $(SPEED)/3_3_spares.txt $(REVD)/6_1_spares_used.txt flow/picture.tcl flow/mark_spares.py
+	LAYOUT_DIR=$(REVD) PICTURE_DEF=$(REVD)/6_final.def PICTURE_PNG=$(REVD)/6_final_die.png PICTURE_RESOLUTION=0.1 \
+	    QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/picture.tcl > $(REVD)/6_final_die_picture.log 2>&1 \
+	    || { tail -n 20 $(REVD)/6_final_die_picture.log; exit 1; }
+	$(PYTHON) flow/mark_spares.py $(REVD)/6_final_die.png $@ --spares $(SPEED)/3_3_spares.txt \
+	    --used $(REVD)/6_1_spares_used.txt --die-height 108.54 --resolution 0.1
+
+# SPARES USED AND LEFT
+# The speed grade's spare check on revision D's layout, told which spares the ECO rewired: those
+# are listed, and every other spare must still be as inserted, tied and open.
+.PHONY: check-spares-1250d
+check-spares-1250d:
+	$(PYTHON) flow/check_spares.py $(REVD)/6_final.def $(REVD)/6_final.v $(SPEED)/3_3_spares.txt \
+	    --used $(REVD)/6_1_spares_used.txt

@@ -108,46 +108,98 @@ set nand [$block findInst ${best}_nand2]
 set and [$block findInst ${best}_and2]
 puts [format "revd: group %s, %.1f um from the registers' centre" $best [um $best_distance]]
 
+# PIN VIAS
+# M1 must stay as it is, and so must every VIA12, whose pad is M1. Each pin of a net that the ECO
+# changes keeps the via that reaches it in the start, whatever net that via was on: the tie net
+# for a spare's input, the output's own stub net for a spare's output. Most pins are reached by a
+# VIA12 on M1; a pin with an M2 shape of its own (the scan flop's data input) may be reached by a
+# VIA23 on that shape. The router then joins the vias' upper pads, on M2 and above.
+proc via_centres {net name} {
+  set centres {}
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    set shape [odb::dbShape]
+    set shapes [odb::dbWireShapeItr]
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+      if {![$shape isVia] || [$shape getTechVia] eq "NULL" || [[$shape getTechVia] getName] ne $name} continue
+      lappend centres [list [expr {([$shape xMin] + [$shape xMax]) / 2}] [expr {([$shape yMin] + [$shape yMax]) / 2}]]
+    }
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] || [$box getTechVia] eq "NULL" || [[$box getTechVia] getName] ne $name} continue
+      lappend centres [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+  }
+  return $centres
+}
+
+# The via of a pin's net whose lower pad touches one of the pin's shapes on the via's lower layer:
+# {VIA12 x y} or {VIA23 x y}. The pads are 18 x 22 nm (VIA12 on M1) and 28 x 18 nm (VIA23 on M2).
+proc pin_via {iterm} {
+  set net [$iterm getNet]
+  set label "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  if {$net eq "NULL"} { error "revd: $label is on no net" }
+  foreach {via layer half_x half_y} {VIA12 M1 9 11 VIA23 M2 14 9} {
+    foreach centre [via_centres $net $via] {
+      lassign $centre x y
+      foreach pair [$iterm getGeometries] {
+        lassign $pair shape_layer rect
+        if {[$shape_layer getName] ne $layer} continue
+        if {$x - $half_x < [$rect xMax] && $x + $half_x > [$rect xMin] && $y - $half_y < [$rect yMax] &&
+            $y + $half_y > [$rect yMin]} {
+          return [list $via $x $y]
+        }
+      }
+    }
+  }
+  error "revd: no VIA12 or VIA23 of [$net getName] reaches $label"
+}
+
+set nand_out [[$nand findITerm Y] getNet]
+set and_out [[$and findITerm Y] getNet]
+set tie [[$nand findITerm A] getNet]
+foreach net [list $nand_out $and_out] {
+  if {$net eq "NULL" || ![$net isSpecial]} { error "revd: a used spare's output has no stub net" }
+}
+set touched [dict create]
+foreach net [list $valid_net $kind0_net $kind1_net $tie $nand_out $and_out] { dict set touched [$net getName] $net }
+set start_vias {}
+foreach net [dict values $touched] {
+  foreach iterm [$net getITerms] {
+    dict set start_vias "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" [pin_via $iterm]
+  }
+}
+
 # REWIRING
-# The used spares leave their tie net, which loses its dont_touch only while they are moved off.
+# The used spares leave their tie net, and the nets and gates lose their dont_touch only while
+# they are connected. The two spare outputs' stub nets carry the new signals and keep their names,
+# so that the routing comparison finds them.
 proc rewire {inst pin net} {
   set iterm [$inst findITerm $pin]
   set old [$iterm getNet]
-  set held [expr {$old ne "NULL" && [$old isDoNotTouch]}]
-  if {$held} { $old setDoNotTouch 0 }
-  if {[$inst isDoNotTouch]} {
-    $inst setDoNotTouch 0
-    $iterm disconnect
-    $iterm connect $net
-    $inst setDoNotTouch 1
-  } else {
-    $iterm disconnect
-    $iterm connect $net
-  }
-  if {$held} { $old setDoNotTouch 1 }
-  return $old
-}
-
-proc new_net {name} {
-  set net [odb::dbNet_create $::block $name]
-  if {$net eq "NULL"} { error "revd: net $name exists" }
-  return $net
+  set nets [list $net]
+  if {$old ne "NULL"} { lappend nets $old }
+  set held_nets [lmap candidate $nets { if {[$candidate isDoNotTouch]} { set candidate } else continue }]
+  foreach candidate $held_nets { $candidate setDoNotTouch 0 }
+  set held_inst [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  $iterm disconnect
+  $iterm connect $net
+  $inst setDoNotTouch $held_inst
+  foreach candidate $held_nets { $candidate setDoNotTouch 1 }
 }
 
 estimate_parasitics -placement
 slack_figures before
-set touched [dict create [$valid_net getName] $valid_net [$kind0_net getName] $kind0_net \
-  [$kind1_net getName] $kind1_net]
-set idle_n [new_net eco_idle_n]
-set valid_taken [new_net eco_valid_taken]
-foreach {inst pin net} [list $nand A $kind1_net $nand B $kind0_net $nand Y $idle_n \
-                         $and A $valid_net $and B $idle_n $and Y $valid_taken] {
-  set old [rewire $inst $pin $net]
-  if {$old ne "NULL"} { dict set touched [$old getName] $old }
+foreach net [list $nand_out $and_out] { $net setDoNotTouch 0 }
+foreach {inst pin net} [list $nand A $kind1_net $nand B $kind0_net $and A $valid_net $and B $nand_out \
+                         $valid_register D $and_out] {
+  rewire $inst $pin $net
 }
-rewire $valid_register D $valid_taken
-dict set touched [$idle_n getName] $idle_n
-dict set touched [$valid_taken getName] $valid_taken
+set touched [dict create]
+foreach net [list $valid_net $kind0_net $kind1_net $tie $nand_out $and_out] { dict set touched [$net getName] $net }
 
 # NO CELL CHANGE
 set end_state [instance_state]
@@ -161,13 +213,23 @@ if {$end_state ne $start_state} {
 if {[dict size $end_state] != [dict size $start_state]} { error "revd: instances added" }
 
 # TOUCHED NETS
-# Each net whose pins changed loses its wires, the clock nets none.
+# Each net whose pins changed loses its wires and stubs, the clock nets none. Every pin on them
+# keeps its start via, listed for the detailed route.
+set pin_vias {}
 foreach net [dict values $touched] {
   if {[$net getSigType] ne "SIGNAL"} { error "revd: [$net getName] is no signal net" }
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  foreach swire [$net getSWires] { odb::dbSWire_destroy $swire }
+  if {[$net isSpecial]} { $net clearSpecial }
+  foreach iterm [$net getITerms] {
+    set key "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    if {![dict exists $start_vias $key]} { error "revd: $key was on none of the changed nets in the start" }
+    lappend pin_vias [list [$net getName] [[$iterm getInst] getName] [[$iterm getMTerm] getName] {*}[dict get $start_vias $key]]
+  }
 }
 puts "revd: [dict size $touched] nets to route: [join [lsort [dict keys $touched]] {, }]"
+puts "revd: [llength $pin_vias] pins keep their start via"
 
 estimate_parasitics -placement
 slack_figures after
@@ -179,6 +241,9 @@ write_db $layout_dir/6_1_route_global.odb
 write_def $layout_dir/6_1_route_global.def
 set channel [open $layout_dir/6_1_eco_nets.txt w]
 puts $channel [join [lsort [dict keys $touched]] \n]
+close $channel
+set channel [open $layout_dir/6_1_pin_vias.txt w]
+foreach entry $pin_vias { puts $channel [join $entry " "] }
 close $channel
 set channel [open $layout_dir/6_1_spares_used.txt w]
 foreach inst [list $nand $and] {
