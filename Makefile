@@ -134,10 +134,13 @@ signoff: $(BUILD)/6_final.def $(BUILD)/6_final.gds $(BUILD)/6_final.v revb revc 
 	$(MAKE) --no-print-directory handoff HANDOFF_REVISION=revc
 	$(MAKE) --no-print-directory speed-gds speed-final speed-floorplan-def
 	$(MAKE) --no-print-directory handoff HANDOFF_REVISION=1250
+	$(MAKE) --no-print-directory revd revd-synth
+	$(MAKE) --no-print-directory handoff HANDOFF_REVISION=1250d
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D variant=revb -j $(THREADS)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D variant=revc -j $(THREADS)
 	$(SIGNOFF) run signoff/demap_1250.toml -j $(THREADS)
+	$(SIGNOFF) run signoff/demap_1250d.toml -j $(THREADS)
 	$(MAKE) --no-print-directory own-checks-final utilization latency \
 	    SCAN_TABLE=doc/scan_chains_base.rst SCAN_REVISION="base revision"
 	$(MAKE) --no-print-directory scan-shift xcheck slvt-share clock-tree OWN_CHECKS=build/own_checks/revb \
@@ -148,12 +151,15 @@ signoff: $(BUILD)/6_final.def $(BUILD)/6_final.gds $(BUILD)/6_final.v revb revc 
 	    SCAN_TABLE=doc/scan_chains_revc.rst SCAN_REVISION="revision C"
 	$(MAKE) --no-print-directory speed-own-checks-final speed-utilization speed-latency speed-xcheck-rtl \
 	    SCAN_TABLE=doc/scan_chains_1250.rst SCAN_REVISION="1.25 GHz speed grade"
-	$(MAKE) --no-print-directory check-layout-1250
-	$(MAKE) --no-print-directory revc-equiv
+	$(MAKE) --no-print-directory check-layout-1250 check-spares-1250
+	$(MAKE) --no-print-directory revd-own-checks revd-latency revd-xcheck-rtl revd-check-layout revd-compare-routing \
+	    check-spares-1250d SCAN_TABLE=doc/scan_chains_1250d.rst SCAN_REVISION="revision D"
+	$(MAKE) --no-print-directory revc-equiv revd-equiv spare-map
 	$(MAKE) --no-print-directory handoff-views-signoff handoff-views-check handoff-manifest-check HANDOFF_REVISION=base
 	$(MAKE) --no-print-directory handoff-views-signoff handoff-views-check handoff-manifest-check HANDOFF_REVISION=revb
 	$(MAKE) --no-print-directory handoff-views-signoff handoff-views-check handoff-manifest-check HANDOFF_REVISION=revc
 	$(MAKE) --no-print-directory handoff-views-signoff handoff-views-check handoff-manifest-check HANDOFF_REVISION=1250
+	$(MAKE) --no-print-directory handoff-views-signoff handoff-views-check handoff-manifest-check HANDOFF_REVISION=1250d
 	$(MAKE) --no-print-directory worst-paths
 
 # WORST PATHS
@@ -179,6 +185,8 @@ worst-paths:
 	    -o runs/worst_paths_revc.rst
 	$(PYTHON) scripts/worst_paths.py build/signoff/$(DESIGN)-1250 --title "1.25 GHz speed grade" \
 	    -o runs/worst_paths_1250.rst
+	$(PYTHON) scripts/worst_paths.py build/signoff/$(DESIGN)-1250d --title "Revision D" \
+	    -o runs/worst_paths_1250d.rst
 
 # The probe runs the RTL of the file list at the period given.
 LATENCY_PERIOD_NS ?= 0.8889

@@ -134,3 +134,23 @@ $(REVD_MARKED): $(REVD)/6_final.def $(SPEED)/3_3_spares.txt $(REVD)/6_1_spares_u
 check-spares-1250d:
 	$(PYTHON) flow/check_spares.py $(REVD)/6_final.def $(REVD)/6_final.v $(SPEED)/3_3_spares.txt \
 	    --used $(REVD)/6_1_spares_used.txt
+
+# SPARE MAP
+# The integration notes' table of the spare groups, with the spares that revision D used.
+.PHONY: spare-map
+spare-map:
+	$(PYTHON) scripts/spare_map.py $(SPEED)/3_3_spares.txt doc/spare_map_1250.rst --used $(REVD)/6_1_spares_used.txt
+
+# SLACK OF THE CHANGED PATHS
+# Setup at SS and hold at FF into the valid's and the kind bits' input registers, on the spare-cell
+# speed grade's routed layout and on revision D's, with extracted parasitics, for the run record.
+REVD_DATA_PINS := u_ingress.tone_valid_q$$_DFF_P_/D u_ingress.tone_kind_q[0]$$_DFF_P_/D u_ingress.tone_kind_q[1]$$_DFF_P_/D
+
+.PHONY: revd-path-margin
+
+revd-path-margin:
+	@for dir in $(SPEED) $(REVD); do \
+	    LAYOUT_DIR=$$dir LAYOUT_SDC=$(REVD_SDC) MARGIN_PINS='$(REVD_DATA_PINS)' $(PNR_RUN) -log $$dir/revd_path_margin.log \
+	        scripts/path_margin.tcl > /dev/null || { tail -n 20 $$dir/revd_path_margin.log; exit 1; }; \
+	    grep -ah "^path_margin: " $$dir/revd_path_margin.log | sed "s|^|$$dir |"; \
+	done
