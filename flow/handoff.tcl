@@ -18,6 +18,128 @@ proc write_text {path text} {
   close $channel
 }
 
+# Rising-edge arrivals at a pin, {CLOCK {rise {EARLY LATE} fall {EARLY LATE}}}, an edge left out where
+# the pin has none.
+proc rise_arrivals {pin} {
+  with_output_to_variable text [list report_arrival -digits 6 $pin]
+  set found {}
+  foreach line [split $text \n] {
+    if {![regexp {^\((\S+) \^\) r (\S+):(\S+) f (\S+):(\S+)} $line -> clock rise_early rise_late fall_early fall_late]} continue
+    foreach edge {rise fall} {
+      set early [set ${edge}_early]
+      set late [set ${edge}_late]
+      if {[string is double -strict $early] && [string is double -strict $late]} {
+        dict set found $clock $edge [list $early $late]
+      }
+    }
+  }
+  return $found
+}
+
+# {CLOCK {{PIN EARLY LATE} ...}}: the rising-edge arrivals at each register clock pin.
+proc register_arrivals {} {
+  set found {}
+  foreach clock [lmap found_clock [all_clocks] { get_name $found_clock }] {
+    foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+      set arrivals [rise_arrivals $pin]
+      if {[dict exists $arrivals $clock rise]} {
+        dict lappend found $clock [list [get_full_name $pin] {*}[dict get $arrivals $clock rise]]
+      }
+    }
+  }
+  return $found
+}
+
+# {PORT,early|late,rise|fall ARRIVAL} for every output port, and {CLOCK,early|late,rise ARRIVAL} for the
+# earliest and latest register clock pin of each clock.
+proc model_arrivals {} {
+  set found {}
+  foreach port [all_outputs] {
+    set name [get_full_name $port]
+    dict for {clock edges} [rise_arrivals $port] {
+      dict for {edge times} $edges {
+        lassign $times early late
+        dict set found $name,early,$edge $early
+        dict set found $name,late,$edge $late
+      }
+    }
+  }
+  set registers [register_arrivals]
+  foreach clock [lmap found_clock [all_clocks] { get_name $found_clock }] {
+    if {![dict exists $registers $clock]} { error "handoff: no register is clocked by $clock" }
+  }
+  dict for {clock pins} $registers {
+    dict set found $clock,early,rise [tcl::mathfunc::min {*}[lmap pin $pins { lindex $pin 1 }]]
+    dict set found $clock,late,rise [tcl::mathfunc::max {*}[lmap pin $pins { lindex $pin 2 }]]
+  }
+  return $found
+}
+
+proc scale_numbers {text factor} {
+  set result ""
+  set start 0
+  foreach span [regexp -all -inline -indices -- {-?[0-9]+(?:\.[0-9]+)?(?:[eE][-+]?[0-9]+)?} $text] {
+    lassign $span first last
+    append result [string range $text $start [expr {$first - 1}]]
+    append result [format %.2f [expr {[string range $text $first $last] * $factor}]]
+    set start [expr {$last + 1}]
+  }
+  return $result[string range $text $start end]
+}
+
+# The delay tables of one timing group of PIN, each scaled by its factor: clock-to-output groups
+# with an sdf_cond hold the early times, and the clock's insertion the early (min) and late (max)
+# paths. Other groups are kept as they are.
+proc scale_timing_group {pin lines factors} {
+  set type [lindex [regexp -inline -line {^\s*timing_type : (\S+);} [join $lines \n]] 1]
+  set conditioned [regexp -line {^\s*sdf_cond : } [join $lines \n]]
+  switch $type {
+    rising_edge { set kind [expr {$conditioned ? "early" : "late"}] }
+    min_clock_tree_path { set kind early }
+    max_clock_tree_path { set kind late }
+    default { return $lines }
+  }
+  set scaled {}
+  set edge ""
+  foreach line $lines {
+    if {[regexp {^        cell_(rise|fall)\(} $line -> edge]} {
+      set key $pin,$kind,[expr {$type eq "rising_edge" ? $edge : "rise"}]
+      if {![dict exists $factors $key]} { error "handoff: no derate measured for $key" }
+      set factor [dict get $factors $key]
+      dict incr ::scaled_tables $kind
+    } elseif {$line eq "        \}"} {
+      set edge ""
+    } elseif {$edge ne "" && [regexp {^ (values\(|")} $line]} {
+      set line [scale_numbers $line $factor]
+    }
+    lappend scaled $line
+  }
+  return $scaled
+}
+
+proc scale_model {path factors} {
+  set ::scaled_tables {}
+  set lines {}
+  set pin ""
+  set group {}
+  foreach line [split [read_text $path] \n] {
+    if {[regexp {^    pin\("(.+)"\) \{$} $line -> name]} { set pin $name }
+    if {$line eq "      timing() \{"} {
+      set group [list $line]
+    } elseif {$group ne {}} {
+      lappend group $line
+      if {$line eq "      \}"} {
+        lappend lines {*}[scale_timing_group $pin $group $factors]
+        set group {}
+      }
+    } else {
+      lappend lines $line
+    }
+  }
+  write_text $path [join $lines \n]
+  return $::scaled_tables
+}
+
 # The writer's first line names the tool and its build. It is replaced by the note, which names the
 # make target, the script and the database, in the view's own comment syntax.
 proc replace_first_line {path opener closer} {
@@ -59,6 +181,24 @@ switch $view {
     write_text $out "// $note\n$text"
   }
 
+  timing_parasitics {
+    # The timing views are written from the sign-off's extraction, OpenROAD's own extractor on the
+    # routed DEF with the kit's via resistances, since the layout tool's extraction gave 0.86 to
+    # 1.6 times its capacitance net by net. The kit has one process model, so this one file serves
+    # every corner, as the sign-off's three files are the same.
+    foreach lef $lef_files { read_lef $lef }
+    read_def $::env(HANDOFF_DEF)
+    set vias [regexp -all -inline -line {^set_layer_rc -via (\S+) -resistance (\S+)} [read_text $platform_dir/setRC.tcl]]
+    if {$vias eq {}} { error "handoff: $platform_dir/setRC.tcl gives no via resistance" }
+    foreach {line layer kilohms} $vias {
+      [[ord::get_db_tech] findLayer $layer] setResistance [expr {$kilohms * 1000.0}]
+    }
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $out
+    puts "handoff: timing parasitics with [expr {[llength $vias] / 3}] via resistances from setRC.tcl"
+  }
+
   liberty {
     # One corner in the session. With a second corner loaded, the written view takes some of its
     # figures from the first corner whatever the corner asked for.
@@ -72,7 +212,40 @@ switch $view {
     # port's driver into every arc.
     set ::clock_tree_built 1
     read_constraints
+
+    # The derated clock arrival at every register, in the view's time unit, beside the view. The
+    # integrator's check takes from it the early and late arrival of the register that the
+    # sign-off counts the port budgets from.
+    set lines [list "clock\tpin\tearly\tlate"]
+    dict for {clock registers} [register_arrivals] {
+      foreach register $registers { lappend lines [join [list $clock {*}$register] \t] }
+    }
+    write_text $::env(HANDOFF_ARRIVALS) [join $lines \n]\n
+
+    set derated [model_arrivals]
     write_timing_model -library_name ${top}_[string tolower $corner] -cell_name $top $out
+
+    # The writer derates the input checks, but writes the clock-to-output arcs and the clock's
+    # insertion as if there were no derate. Those tables are scaled here by the ratio of each
+    # port's derated to its plain arrival, early and late, so that they carry the sign-off's derates.
+    # Every cell and net on these paths has the same derate, so one ratio holds over a whole table.
+    unset_timing_derate
+    set plain [model_arrivals]
+    set factors {}
+    dict for {key time} $derated {
+      if {![dict exists $plain $key] || [dict get $plain $key] <= 0.0} { error "handoff: no plain arrival for $key" }
+      dict set factors $key [expr {$time / [dict get $plain $key]}]
+    }
+    set counts [scale_model $out $factors]
+    set tables [expr {2 * ([llength [all_outputs]] + [llength [all_clocks]])}]
+    foreach kind {early late} {
+      if {![dict exists $counts $kind] || [dict get $counts $kind] != $tables} {
+        error "handoff: [dict get [dict merge [list $kind 0] $counts] $kind] $kind tables scaled, not $tables"
+      }
+      set ratios [lmap {key factor} $factors { if {[lindex [split $key ,] 1] ne $kind} continue; set factor }]
+      puts [format "handoff: %s %s tables scaled by %.4f to %.4f" [dict get $counts $kind] $kind \
+        [tcl::mathfunc::min {*}$ratios] [tcl::mathfunc::max {*}$ratios]]
+    }
     replace_first_line $out "/*" " */"
   }
 

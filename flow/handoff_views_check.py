@@ -7,7 +7,8 @@
 # - netlist: the top module's port names, directions and widths against the abstract
 # - timing views (ss, tt, ff): their ports against the netlist, and the slack that each budgeted
 #   port's setup, hold or clock-to-output arc leaves inside its functional budget against the
-#   slack that the sign-off reported for that port at the same corner
+#   slack that the sign-off reported for that port at the same corner, the reference register's
+#   early and late clock arrival taken from the session that wrote the view
 # Not compared: the GDS, the SPEF, the shift-mode constraints, the Liberty's power, transition,
 # pulse-width, minimum-period and clock-tree figures, and the reset pins, which the sign-off bounds
 # by a maximum delay instead of a budget.
@@ -20,22 +21,18 @@ import statistics
 import sys
 
 # TOLERANCES
-# Implied minus signed-off slack, in ps. The view may be optimistic by up to 27 ps, because the
-# sign-off counts max checks from the reference register's late clock arrival and min checks from
-# its early one, which the view cannot hold, and neither the clock-to-output arcs nor the inputs'
-# hold arcs carry the derates. At SS the reference register's early arrival lies 14 to 17 ps below
-# the mean on the 1.125 GHz revisions and 18.1 ps below it on the speed grade, whose reference sits
-# behind a clock gate on a 218.5 ps tree; the largest optimism measured was 22.8 ps (base), 23.2 ps
-# (revisions B and C) and 25.8 ps (speed grade, hold of tone_data[67], whose path the sign-off
-# derates at both ends). The limit was 25 ps until the speed grade. The view was at most 4.4 ps
-# pessimistic on the base revision (interpolation at the constraints' slew and load, the output
-# nets' wire), 6.9 ps on the speed grade, so 8 ps there.
-OPTIMISM_LIMIT = 27.0
+# Implied minus signed-off slack, in ps. The view may be 5 ps optimistic, well inside the 8 ps hold
+# uncertainty, and 8 ps pessimistic. The view is written with the sign-off's derates and
+# extraction, and the implied slack counts as the sign-off does: max budgets from the reference
+# register's late clock arrival and min budgets from its early one, and the driving cells' delays
+# on the clock and data ports, which the view leaves to the top. What remains is the reading of
+# the view's tables at the constraints' slew and load: on the base revision and revisions B and C
+# the views came out at most 1.2 ps optimistic (setup of scan_in[7] at SS) and 4.5 ps
+# pessimistic (setup of llr_ready at SS).
+OPTIMISM_LIMIT = 5.0
 PESSIMISM_LIMIT = 8.0
 # The bits of one bus share the reference register and the kind of path, so each bit stays within
-# 10 ps of the bus's median. What spreads them is the two extractions: the hand-off's parasitics
-# give 0.95 to 1.25 times the sign-off's capacitance on revision B's long LLR nets, about 3.5 ps
-# per fF at SS, and spread that bus by up to 8.6 ps (4.2 ps on the base revision).
+# 10 ps of the bus's median.
 BUS_SPREAD_LIMIT = 10.0
 
 CORNERS = ("ss", "tt", "ff")
@@ -653,17 +650,24 @@ def driver_slews(kit_dir, corner, cell_name, pin_name):
     tables = {}
     for timing in pin.children("timing"):
         for group in timing.groups:
-            if group.kind in ("rise_transition", "fall_transition"):
+            if group.kind in ("rise_transition", "fall_transition", "cell_rise", "cell_fall"):
                 tables.setdefault(group.kind, Table(group, templates, to_ps))
-    if len(tables) != 2:
-        raise Unread(f"{cell_name}/{pin_name} lacks a rise or fall transition table")
+    if len(tables) != 4:
+        raise Unread(f"{cell_name}/{pin_name} lacks a delay or transition table")
+
+    def at(kind, edge, load_ff):
+        return tables[kind].at({"input_net_transition": edge / to_ps, "total_output_net_capacitance": load_ff / to_ff})
 
     def slews(load_ff, edges):
-        return tuple(tables[f"{kind}_transition"].at({"input_net_transition": edge / to_ps,
-                                                       "total_output_net_capacitance": load_ff / to_ff})
-                     for kind, edge in zip(("rise", "fall"), edges))
+        return tuple(at(f"{kind}_transition", edge, load_ff) for kind, edge in zip(("rise", "fall"), edges))
 
-    return library, slews
+    # The timer puts the load-dependent part of the driving cell's delay, its delay less that into no
+    # load, on the port's net.
+    def delays(loads_ff, edges):
+        return tuple(at(f"cell_{kind}", edge, load) - at(f"cell_{kind}", edge, 0.0)
+                     for kind, edge, load in zip(("rise", "fall"), edges, loads_ff))
+
+    return library, slews, delays
 
 
 # HAND-OFF CONSTRAINTS
@@ -726,10 +730,18 @@ def read_view_sdc(path):
 # whose worst path starts at it, and its slack is the least of them.
 def read_signoff_corner(path):
     clocks, references, delays, slacks = {}, {}, {}, {}
+    derates = {"early": 1.0, "late": 1.0}
     with open(path) as file:
         for line in file:
             fields = line.rstrip("\n").split("\t")
-            if fields[0] == "clock":
+            # Design-wide derates of net delays, which carry the driving cells' delays.
+            if fields[:2] == ["sdc", "set_timing_derate"] and ":" not in fields[-1]:
+                flags = set(fields[2:-1])
+                if not flags <= {"-early", "-late", "-net_delay", "-cell_delay"} or len(flags & {"-early", "-late"}) != 1:
+                    raise Unread(f"{path}: {line.strip()}")
+                if "-net_delay" in flags or "-cell_delay" not in flags:
+                    derates["early" if "-early" in flags else "late"] = float(fields[-1])
+            elif fields[0] == "clock":
                 clocks[fields[1]] = float(fields[2])
             elif fields[0] == "reference":
                 references[fields[1]] = (fields[2], float(fields[3]))
@@ -752,7 +764,26 @@ def read_signoff_corner(path):
                 slacks[(port, side)] = min(float(value), slacks.get((port, side), float("inf")))
     if not clocks or not references or not slacks:
         raise Unread(f"{path} lacks clocks, reference registers or slacks")
-    return clocks, references, delays, slacks
+    return clocks, references, delays, slacks, derates
+
+
+# CLOCK ARRIVALS OF THE VIEW'S SESSION
+# {(clock, register clock pin): (early, late)} in the view's time unit, as the session that wrote the
+# view timed them with the sign-off's derates and extraction.
+def read_clock_arrivals(path):
+    arrivals = {}
+    with open(path) as file:
+        header = file.readline().split()
+        if header != ["clock", "pin", "early", "late"]:
+            raise Unread(f"{path}: header {header}")
+        for line in file:
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != 4:
+                raise Unread(f"{path}: {line.strip()}")
+            arrivals[(fields[0], fields[1])] = (float(fields[2]), float(fields[3]))
+    if not arrivals:
+        raise Unread(f"{path} has no register")
+    return arrivals
 
 
 # TIMING VIEWS AGAINST THE SIGN-OFF
@@ -765,7 +796,7 @@ def view_arcs(pin, clock, kinds, templates, to_ps):
     return tables
 
 
-def check_timing(corner, views, top, signoff_dir, ports, sdc, kit_dir, report):
+def check_timing(corner, views, top, signoff_dir, arrivals_dir, ports, sdc, kit_dir, report):
     library = read_liberty(os.path.join(views, f"{top}_{corner}.lib"))
     to_ps, to_ff = liberty_scales(library)
     cell = liberty_cell(library, top)
@@ -776,7 +807,12 @@ def check_timing(corner, views, top, signoff_dir, ports, sdc, kit_dir, report):
     if not os.path.exists(signoff_path):
         fail(f"{corner}: no sign-off timing report {signoff_path}, so no port slack to compare with")
         return
-    signoff_clocks, references, applied_delays, slacks = read_signoff_corner(signoff_path)
+    signoff_clocks, references, applied_delays, slacks, derates = read_signoff_corner(signoff_path)
+    arrivals_path = os.path.join(arrivals_dir, f"liberty_{corner}", "clock_arrivals.tsv")
+    if not os.path.exists(arrivals_path):
+        fail(f"{corner}: no clock arrivals of the view's session {arrivals_path}")
+        return
+    view_arrivals = read_clock_arrivals(arrivals_path)
 
     # UNITS
     # The sign-off reports in ns; the hand-off constraints are in the unit of the first library of
@@ -793,9 +829,10 @@ def check_timing(corner, views, top, signoff_dir, ports, sdc, kit_dir, report):
     # DRIVING CELLS
     # The view must be of the corner it is named for: its nominal voltage and temperature are the
     # driving cell's library's at that corner. The constraints' loads are in that library's unit.
-    slew_functions = {}
+    slew_functions, delay_functions = {}, {}
     for cell_name, pin_name, _ in set(sdc["drivers"].values()):
-        kit_library, slew_functions[(cell_name, pin_name)] = driver_slews(kit_dir, corner, cell_name, pin_name)
+        kit_library, slew_functions[(cell_name, pin_name)], delay_functions[(cell_name, pin_name)] = \
+            driver_slews(kit_dir, corner, cell_name, pin_name)
         sdc_to_ff = liberty_scales(kit_library)[1]
         for key in ("nom_voltage", "nom_temperature"):
             if abs(float(library.attr(key, "nan")) - float(kit_library.attr(key, "nan"))) > 1e-6:
@@ -808,12 +845,30 @@ def check_timing(corner, views, top, signoff_dir, ports, sdc, kit_dir, report):
         load = float(pins[port].attr("capacitance")) * to_ff
         return slew_functions[(cell_name, pin_name)](load, [edge * sdc_scale for edge in edges])
 
+    # {(edge, early or late): ps}: the driving cell's delay into the pin's least and greatest load,
+    # derated as the sign-off derates nets.
+    def port_drive(port):
+        cell_name, pin_name, edges = sdc["drivers"][port]
+        found = {}
+        for index, side in ((0, "early"), (1, "late")):
+            loads = []
+            for edge in ("rise", "fall"):
+                bounds = pins[port].attr(f"{edge}_capacitance_range")
+                loads.append((float(bounds[index]) if bounds else float(pins[port].attr("capacitance"))) * to_ff)
+            delays = delay_functions[(cell_name, pin_name)](loads, [edge * sdc_scale for edge in edges])
+            for edge, delay in zip(("rise", "fall"), delays):
+                found[(edge, side)] = delay * derates[side]
+        return found
+
     # IMPLIED AND SIGNED-OFF SLACK
     # Each arc is read from the view's table at the constraints' slew and load, the worse of its
-    # rise and fall values. The budget counts from the reference register's mean clock arrival,
-    # as the sign-off reports it for this corner.
+    # rise and fall values, with the delay of the driving cells on the clock and data ports, which
+    # the view leaves to the top. The budget counts from the reference register's clock arrival, as
+    # the sign-off counts it at this corner.
     rows = []
     clock_slews = {}
+    offsets = {}
+    missing = set()
     for (port, side), (budget, clock, is_input) in sorted(sdc["delays"].items()):
         budget *= sdc_scale
         applied = applied_delays.get((port, side))
@@ -828,17 +883,38 @@ def check_timing(corner, views, top, signoff_dir, ports, sdc, kit_dir, report):
         if port not in pins or clock not in pins:
             fail(f"liberty {corner}: no pin {port if port not in pins else clock}, which the constraints budget")
             continue
-        reference = references[clock][1] * 1000.0
+        # The sign-off counts a max budget from the reference register's late clock arrival and a
+        # min budget from its early one. It reports their mean, and the view's session gives how far
+        # each lies from it.
+        if (clock, references[clock][0]) not in view_arrivals:
+            if clock not in missing:
+                fail(f"{corner}: the view's session has no clock arrival at {references[clock][0]}")
+            missing.add(clock)
+            continue
+        # The clock port's driving cell is in that mean and is spread early and late as well.
+        clock_drive = port_drive(clock)
+        early, late = (value * to_ps for value in view_arrivals[(clock, references[clock][0])])
+        spread = (late - early + clock_drive[("rise", "late")] - clock_drive[("rise", "early")]) / 2
+        reference = references[clock][1] * 1000.0 + (spread if side == "max" else -spread)
+        offsets[clock] = (spread, references[clock][1] * 1000.0 - (early + late) / 2)
         period = sdc["clocks"][clock] * sdc_scale
         margin = sdc["uncertainty"].get((clock, side), 0.0) * sdc_scale
         clock_slews[clock] = clock_slew = port_slews(clock)[0]
 
         if is_input:
+            # A max check captures on the clock's early arrival and a min check on its late one.
             kinds = ("setup_rising",) if side == "max" else ("hold_rising",)
             data_slews = port_slews(port)
-            values = [table.at({"related_pin_transition": clock_slew / to_ps,
-                                "constrained_pin_transition": data_slews[kind.startswith("fall")] / to_ps})
-                      for kind, table in view_arcs(pins[port], clock, kinds, templates, to_ps)]
+            data_drive = port_drive(port)
+            values = []
+            for kind, table in view_arcs(pins[port], clock, kinds, templates, to_ps):
+                edge = "fall" if kind.startswith("fall") else "rise"
+                value = table.at({"related_pin_transition": clock_slew / to_ps,
+                                  "constrained_pin_transition": data_slews[edge == "fall"] / to_ps})
+                if side == "max":
+                    values.append(value + data_drive[(edge, "late")] - clock_drive[("rise", "early")])
+                else:
+                    values.append(value - data_drive[(edge, "early")] + clock_drive[("rise", "late")])
             if not values:
                 fail(f"liberty {corner}: {port} has no {kinds[0]} arc from {clock}")
                 continue
@@ -858,10 +934,10 @@ def check_timing(corner, views, top, signoff_dir, ports, sdc, kit_dir, report):
                 fail(f"liberty {corner}: {port} has no clock-to-output arc from {clock}")
                 continue
             if side == "max":
-                arc = max(values)
+                arc = max(values) + clock_drive[("rise", "late")]
                 implied = period - margin - budget + reference - arc
             else:
-                arc = min(values)
+                arc = min(values) + clock_drive[("rise", "early")]
                 implied = arc - reference + budget - margin
 
         signed = slacks.get((port, side))
@@ -872,7 +948,10 @@ def check_timing(corner, views, top, signoff_dir, ports, sdc, kit_dir, report):
         rows.append((port, side, clock, arc, budget, reference, implied, signed, implied - signed))
 
     say(f"{corner}: clock slew " + ", ".join(f"{name} {value:.1f} ps" for name, value in sorted(clock_slews.items()))
-        + "; reference arrival " + ", ".join(f"{name} {value[1] * 1000:.1f} ps" for name, value in sorted(references.items())))
+        + "; reference arrival " + ", ".join(f"{name} {value[1] * 1000:.1f} +/- {offsets[name][0]:.1f} ps"
+                                               for name, value in sorted(references.items()) if name in offsets)
+        + "; sign-off's mean against the view session's (the clock port's driving cell) "
+        + ", ".join(f"{name} {value[1]:+.1f} ps" for name, value in sorted(offsets.items())))
     for row in rows:
         report.write(f"{corner}\t{row[0]}\t{'setup' if row[1] == 'max' else 'hold'}\t{row[2]}\t"
                      + "\t".join(f"{value:.1f}" for value in row[3:]) + "\n")
@@ -914,14 +993,15 @@ def main():
     parser.add_argument("--views", required=True, help="folder of the hand-off views")
     parser.add_argument("--def", dest="def_file", required=True, help="the routed DEF of the same revision")
     parser.add_argument("--signoff", help="the sign-off run's folder of the same revision")
+    parser.add_argument("--arrivals", help="the hand-off work folder, with the clock arrivals of each view's session")
     parser.add_argument("--abstract-only", action="store_true",
                         help="compare the abstract, pin order and netlist only, without the sign-off's port slacks")
     parser.add_argument("--kit-lib-dir", required=True, help="the kit's Liberty folder, for the driving cell")
     parser.add_argument("--top", default="demap")
     parser.add_argument("--report", required=True, help="per-port timing table written here")
     args = parser.parse_args()
-    if not args.abstract_only and not args.signoff:
-        parser.error("--signoff is needed unless --abstract-only is given")
+    if not args.abstract_only and not (args.signoff and args.arrivals):
+        parser.error("--signoff and --arrivals are needed unless --abstract-only is given")
 
     try:
         units, die_box, def_pins, used_layers = read_def(args.def_file)
@@ -940,7 +1020,7 @@ def main():
         with open(args.report, "w") as report:
             report.write("corner\tport\tcheck\tclock\tarc_ps\tbudget_ps\treference_ps\timplied_ps\tsigned_ps\tdifference_ps\n")
             for corner in CORNERS:
-                check_timing(corner, args.views, args.top, args.signoff, ports, sdc, args.kit_lib_dir, report)
+                check_timing(corner, args.views, args.top, args.signoff, args.arrivals, ports, sdc, args.kit_lib_dir, report)
     except (OSError, Unread, ValueError, IndexError, KeyError) as error:
         fail(f"unread input: {error}")
 

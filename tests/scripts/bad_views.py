@@ -48,6 +48,7 @@ def main():
     parser.add_argument("views", help="folder of the hand-off views")
     parser.add_argument("def_file", help="the routed DEF of the same revision")
     parser.add_argument("signoff", help="the sign-off run's folder of the same revision")
+    parser.add_argument("work", help="the hand-off work folder, with the clock arrivals of each timing view's session")
     parser.add_argument("out")
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
@@ -161,6 +162,66 @@ def main():
         with open(os.path.join(target, "sta.tsv"), "w") as file:
             file.writelines(lines)
     print(f"bad_views: {folder}/signoff without the TT slack of tone_valid")
+
+    # LIBERTY EARLY OUTPUT ARC WITHOUT ITS DERATE
+    # The early clock-to-output tables of llr_data[7] in the slow view, divided by the sign-off's
+    # early derate, as the layout tool writes them.
+    folder = copy_views(args.views, args.out, "liberty_output_underated")
+    signoff_ss = os.path.join(args.signoff, "timing", "func", "SS", "sta.tsv")
+    with open(signoff_ss) as file:
+        derates = [line.split("\t") for line in file if line.startswith("sdc\tset_timing_derate\t-early\t")]
+    if len(derates) != 1:
+        stop(f"{signoff_ss} has {len(derates)} design-wide early derates, not 1")
+    early_derate = float(derates[0][-1])
+
+    def underate(text):
+        start = text.find('pin("llr_data[7]")')
+        end = text.find("\n    pin(", start + 1)
+        if start < 0 or end < 0:
+            stop("the slow view has no pin llr_data[7]")
+        count = 0
+
+        def unscale(found):
+            nonlocal count
+            if "sdf_cond" not in found.group(0):
+                return found.group(0)
+
+            def table(values):
+                nonlocal count
+                count += 1
+                rows = re.sub(r"-?\d+(?:\.\d+)?(?:[eE]-?\d+)?", lambda v: f"{float(v.group(0)) / early_derate:.2f}", values.group(2))
+                return values.group(1) + rows + values.group(3)
+
+            return re.sub(r"(cell_(?:rise|fall)\([^)]*\)\s*\{\s*values\()(.*?)(\);)", table, found.group(0), flags=re.S)
+
+        pin = re.sub(r"timing\(\) \{.*?\n      \}", unscale, text[start:end], flags=re.S)
+        if count != 2:
+            stop(f"llr_data[7] has {count} early clock-to-output tables, not 2")
+        print(f"bad_views: llr_data[7] early clock to output {count} tables divided by {early_derate:g}")
+        return text[:start] + pin + text[end:]
+
+    rewrite(os.path.join(folder, "demap_ss.lib"), underate)
+
+    # CLOCK ARRIVALS WITHOUT THE REFERENCE REGISTER
+    # At SS the register that the sign-off counts dec_clk's budgets from is left out.
+    folder = copy_views(args.views, args.out, "arrivals_no_reference")
+    with open(signoff_ss) as file:
+        references = [line.rstrip("\n").split("\t") for line in file if line.startswith("reference\tdec_clk\t")]
+    if len(references) != 1:
+        stop(f"{signoff_ss} has {len(references)} reference registers of dec_clk, not 1")
+    for corner in CORNERS:
+        name = os.path.join(f"liberty_{corner.lower()}", "clock_arrivals.tsv")
+        os.makedirs(os.path.join(folder, "work", os.path.dirname(name)), exist_ok=True)
+        with open(os.path.join(args.work, name)) as file:
+            lines = file.readlines()
+        if corner == "SS":
+            kept = [line for line in lines if line.split("\t")[:2] != ["dec_clk", references[0][2]]]
+            if len(lines) - len(kept) != 1:
+                stop(f"{name} has {len(lines) - len(kept)} lines of {references[0][2]}, not 1")
+            lines = kept
+        with open(os.path.join(folder, "work", name), "w") as file:
+            file.writelines(lines)
+    print(f"bad_views: {folder}/work without the SS clock arrival at {references[0][2]}")
 
 
 if __name__ == "__main__":
