@@ -111,6 +111,7 @@ HANDOFF_VIEW_SDC := $(addprefix $(HANDOFF_WORK)/view_sdc/,$(notdir $(HANDOFF_FUN
 $(HANDOFF_DIR)/$(DESIGN)_%.lib: $(HANDOFF_TIMING_SPEF) $(HANDOFF_VIEW_SDC) $(HANDOFF_COMMON) $(SIGNOFF_SDC_HELPER)
 	$(call handoff_view,liberty,$(HANDOFF_WORK)/liberty_$*/liberty.log, \
 	    HANDOFF_CORNER=$* HANDOFF_SPEF=$< HANDOFF_ARRIVALS=$(HANDOFF_WORK)/liberty_$*/clock_arrivals.tsv \
+	    HANDOFF_PORT_ENDS=$(HANDOFF_WORK)/liberty_$*/port_ends.tsv \
 	    LAYOUT_SDC=$(firstword $(HANDOFF_VIEW_SDC)))
 
 # CONSTRAINTS

@@ -222,6 +222,19 @@ switch $view {
     }
     write_text $::env(HANDOFF_ARRIVALS) [join $lines \n]\n
 
+    # The end point of each input's worst setup and hold path, beside the view. The sign-off reports
+    # only the worst start point of each end point, so the check compares an input whose worst end
+    # point is reported from another start point with nothing.
+    set lines [list "port\tside\tend"]
+    foreach port [all_inputs] {
+      foreach side {max min} {
+        set path [find_timing_paths -from $port -path_delay $side]
+        if {$path eq ""} continue
+        lappend lines [join [list [get_full_name $port] $side [get_full_name [get_property $path endpoint]]] \t]
+      }
+    }
+    write_text $::env(HANDOFF_PORT_ENDS) [join $lines \n]\n
+
     set derated [model_arrivals]
     write_timing_model -library_name ${top}_[string tolower $corner] -cell_name $top $out
 

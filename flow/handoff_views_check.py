@@ -727,9 +727,10 @@ def read_view_sdc(path):
 # SIGN-OFF PORT SLACKS
 # {(port, side): slack} at one corner, with the budgets and the reference registers as the
 # sign-off applied them. Outputs have their own line; an input has the lines of the endpoints
-# whose worst path starts at it, and its slack is the least of them.
+# whose worst path starts at it, and its slack is the least of them. {(end point, side): start
+# point} of every register end point, for the inputs that have no line of their own.
 def read_signoff_corner(path):
-    clocks, references, delays, slacks = {}, {}, {}, {}
+    clocks, references, delays, slacks, ends = {}, {}, {}, {}, {}
     derates = {"early": 1.0, "late": 1.0}
     with open(path) as file:
         for line in file:
@@ -755,6 +756,8 @@ def read_signoff_corner(path):
                 if len(fields) != 7:
                     raise Unread(f"{path}: {line.strip()}")
                 side, role, on_port, value, end, start = fields[1:]
+                if on_port == "0" and role in ("setup", "hold"):
+                    ends[(end.replace("\\", ""), side)] = start
                 if on_port == "1" and role in ("output setup", "output hold"):
                     port = end
                 elif on_port == "0" and role in ("setup", "hold") and "/" not in start:
@@ -764,7 +767,25 @@ def read_signoff_corner(path):
                 slacks[(port, side)] = min(float(value), slacks.get((port, side), float("inf")))
     if not clocks or not references or not slacks:
         raise Unread(f"{path} lacks clocks, reference registers or slacks")
-    return clocks, references, delays, slacks, derates
+    return clocks, references, delays, slacks, derates, ends
+
+
+# WORST END POINTS OF THE VIEW'S SESSION
+# {(input, side): end point} of each input's worst setup (max) and hold (min) path.
+def read_port_ends(path):
+    found = {}
+    with open(path) as file:
+        header = file.readline().split()
+        if header != ["port", "side", "end"]:
+            raise Unread(f"{path}: header {header}")
+        for line in file:
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != 3 or fields[1] not in ("max", "min"):
+                raise Unread(f"{path}: {line.strip()}")
+            found[(fields[0].replace("\\", ""), fields[1])] = fields[2].replace("\\", "")
+    if not found:
+        raise Unread(f"{path} has no input")
+    return found
 
 
 # CLOCK ARRIVALS OF THE VIEW'S SESSION
@@ -807,12 +828,18 @@ def check_timing(corner, views, top, signoff_dir, arrivals_dir, ports, sdc, kit_
     if not os.path.exists(signoff_path):
         fail(f"{corner}: no sign-off timing report {signoff_path}, so no port slack to compare with")
         return
-    signoff_clocks, references, applied_delays, slacks, derates = read_signoff_corner(signoff_path)
+    signoff_clocks, references, applied_delays, slacks, derates, signoff_ends = read_signoff_corner(signoff_path)
     arrivals_path = os.path.join(arrivals_dir, f"liberty_{corner}", "clock_arrivals.tsv")
     if not os.path.exists(arrivals_path):
         fail(f"{corner}: no clock arrivals of the view's session {arrivals_path}")
         return
     view_arrivals = read_clock_arrivals(arrivals_path)
+    ends_path = os.path.join(arrivals_dir, f"liberty_{corner}", "port_ends.tsv")
+    if not os.path.exists(ends_path):
+        fail(f"{corner}: no worst end points of the view's session {ends_path}")
+        return
+    port_ends = read_port_ends(ends_path)
+    unreported = []
 
     # UNITS
     # The sign-off reports in ns; the hand-off constraints are in the unit of the first library of
@@ -940,6 +967,15 @@ def check_timing(corner, views, top, signoff_dir, arrivals_dir, ports, sdc, kit_
                 arc = min(values) + clock_drive[("rise", "early")]
                 implied = arc - reference + budget - margin
 
+        # An input whose worst path ends where the sign-off reports another input's worse path has no
+        # slack of its own in the reports, and is not compared.
+        if is_input and (port, side) in port_ends:
+            end = port_ends[(port, side)]
+            start = signoff_ends.get((end, side))
+            if start is not None and start != port and "/" not in start:
+                unreported.append(f"{port} {'setup' if side == 'max' else 'hold'} (ends at {end}, reported from "
+                                  f"{start})")
+                continue
         signed = slacks.get((port, side))
         if signed is None:
             fail(f"{corner}: the sign-off's reports give no {'setup' if side == 'max' else 'hold'} slack for {port}")
@@ -952,6 +988,9 @@ def check_timing(corner, views, top, signoff_dir, arrivals_dir, ports, sdc, kit_
                                                for name, value in sorted(references.items()) if name in offsets)
         + "; sign-off's mean against the view session's (the clock port's driving cell) "
         + ", ".join(f"{name} {value[1]:+.1f} ps" for name, value in sorted(offsets.items())))
+    if unreported:
+        say(f"{corner}: not compared, since the sign-off reports only each end point's worst start point: "
+            + "; ".join(unreported))
     for row in rows:
         report.write(f"{corner}\t{row[0]}\t{'setup' if row[1] == 'max' else 'hold'}\t{row[2]}\t"
                      + "\t".join(f"{value:.1f}" for value in row[3:]) + "\n")

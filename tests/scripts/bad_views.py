@@ -221,6 +221,8 @@ def main():
             lines = kept
         with open(os.path.join(folder, "work", name), "w") as file:
             file.writelines(lines)
+        ends = os.path.join(f"liberty_{corner.lower()}", "port_ends.tsv")
+        shutil.copyfile(os.path.join(args.work, ends), os.path.join(folder, "work", ends))
     print(f"bad_views: {folder}/work without the SS clock arrival at {references[0][2]}")
 
 
