@@ -1,18 +1,32 @@
 name,figure,value
 demap-1250,bench_tone_rate_mtps,4986
-demap-1250,cell_area_um2,4701.38
+demap-1250,cell_area_um2,4799.43
 demap-1250,core_area_um2,16499.2
 demap-1250,die_area_um2,16499.2
 demap-1250,excepted_endpoints,40
 demap-1250,exceptions,7
-demap-1250,hold_slack_ns,0.007611
+demap-1250,hold_slack_ns,0.007684
 demap-1250,max_delays_ns,0.8
 demap-1250,period_ns,0.8
-demap-1250,power_mw,110.173
-demap-1250,setup_slack_ns,0.025039
+demap-1250,power_mw,110.506
+demap-1250,setup_slack_ns,0.039167
 demap-1250,synth_cells,29145
 demap-1250,timed_endpoints,21288
-demap-1250,wire_length_um,181699
+demap-1250,wire_length_um,182929
+demap-1250d,bench_tone_rate_mtps,4986
+demap-1250d,cell_area_um2,4799.43
+demap-1250d,core_area_um2,16499.2
+demap-1250d,die_area_um2,16499.2
+demap-1250d,excepted_endpoints,40
+demap-1250d,exceptions,7
+demap-1250d,hold_slack_ns,0.007684
+demap-1250d,max_delays_ns,0.8
+demap-1250d,period_ns,0.8
+demap-1250d,power_mw,110.506
+demap-1250d,setup_slack_ns,0.039167
+demap-1250d,synth_cells,29941
+demap-1250d,timed_endpoints,21288
+demap-1250d,wire_length_um,182943
 demap-base,bench_tone_rate_mtps,4487
 demap-base,cell_area_um2,4531.68
 demap-base,core_area_um2,16499.2
