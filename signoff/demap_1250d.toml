@@ -128,7 +128,19 @@ name = "eco_input_swapped"
 build = "python3 tests/faults/eco_input_swapped.py build/demap_1250d/6_final.v build/demap_1250d/6_1_spares_used.txt"
 command = "make -o build/demap_1250d/6_final.v revd-equiv"
 says = "FAIL revd-equiv: build/demap_1250d/6_final.v differs from the patched RTL"
-needs = ["build/demap_1250d/6_final.v", "build/demap_1250d/6_1_spares_used.txt"]
+needs = ["build/demap_1250d/6_final.v", "build/demap_1250d/6_1_spares_used.txt",
+  "build/demap_revd_synth/1_synth.v", "build/demap_revd_synth/1_synth_stages/adders.v",
+  "build/demap_revd_synth/1_synth_stages/cells.v", "build/demap_revd_synth/1_synth_stages/clean.v",
+  "build/demap_revd_synth/1_synth_stages/filled.v", "build/demap_revd_synth/1_synth_stages/gathered.v",
+  "build/demap_revd_synth/1_synth_stages/hints.lec", "build/demap_revd_synth/1_synth_stages/joined.v",
+  "build/demap_revd_synth/1_synth_stages/ladder.txt", "build/demap_revd_synth/1_synth_stages/mapped.v",
+  "build/demap_revd_synth/1_synth_stages/merged.v", "build/demap_revd_synth/1_synth_stages/picked.v",
+  "build/demap_revd_synth/1_synth_stages/read.v", "build/demap_revd_synth/1_synth_stages/sized.v",
+  "build/demap_revd_synth/1_synth_stages/sums.v", "build/demap_revd_synth/1_synth_stages/swept.v",
+  "build/demap_revd_synth/1_synth_stages/tidied.v", "build/demap_revd_synth/1_synth_stages/w1.v",
+  "build/demap_revd_synth/1_synth_stages/w2.v", "build/demap_revd_synth/1_synth_stages/w3.v",
+  "build/demap_revd_synth/1_synth_stages/w4.v", "build/demap_revd_synth/1_synth_stages/w5.v",
+  "build/demap_revd_synth/1_synth_stages/w6.v", "build/demap_revd_synth/1_synth_stages/words.v"]
 
 [[fault]]
 name = "revd_spare_input_untied"
