@@ -275,9 +275,86 @@ before any of it was built. No requirement was eased.
      - A ``--release`` run admits no open item, while the plan let a target
        missed after three attempts stand in ``signoff/pending``.
      - minor
-     - Such a release run would end SIGNOFF OPEN on that item alone, and
-       the README and release notes would say that the speed grade is not
-       signed off. No target was missed: the static drop, the likeliest
+     - Such a revision's plain run would end SIGNOFF OPEN, and its release
+       run SIGNOFF FAIL with that item as its only failure (as corrected
+       by H5), and the README and release notes would say that the speed
+       grade is not signed off. No target was missed: the static drop, the likeliest
        case, was met on the second grid (2.90%), and ``signoff/pending``
        stays empty.
      - the speed grade's ``--release`` run
+
+Spare cells and revision D
+--------------------------
+
+The plan for spare cells in the speed grade's layout and for revision D
+(kind-3 idle beats ignored, made in the metal and via layers alone), with
+the timing views' optimism fixed, was read against the project as released
+in 1.2. It found five cases, and the plan was fixed before any of it was
+built. No requirement was eased.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - H1
+     - A spare flop with a tied clock can only be used by moving a clock
+       pin, which changes the frozen clock tree and a clock net; a spare
+       flop on the tree fails a check that wants every input tied.
+     - serious
+     - Spare flops sit on an ungated leaf of their area's clock from the
+       start, with D, scan enable and scan input tied and QN open. The
+       spare check expects exactly that. Their clock load is in the
+       restated skew, power and drop. They are not ``dont_touch``, which
+       would stop the tree builder; their fixed place keeps them.
+     - the spare check (``make check-spares-1250``) and its planted fault,
+       the speed grade's sign-off (``clocks``, ``power``, ``ir``)
+   * - H2
+     - A ``[frozen]`` table of clock tree, outline, pins and placement
+       passes a change that removes fill, since placement compares only
+       cells with pins; a GDS comparison of the project's own would copy
+       a sign-off check.
+     - serious
+     - Revision D keeps ``base_layers`` with ``layers = ["M1"]``, and
+       goals hold cells added, removed, resized and moved at 0 and nets
+       rerouted at the ECO's six. The ECO removes and inserts no fill.
+       There is no own GDS comparison.
+     - revision D's sign-off (``frozen``, ``goals``) and its planted fault
+       (one filler removed)
+   * - H3
+     - Nothing runs scan shift on revision D, whose ECO can move a scan
+       input: stitching ties each scan input to the previous flop's output
+       net, so moving that net's loads moves the next flop's scan input.
+     - serious
+     - Release 1.2's own checks, scan shift included, run on revision D's
+       netlist and database. The ECO changes the valid register's data
+       input and leaves its output net, and every scan input, where it
+       was.
+     - revision D's own checks (``make revd-own-checks``) and the planted
+       fault that moves a scan input onto the ECO's net
+   * - H4
+     - A 5 ps optimism limit is broken by the extraction difference alone:
+       the hand-off's extraction gives 0.95 to 1.25 times the sign-off's
+       capacitance on revision B's long LLR nets.
+     - serious
+     - The timing views are written from the sign-off's own extraction of
+       the routed DEF, the clock-to-output and clock tables carry the
+       sign-off's derates, and the check reads the reference register's
+       early and late arrival. The views then read at most 1.2 ps
+       optimistic on every revision, so the limit is 5 ps and none was
+       derived from a remainder.
+     - the view check (``make handoff-views-check``) on every revision
+   * - H5
+     - A release run with a listed miss ends SIGNOFF FAIL, not OPEN, so the
+       plan's wording (and G6's) promised a verdict that the sign-off does
+       not give.
+     - serious
+     - A revision with a listed miss ends its plain run OPEN and its
+       release run FAIL on that item alone, and the README and release
+       notes say that it is not signed off.
+     - the release runs
+

@@ -9,8 +9,10 @@ that takes a positive LLR as favouring a zero. The base revision and
 revision B come from the same RTL, revision C from that RTL with the
 negation added, and all three share one clock tree. The 1.25 GHz speed
 grade is revision B's function at an 800 ps demap clock, laid out afresh in
-revision B's outline with revision B's pins, for the chip's faster bin.
-Only one of them goes into a given top.
+revision B's outline with revision B's pins, for the chip's faster bin, and
+it carries spare cells for changes made after its base layers are frozen.
+Revision D is the speed grade with idle beats ignored, made in its metal
+and via layers alone. Only one of them goes into a given top.
 
 Views
 -----
@@ -19,14 +21,15 @@ Each revision is handed over as one set of views. The text views are
 committed. The project commits no GDS, netlist or SPEF, so these are rebuilt
 from the routed database and only their sums are committed.
 
-==========  =================  =======================  ======================================
-revision    committed          built                    command
-==========  =================  =======================  ======================================
-base        ``handoff/base/``  ``build/handoff/base/``  ``make handoff``
-revision B  ``handoff/revb/``  ``build/handoff/revb/``  ``make handoff HANDOFF_REVISION=revb``
-revision C  ``handoff/revc/``  ``build/handoff/revc/``  ``make handoff HANDOFF_REVISION=revc``
-1.25 GHz    ``handoff/1250/``  ``build/handoff/1250/``  ``make handoff HANDOFF_REVISION=1250``
-==========  =================  =======================  ======================================
+==========  ==================  ========================  =======================================
+revision    committed           built                     command
+==========  ==================  ========================  =======================================
+base        ``handoff/base/``   ``build/handoff/base/``   ``make handoff``
+revision B  ``handoff/revb/``   ``build/handoff/revb/``   ``make handoff HANDOFF_REVISION=revb``
+revision C  ``handoff/revc/``   ``build/handoff/revc/``   ``make handoff HANDOFF_REVISION=revc``
+1.25 GHz    ``handoff/1250/``   ``build/handoff/1250/``   ``make handoff HANDOFF_REVISION=1250``
+revision D  ``handoff/1250d/``  ``build/handoff/1250d/``  ``make handoff HANDOFF_REVISION=1250d``
+==========  ==================  ========================  =======================================
 
 =========================  =========  =====================================================
 file                       kept       content
@@ -35,7 +38,7 @@ file                       kept       content
                                       to M9 blocked over the outline, supply pins on M9
 ``demap_ss.lib``,          committed  timing views at the slow, typical and fast corners,
 ``demap_tt.lib``,                     functional mode, each written in a session of its own
-``demap_ff.lib``
+``demap_ff.lib``                      from the sign-off's extraction, with its derates
 ``demap_func.sdc``,        committed  the block's constraints by mode, as read on the layout
 ``demap_shift.sdc``
 ``demap_pin_order.txt``    committed  one line a port with its edge, layer, centre (x and
@@ -56,7 +59,8 @@ with revision B's pins and pin places, budgets and constraints. The speed
 grade's views come from its own layout: its abstract has the pins and
 obstructions of revision B's, shape for shape (only the order of the pins
 in the file differs), and its timing views and constraints carry the
-800 ps demap clock.
+800 ps demap clock. Revision D's abstract is the speed grade's, and its
+views are rebuilt from its own layout.
 
 The first line of every text view is a comment that names the make target,
 the script and the routed database that wrote it. The views are never edited
@@ -81,13 +85,20 @@ Before the views are given out, ``make handoff-views-check`` (with
 - the pin order with the abstract;
 - the netlist's ports with the abstract;
 - each timing view's setup, hold and clock-to-output arcs, with the port
-  budgets of the functional constraints, against the port slacks of that
-  revision's own sign-off at the same corner. A port may come out 8 ps worse
-  or 27 ps better than the sign-off, because the views cannot hold the
-  reference register's early and late clock arrivals, and each bit of a bus
-  within 10 ps of the bus's median. The speed grade's views came out up to
-  25.8 ps better (hold of three tone inputs at SS), the 1.125 GHz revisions'
-  up to 23.2 ps.
+  budgets of the functional constraints counted from the reference
+  register's late (setup) or early (hold) clock arrival and with the
+  drivers' delays, against the port slacks of that revision's own sign-off
+  at the same corner. A port may come out 8 ps worse or 5 ps better than
+  the sign-off, and each bit of a bus within 10 ps of the bus's median.
+
+The timing views are written from the sign-off's own extraction of the
+routed DEF, not from the hand-off SPEF, whose extraction gives 0.86 to 1.6
+times the sign-off's capacitance net by net. Their clock-to-output and
+clock-insertion tables carry the sign-off's 0.95 (early) and 1.05 (late)
+derates. Against release 1.2's views, which read up to 23.2 ps (1.125 GHz
+revisions) and 25.8 ps (speed grade) better than the sign-off, the reissued
+views read at most 1.2 ps better and 4.5 ps worse (base, revisions B and
+C, every corner; the speed grade and revision D in the release record).
 
 It does not compare the GDS, the SPEF, the shift-mode constraints, the
 views' power, transition and clock figures, or the reset pins, which have a
@@ -144,20 +155,57 @@ For a top that takes the 1.25 GHz speed grade in place of revision B:
   revision B's, so the floorplan of revision B's top holds. Function, LLR
   sign (revision B's), order and handshake are revision B's.
 - ``demap_clk`` runs at 1.25 GHz (800 ps) and ``dec_clk`` stays at 1.0 GHz;
-  scan shift stays at 10 ns. Insertion at SS is 219 to 248 ps for
-  ``demap_clk`` (mean 235 ps) and 182 to 198 ps for ``dec_clk``, with 29.6
-  and 16.3 ps of skew.
+  scan shift stays at 10 ns. Insertion at SS is 216.5 to 251.4 ps for
+  ``demap_clk`` (mean 225.5 ps) and 179.9 to 195.8 ps for ``dec_clk``, with 34.9
+  and 15.9 ps of skew.
 - The budgets are revision B's in ps (table above). At SS the block leaves
-  132 ps of slack on the tone inputs, 201 ps on ``tone_ready``, 265 ps on the
-  LLR outputs and 280 ps on ``llr_ready``.
+  138 ps of setup slack on the tone inputs, 168 ps on ``tone_ready``, 255 ps
+  on the LLR outputs and 291 ps on ``llr_ready``.
 - Latency from a tone's accepting edge to its bank write is 13 demap cycles
   (10.4 ns), against 12 (10.7 ns) in revision B; the deinterleaver's read
   side and the LLR output timing on ``dec_clk`` do not change.
-- The workload draws about 110 mW, 92 mW of it in the macros as the
+- The workload draws about 111 mW, 92 mW of it in the macros as the
   sign-off counts them with the macro power scaled by the clock ratio, and
-  the static drop is 2.09% on VDD and 2.90% on VSS with the same bumps as
+  the static drop is 2.09% on VDD and 2.67% on VSS with the same bumps as
   below. The speed grade's grid has M5 and M7 straps at half revision B's
   pitch inside the block; its supply pins are revision B's.
+- From release 1.3 the speed grade's layout carries 46 groups of spare
+  cells (below), and its views in ``handoff/1250`` are that layout's.
+  Release 1.2's layout of the speed grade, which has none, rebuilds from
+  its own commit.
+
+Spare cells
+-----------
+
+The speed grade carries spare cells for changes made after its base layers
+are frozen, in the metal and via layers above M1. The 1.125 GHz revisions
+have none. Every spare is a fixed instance named for its group, and each
+group sits within about 13 um of every cell. Spare gate inputs are tied
+low, outputs are open but each on a stub net with a VIA12 and M2, and the
+spare flop of each group is clocked from an ungated leaf of its area's
+clock, with its data, scan enable and scan input tied. The spares are in
+no scan chain. For the top they change nothing at the pins; their clock
+load is in the figures above.
+
+.. include:: spare_map_1250.rst
+
+Revision D
+----------
+
+For a top that takes revision D in place of the speed grade:
+
+- Nothing changes at the ports: pins, pin places, the abstract, budgets,
+  clocks, scan chains and latency are the speed grade's. A kind-3 beat on
+  the tone bus is accepted and ignored (the interface note), where the
+  speed grade drops it as malformed and abandons the packet.
+- The change is made in M2, V2, M3, V3 and M4 alone. The base layers, M1
+  and V1 are the speed grade's, shape for shape, so the speed grade's base
+  masks serve revision D.
+- The ECO used the NAND2 and AND2 of group ``spare_c1r3``. 642 spares are
+  left for a later change, every group whole but that one.
+- The tone inputs keep 80 ps of setup slack at SS against their 445 ps
+  budget (138 ps in the speed grade); every other figure is the speed
+  grade's.
 
 Power
 -----
@@ -186,9 +234,13 @@ check these points again with its own data:
   serve at every corner, so the macro arcs in the SS and FF views are
   estimates. The top times the block flat from the netlist and SPEF once the
   chip's SRAM views are known.
-- The timing views carry no OCV derate, and the reset and pointer-crossing
-  exceptions are not in them, so the reset pins' arcs are tighter than the
-  block needs.
+- The timing views carry the sign-off's derates, but the reset and
+  pointer-crossing exceptions are not in them, so the reset pins' arcs are
+  tighter than the block needs.
+- The hand-off SPEF comes from the layout tool's extraction, not the
+  sign-off's that the timing views use. A top that times the block flat
+  from the netlist and SPEF sees up to 1.6 times the views' capacitance on
+  some nets.
 - The arcs include the block's own clock insertion, given under Clocks and
   resets. The top times them with propagated clocks and balances its clock
   tree against that insertion.
@@ -223,6 +275,9 @@ adds no flop and changes no chain, and its table equals revision B's.
 
 .. include:: scan_chains_revc.rst
 
-The speed grade has 190 more flops (4,557) in the same eight chains.
+The speed grade has 190 more flops (4,557) in the same eight chains. Its
+46 spare flops are in no chain. Revision D's chains are the speed grade's.
 
 .. include:: scan_chains_1250.rst
+
+.. include:: scan_chains_1250d.rst

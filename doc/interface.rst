@@ -16,6 +16,7 @@ port               dir  width  edge   clock       meaning
 ``tone_valid``     in   1      west   demap_clk   a beat is offered
 ``tone_ready``     out  1      west   demap_clk   the block accepts a beat this cycle; registered
 ``tone_kind``      in   2      west   demap_clk   0 data, 1 channel, 2 configuration, 3 reserved
+                                                  (idle in revision D)
 ``tone_last``      in   1      west   demap_clk   last beat of a symbol or packet
 ``tone_data``      in   80     west   demap_clk   lane ``l`` in bits ``20l + 19 : 20l``: I in
                                                   the low 10 bits, Q in the high 10
@@ -144,6 +145,11 @@ reset (tone bus)                       ``tone_ready`` is high is accepted; a dat
                                        since no packet is configured.
 transfer in the first cycle after      ``llr_valid`` is low until a codeword written after the reset is
 reset (LLR bus)                        whole; ``llr_ready`` may be high from the first cycle.
+kind-3 beat (revision D)               Accepted as any beat is, with ``tone_ready`` as for any other
+                                       beat, and then ignored whatever its ``tone_last`` and lanes
+                                       hold: the packet, symbol, group, channel store and configuration
+                                       stay as they were, and nothing is abandoned. In every other
+                                       revision it is malformed.
 =====================================  ================================================================
 
 Resets

@@ -154,6 +154,9 @@ breaks the sequence is abandoned. Its whole codewords are delivered, its
 partial codeword is dropped, and the block drops beats until the next
 configuration. ``tone_ready`` is never lowered for a malformed beat.
 
+In revision D (see `Revision D`_) kind 3 is an idle beat, not a malformed
+one. It is accepted as any beat is and then ignored in every state.
+
 Units
 -----
 
@@ -632,6 +635,160 @@ pitch (2.7 and 5.4 um), and the macros' grids keep the core straps 1 um from
 each macro instead of 2. M6 keeps its pitch, because its straps end at the
 west and east edges as supply pin shapes, which must stay revision B's. M8
 is at its largest width, and the M9 straps are the supply pins.
+
+Spare cells
+-----------
+
+The speed grade's base layers go to the chip's tapeout ahead of its metal,
+so a change after that must be made in the metal and via layers alone. Its
+layout therefore carries spare cells, placed with the base layers and
+rewired by a later ECO. The 1.125 GHz revisions have none.
+
+Mix. The changes that this block's control logic is likely to need are
+small: a valid or an enable qualified by a decoded condition (the packet
+decoder, the slot credits), a term added to a decode, a select between two
+sources, a polarity turned, a control delayed by a cycle, and a signal
+carried across a few micrometres. A group holds one cell for each of these,
+all RVT and of the smallest sizes that the flow allows:
+
+==============  ==========================================  =========
+cell            serves                                      in a group
+==============  ==========================================  =========
+``NAND2x1``     a condition decoded low, a gated enable     1
+``NOR2x1``      a term added to a low-active decode         1
+``AND2x2``      a valid qualified by a condition            1
+``OR2x2``       a term added to a decode                    1
+``INVx1``       a polarity, the select of a mux             2
+``BUFx2``       a load carried to another group             1
+``AOI21x1``     and-or decode, low                          1
+``OAI21x1``     or-and decode, low                          1
+``XOR2x1``      a polarity chosen by a signal, a compare    1
+``AO22x1``      a two-input mux, with an inverter           1
+``SDFHx1``      a control delayed by a cycle, a state bit   1
+``TIELOx1``     the inputs of each row                      2
+==============  ==========================================  =========
+
+The flop is the design's own scan flop (``SDFHx1``, RVT, which 2,876 of the
+speed grade's 4,557 flops use), so that a register added by an ECO times as
+its neighbours do.
+
+Grid. A group takes two abutting rows, 2.86 um wide: the gates and a tie
+cell in the lower row, the and-or cells, the flop and the second tie cell in
+the upper. Groups stand on a grid of at most 20 um each way, 8 columns by 6
+rows at 19.00 x 18.09 um over the core. Half a grid step's diagonal is
+13.1 um, so a cell is about 13 um from a group centre at most, a route of a
+few picoseconds on M2 and M3. A grid point inside a macro or the keep-out
+stands for the cells nearest to it, so its group takes the free two-row
+place nearest the nearest cell (by global placement). Where that place
+already has a group within half a step, the point is left out (two points
+over the bank columns). That gives 46 groups of 14 cells, 644 cells or 2.1%
+of the instances at insertion, and the farthest cell of the final layout is
+13.2 um from a group centre. A group is named for its column and row from
+the southwest (``spare_c3r2_*``), and each instance for its cell
+(``spare_c3r2_nand2``, ``spare_c3r2_flop``). The integration notes list the
+map.
+
+Placement. The groups are placed by a stage of their own after global
+placement and scan stitching (``flow/spares.tcl``), as fixed instances, away
+from the macros by 0.5 um and off the hard blockages (the keep-out), so
+detailed placement legalizes the other cells around them. Revision B's band
+along the south edge is soft and takes groups, since the LLR output buffers
+there are out of a group's reach from above the band (17.4 um, when the
+band was kept free).
+Each row's gate inputs are tied to its tie cell, the outputs are left open,
+and the tie nets and gates are ``dont_touch``, so that no repair, hold
+buffering or tree building resizes, buffers or removes them. The flop is
+not ``dont_touch``, since that stops the tree builder. Its fixed place, its
+tied inputs and its open output give timing repair, hold repair and scan
+nothing to change, and the spare check holds every spare to its place and
+cell since insertion.
+
+Output stubs. An ECO made in the metal above M1 may not add a VIA12, whose
+pad is M1. The inputs have theirs from the tie nets' routes, but an open
+output has none. So each spare output is put on a net of its own
+(``spare_c3r2_nand2_out``) with a VIA12 at the middle of the pin's longest
+upright bar and a 54 nm M2 stub on the nearest track clear of the cells'
+own M2 shapes, held as fixed shapes. The detailed router keeps other wires
+clear of a fixed shape but not of its line ends, so each stub end carries an
+M2 blockage while the route runs (25 nm past the end, 29 nm to each side),
+which the routing stage then removes. An ECO joins a used output's stub
+from M2 up.
+
+Flop clocking and reset. The spare flop's clock pin is connected to the
+clock root of its area (the clock of most registers within a grid step:
+``demap_clk`` for 38 groups, ``dec_clk`` for 8) before the tree is built,
+so the tree builder hangs it on a leaf with no clock gate, as a sink like
+any register. Its D, scan enable and scan input are on the tie-low net,
+and QN is open. It has no reset, as no scan flop of the kit has, and holds
+0 from its first clock edge. An ECO that uses it moves D (and, for a
+register that must shift, SE and SI) onto its new nets and keeps the clock
+pin, so the tree stays as built.
+
+How the checks see the spares:
+
+- Scan: they are placed after stitching and are in no chain. The scan
+  check lists the spare flops outside the chains and fails on one inside a
+  chain.
+- Clock tree: the 46 spare flops are sinks of ungated leaves. Their clock
+  load is in the skew, clock power and drop of the speed grade's sign-off.
+- Timing (``sdc``, ``constrained``): a spare flop's D is a constant from a
+  tie cell, and its open QN starts no path, so it adds no endpoint to time
+  and no unconstrained one.
+- Equivalence: the spare flops are registers that nothing reads. Both the
+  sign-off's ``equiv`` and the placed netlist's proof against the RTL pass
+  without being told of them.
+- Four-state reset run, power and SLVT share: their outputs reach no
+  control output; their clock pins toggle in the power run; all are RVT
+  and count among the instances of the SLVT share.
+- Structure: the outputs' stub nets have no load, and the sign-off's
+  structure check passes without an entry for them.
+
+Revision D
+----------
+
+The spatial detector of the chip's next tapeout fills a gap inside a packet
+with idle beats (``tone_valid`` 1, ``tone_kind`` 3) instead of lowering
+``tone_valid``. Revision D, a derivative of the spare-cell speed grade,
+accepts an idle beat as before, with ``tone_ready`` unchanged, and then
+ignores it in every state: it writes nothing, changes no packet, symbol,
+group or channel state and no configuration, and abandons nothing, whatever
+its ``tone_last`` and lanes hold. Everything else is the speed grade's
+function: revision B's LLR sign, a latency of 13 demap cycles, the same
+pins and budgets.
+
+RTL. The valid's input register takes ``tone_valid & (tone_kind != 3)``.
+``tone_valid_q`` has one reader, ``beat``, and every action of the packet
+decoder (configuration load, channel write, data beat, malformed beat and
+abandon, group, weight, symbol and credit updates) is qualified by
+``beat``. ``tone_ready`` is formed from the reset request, the open
+codeword's unit count and the slot count, none of which an ignored beat
+changes. The change is a patch in ``eco/revd`` that make applies to a copy
+of the speed grade's sources under ``build/revd``, with the model, a new
+``idle`` case (idle beats in every packet state), the regenerated
+``abandon`` case, the model tests and the front-end unit bench. Revision D
+signs off with the copy through ``build/revd/design.json``.
+
+Layout. A metal-only ECO on the spare-cell speed grade's routed database
+(``eco/revd.tcl``). It finds the registers of ``tone_valid`` and of the two
+kind bits by query (the one register that each input reaches), takes the
+nearest group with a free NAND2 and AND2, moves their inputs off the tie
+net onto the two kind bits and the valid, and puts the AND2's output net on
+the valid register's D input. The register's output net, and with it the
+next flop's scan input, stays as it was. No cell is added, removed, moved or
+resized, fill included. Only the nets whose pins changed lose their wires
+and are routed again, with every other net held as fixed shapes. Every pin
+of those nets keeps the via that reached it in the start, whatever net it
+was on (a VIA12 onto M1, or a VIA23 onto a pin's own M2 shape, as the scan
+flop's data input has):
+in the router's session the pin is replaced by a block pin at the via's
+centre on its upper layer, and the splice puts the via back. So the route
+runs on M2 to M7 and M1 keeps every shape.
+
+Sign-off. Revision D's configuration includes the speed grade's limits,
+names the copy's design file and keeps the clock tree, outline, pins, pin
+order and base layers (every cell in its place, fill too) with M1's wires,
+from the speed grade's routed DEF. Its goals hold cells added, removed,
+resized and moved at 0 and the rerouted nets at the six that the ECO needs.
 
 RTL freeze
 ----------

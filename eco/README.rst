@@ -3,7 +3,8 @@ ECOs
 
 Each ECO is a script on a copy of a routed database, run in a folder of its
 own, so the RTL, scripts and database that it starts from stay as they are.
-Revision B starts from the base revision and revision C from revision B.
+Revision B starts from the base revision, revision C from revision B, and
+revision D from the spare-cell 1.25 GHz speed grade.
 
 Revision B
 ----------
@@ -174,3 +175,35 @@ The 262 nets are the 96 register inputs, the 144 new nets and 22 held nets
 released in the detailed route. The slack figures come from ``make
 revc-path-margin``. The sign-off figures are in the run record of revision C
 and in the README.
+
+Revision D
+----------
+
+Revision D ignores a kind-3 beat (idle) in every state. Its RTL, model,
+cases and benches are the patch ``revd/idle_beats.patch``, which ``make
+revd-source`` applies to a copy of the speed grade's sources in
+``build/revd``. Its layout is a metal-only ECO on the spare-cell speed
+grade's routed database, in ``build/demap_1250d``, that adds, removes, moves
+and resizes no cell, fill included, and leaves M1 as it was.
+
+``revd.tcl`` reads the copy with the speed grade's functional constraints
+and:
+
+- finds the one register that each of ``tone_valid``, ``tone_kind[0]`` and
+  ``tone_kind[1]`` reaches, and the nets at their data inputs;
+- takes the nearest spare group with a free NAND2 and AND2, and records the
+  via that reaches each pin of the nets that will change, from the start
+  wiring (a tie net's or an output stub's VIA12, or a VIA23 on a pin's own
+  M2 shape);
+- moves the two gates' inputs off their tie net onto the kind bits and the
+  valid, and the valid register's data input onto the AND2's output stub
+  net, with the dont_touch marks off only while they connect;
+- stops if any instance changed its master, place or orientation, and
+  removes the wires of the six changed nets.
+
+``revd_route.tcl`` then holds every other net as fixed shapes, replaces each
+pin of a changed net by a block pin one wire width square at its start via's
+centre on the via's upper layer, and routes the changed nets on M2 to M7.
+``splice_routes.py --pin-vias`` takes their wiring into the ECO's DEF and
+puts each start via back, and revision C's import and finish stages follow.
+The run record of revision D gives the figures.

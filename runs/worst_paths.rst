@@ -4,7 +4,8 @@ Worst paths
 The tables below are excerpts of the sign-off's own timing reports, taken by
 ``make worst-paths`` (``scripts/worst_paths.py``) from the whole sign-off
 runs of the base revision and revision B on commit 4401ca7, of revision C
-on commit 6e4132f and of the 1.25 GHz speed grade on commit 2236b23. For each clock they give the worst setup path in the
+on commit 6e4132f, and of the spare-cell 1.25 GHz speed grade and revision
+D on commit 2f6d26d. For each clock they give the worst setup path in the
 functional mode at SS and the worst hold path at FF, and the worst path of
 the shift mode at SS and at FF. Clock arrivals are those of the launching
 and capturing register, and the stages are the largest cell delays of the
@@ -18,6 +19,8 @@ timing comes from ``make path-margin`` on the same layouts.
 .. include:: worst_paths_revc.rst
 
 .. include:: worst_paths_1250.rst
+
+.. include:: worst_paths_1250d.rst
 
 Setup
 -----
@@ -70,13 +73,16 @@ and the scan input that was worst keeps 18.0 ps.
 Speed grade
 -----------
 
-At 800 ps the split E9 no longer limits. The speed grade's worst
-``demap_clk`` path, +25.0 ps at SS, runs from the pair buffer's alignment
-register (``align_second``) into an E7 metric register of a joint
+At 800 ps the split E9 no longer limits. In release 1.2 the speed grade's
+worst ``demap_clk`` path, +25.0 ps at SS, ran from the pair buffer's
+alignment register (``align_second``) into an E7 metric register of a joint
 demapper: 19 cells, the largest of them full adders of the metric's
-carry-save tree. Synthesis at 800 ps rebuilt the stages that revision B's
+carry-save tree. With the spare cells the same kind of path is the worst,
+from ``align_first`` into an E7 metric register, 22 cells, at +39.2 ps. Synthesis at 800 ps rebuilt the stages that revision B's
 layout missed at 800 ps by 27 to 57 ps (``runs/closure_1250.rst``), and
-none of them was given another cycle. Its worst hold path, +7.6 ps at FF,
-is a scan connection between two MRC registers, and its worst ``dec_clk``
-setup path is the LLR output register to its south pin, +264.9 ps against
-the 520 ps budget.
+none of them was given another cycle. Its worst ``dec_clk`` setup path is
+the LLR output register to its south pin, +254.8 ps against the 520 ps
+budget (+264.9 ps in release 1.2). Revision D's worst paths are the spare-cell
+speed grade's: its ECO changed only the valid's input path, which keeps
++80.5 ps of setup at SS against the tone inputs' budget
+(``runs/revd.rst``).
