@@ -53,6 +53,7 @@ check-spares-1250-bad:
 	$(call must_fail,$(call spares_check,$(SPARES_BAD)/output_load),a spare output with a load,$(SPARES_BAD)/output_load.log,^FAIL spare outputs: .*drives)
 	$(call must_fail,$(call spares_check,$(SPARES_BAD)/scan_chain),a spare flop's QN on the SI of a chain flop,$(SPARES_BAD)/scan_chain.log,^FAIL spare scan: .*reaches .*/SI)
 	$(call must_fail,$(call spares_check,$(SPARES_BAD)/shared_tie),a tie net shared by two groups,$(SPARES_BAD)/shared_tie.log,^FAIL spare ties: .*a tie net of spare_)
+	$(call must_fail,$(call spares_check,$(SPARES_BAD)/stub_without_via),an open output's stub without its VIA12,$(SPARES_BAD)/stub_without_via.log,^FAIL spare stubs: .*has no VIA12)
 	@echo "expect a pass: an unchanged copy"
 	@$(call spares_check,$(SPARES_BAD)/unchanged) > $(SPARES_BAD)/unchanged.log 2>&1 \
 	    || { grep -a "^FAIL " $(SPARES_BAD)/unchanged.log; echo "the check failed on an unchanged copy"; exit 1; }

@@ -255,6 +255,25 @@ def main():
         shared_text = set_pin(shared_text, inst, pin, tie_net)
     write_case(args.out, "shared_tie", shared, shared_text, spare_map)
 
+    # OUTPUT STUB WITHOUT ITS VIA
+    stub_net = f"{group}_or2_out"
+    stubless = list(lines)
+    hits = [number for number, line in enumerate(stubless) if re.match(r"\s*- " + re.escape(stub_net) + r"\b", line)]
+    if not hits:
+        fail(f"no stub net {stub_net} in {paths[0]}")
+    number = hits[0]
+    while not stubless[number].rstrip().endswith(";"):
+        if "VIA12" in stubless[number]:
+            break
+        number += 1
+    if "VIA12" not in stubless[number]:
+        fail(f"the stub net {stub_net} has no VIA12 in {paths[0]}")
+    if "+ ROUTED" not in stubless[number] or not stubless[number + 1].lstrip().startswith("NEW "):
+        fail(f"the stub net {stub_net} in {paths[0]} is not a via path and an M2 path")
+    stubless[number + 1] = stubless[number + 1].replace("NEW ", "+ ROUTED ", 1)
+    del stubless[number]
+    write_case(args.out, "stub_without_via", stubless, text, spare_map)
+
 
 if __name__ == "__main__":
     main()
