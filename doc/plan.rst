@@ -695,6 +695,7 @@ detailed placement legalizes the other cells around them. Revision B's band
 along the south edge is soft and takes groups, since the LLR output buffers
 there are out of a group's reach from above the band (17.4 um, when the
 band was kept free).
+
 Each row's gate inputs are tied to its tie cell, the outputs are left open,
 and the tie nets and gates are ``dont_touch``, so that no repair, hold
 buffering or tree building resizes, buffers or removes them. The flop is
@@ -779,10 +780,9 @@ resized, fill included. Only the nets whose pins changed lose their wires
 and are routed again, with every other net held as fixed shapes. Every pin
 of those nets keeps the via that reached it in the start, whatever net it
 was on (a VIA12 onto M1, or a VIA23 onto a pin's own M2 shape, as the scan
-flop's data input has):
-in the router's session the pin is replaced by a block pin at the via's
-centre on its upper layer, and the splice puts the via back. So the route
-runs on M2 to M7 and M1 keeps every shape.
+flop's data input has). In the router's session the pin is replaced by a
+block pin at the via's centre on its upper layer, and the splice puts the
+via back. So the route runs on M2 to M7 and M1 keeps every shape.
 
 Sign-off. Revision D's configuration includes the speed grade's limits,
 names the copy's design file and keeps the clock tree, outline, pins, pin

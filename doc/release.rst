@@ -1,6 +1,105 @@
 Releases
 ========
 
+Release 1.3
+-----------
+
+Release 1.3 makes the 1.25 GHz speed grade ready for changes after its base
+layers are frozen, and makes the first such change. The speed grade is laid
+out again with 46 groups of spare cells, and revision D, which ignores
+idle beats (``tone_kind`` 3) on the tone bus, is a metal-only ECO on those
+spares: no cell added, removed, moved or resized, fill included, and M1 and
+the base layers as they were. Every revision's timing views are reissued,
+written from the sign-off's extraction and carrying its derates; the
+layouts, SPEF and manifests of the base revision and revisions B and C are
+unchanged, byte for byte. The 1.125 GHz revisions have no spare cells.
+Release 1.2's layout of the speed grade, without spares, rebuilds from
+commit d02ffba.
+
+Release 1.3 is commit e0ec72e. @TRIAL@ The run records, these notes and
+the README were committed after it and change no other file. Figures that
+rest on the macros' typical-only views are estimates.
+
+The spare-cell speed grade and revision D against their targets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=============================================  ==================  ==================  =========================
+target (limit)                                 speed grade         revision D          run
+=============================================  ==================  ==================  =========================
+setup, all modes and corners (>= 0)            +39.2 ps            +39.2 ps            sign-off ``slack``
+hold, all modes and corners (>= 0)             +7.7 ps             +7.7 ps             sign-off ``slack``
+tone inputs, SS setup (budget 445 ps)          +138.0 ps           +80.5 ps            sign-off, per port
+LLR outputs, SS setup (budget 520 ps)          +254.8 ps           +254.8 ps           sign-off, per port
+static drop, VDD / VSS (3%)                    2.09% / 2.67%       2.09% / 2.67%       sign-off ``ir``
+power, workload at TT                          110.5 mW            110.5 mW            sign-off ``power``
+cells added, removed, resized, moved (0)       not judged          0, 0, 0, 0          sign-off ``goals``
+nets rerouted (at most 6)                      not judged          6                   sign-off ``goals``
+clock tree, outline, pins, pin order, base     not judged          unchanged           sign-off ``frozen``
+layers and M1 (unchanged)
+equivalence                                    proved              proved against the  sign-off ``equiv``,
+                                                                   patched RTL         ``make revd-equiv``
+spare cells: mix, places, ties, clocks, open   all ten checks      2 used, the rest    ``make check-spares-1250``
+outputs and stubs, chains, reach (15 um)       pass, 13.2 um       as inserted         and ``-1250d``
+start utilization in the fixed outline         49.54% (stated)     as the speed grade  ``make speed-utilization``
+SLVT share (28%)                               17.78%              17.78%              own checks
+clock skew SS / FF (80 ps)                     34.9 / 21.1 ps,     the speed grade's   own checks
+                                               15.9 / 17.3 ps      tree
+scan: 8 chains, every flop                     4,557 shifted       4,557 shifted       own checks
+latency (13 demap cycles)                      13                  13                  latency probe
+routing against the speed grade                not judged          6 nets, 0 clock     ``make
+                                                                   nets                revd-compare-routing``
+views against the sign-off (8 / 5 ps)          -5.4 / +1.2 ps      -5.4 / +1.2 ps      ``make
+                                                                                       handoff-views-check``
+=============================================  ==================  ==================  =========================
+
+Skews are ``demap_clk`` then ``dec_clk``. The view figures are the most
+pessimistic and the most optimistic port at any corner. The run records of
+the spare insertion and of revision D give the path there and the figures
+against release 1.2.
+
+Closed in 1.3
+~~~~~~~~~~~~~
+
+- Spare cells in the speed grade: a stage after global placement and scan
+  stitching places 46 fixed groups of 14 cells (644, 2.1% of the
+  instances) on a grid of 19.00 x 18.09 um, every input tied, every output
+  open on a stub net with a VIA12 and M2, each spare flop on an ungated leaf
+  of its area's clock; the spare check and its planted fault; the spare map
+  in the integration notes.
+- Revision D: its patch (RTL, model, an ``idle`` case, the regenerated
+  ``abandon`` case, model tests, front-end unit bench), its ECO on the
+  spares in M2 to M4 with every pin's start via kept, its sign-off
+  configuration (``signoff/demap_1250d.toml``) with the frozen base layers
+  and M1, its own checks and 16 planted faults, its views in
+  ``handoff/1250d`` and its integration note.
+- Timing views of every revision reissued from the sign-off's extraction,
+  with the sign-off's derates on the clock-to-output and clock tables; the
+  integrator's check reads the reference register's early and late arrival
+  and holds the views to 8 ps pessimistic and 5 ps optimistic. Release 1.2's
+  views read up to 23.2 ps (1.125 GHz revisions) and 25.8 ps (speed grade)
+  optimistic; the reissued ones at most 1.2 ps.
+- The design review's H1 to H5 each have their run.
+
+Open in 1.3
+~~~~~~~~~~~
+
+Releases 1.0 to 1.2's open items hold, but for the view-check tolerance
+(now 5 ps) and the speed grade's drop margin (now 2.67% against 3%). Release
+1.3 adds these:
+
+- The view check does not compare three of revision D's input arcs, whose
+  worst paths end at the valid register that the sign-off reports from
+  another kind bit; the sign-off reports only each end point's worst start
+  point.
+- The hand-off SPEF still comes from the layout tool's extraction, 0.86 to
+  1.6 times the sign-off's capacitance net by net; only the timing views
+  rest on the sign-off's.
+- The layout tool's wiring check reports four loops on clock leaf nets at
+  M1 in the spare-cell speed grade and revision D, which appeared with the
+  stub-end blockages; the sign-off's routing check passes.
+- DRC on the spare-cell speed grade and revision D ran on the sign-off's
+  default window draw only.
+
 Release 1.2
 -----------
 
