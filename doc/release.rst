@@ -16,8 +16,13 @@ unchanged, byte for byte. The 1.125 GHz revisions have no spare cells.
 Release 1.2's layout of the speed grade, without spares, rebuilds from
 commit d02ffba.
 
-Release 1.3 is commit e0ec72e. @TRIAL@ The run records, these notes and
-the README were committed after it and change no other file. Figures that
+Release 1.3 is commit 691e17b. Every figure below comes from that commit's
+layouts, built in a clean clone with ``make signoff`` (84 minutes) and
+checked by the release runs of all five, which ended with SIGNOFF PASS,
+nothing open and every planted fault caught: 12, 13 and 15 for the base
+revision and revisions B and C, 14 for the speed grade and 16 for revision
+D (the release record). The release record, these notes and the README
+were committed after it and change no other file. Figures that
 rest on the macros' typical-only views are estimates.
 
 The spare-cell speed grade and revision D against their targets
@@ -50,6 +55,8 @@ routing against the speed grade                not judged          6 nets, 0 clo
                                                                    nets                revd-compare-routing``
 views against the sign-off (8 / 5 ps)          -5.4 / +1.2 ps      -5.4 / +1.2 ps      ``make
                                                                                        handoff-views-check``
+DRC, LVS, routing (clean)                      pass; DRC also on   pass; DRC also on   sign-off (``drc`` also
+                                               two further draws   two further draws   with ``--seed 1``, ``2``)
 =============================================  ==================  ==================  =========================
 
 Skews are ``demap_clk`` then ``dec_clk``. The view figures are the most
@@ -97,8 +104,6 @@ Releases 1.0 to 1.2's open items hold, but for the view-check tolerance
 - The layout tool's wiring check reports four loops on clock leaf nets at
   M1 in the spare-cell speed grade and revision D, which appeared with the
   stub-end blockages; the sign-off's routing check passes.
-- DRC on the spare-cell speed grade and revision D ran on the sign-off's
-  default window draw only.
 
 Release 1.2
 -----------

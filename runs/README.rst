@@ -254,7 +254,8 @@ rest on the macros' typical-only views are estimates.
      - 0
      - +7.7 ps at FF (sign-off)
      - 0
-     - 0 router violations; drc pass
+     - 1,379 router markers, all against the stub-end blockages that the
+       stage then removes; drc pass
      - 4,799.4
    * - revision D, first ECO (pins reached anew)
      - work tree
@@ -274,6 +275,16 @@ rest on the macros' typical-only views are estimates.
      - 0
      - 0 router violations; drc pass
      - 4,799.4
+   * - release 1.3, clean clone, five configurations with ``--release``
+     - 691e17b
+     - sign-off, SIGNOFF PASS (demap-base, demap-revb, demap-revc,
+       demap-1250, demap-1250d), 12, 13, 15, 14 and 16 faults caught
+     - +38.9 (1.125 GHz); +39.2 (speed grade, revision D)
+     - 0
+     - +7.6 ps / +7.7 ps at FF (sign-off)
+     - 0
+     - drc pass; speed grade and revision D also on ``--seed 1``, ``2``
+     - 4,531.7, 4,534.4, 4,554.0, 4,799.4 and 4,799.4
 
 Records
 -------
@@ -287,7 +298,7 @@ Records
 - ``revb_eco.rst``: revision B's ECO and its first sign-off.
 - ``closure.rst``: the locked outline, the hold margin at the macro inputs,
   revision B routed on its own nets, its layout check and the ECO's size.
-- ``release.rst``: releases 1.0 and 1.1 built as a new user would, and
+- ``release.rst``: releases 1.0 to 1.3 built as a new user would, and
   their release runs with the planted faults.
 - ``revc_eco.rst``: revision C's functional ECO on revision B's routed
   database, where the negation went and why, and its sign-off.

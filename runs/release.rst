@@ -1,6 +1,87 @@
 Releases
 ========
 
+Release 1.3
+-----------
+
+Release 1.3 is commit 691e17b. It was built as for release 1.2, on a
+machine whose build cache was empty: a clean clone with the locked limits
+beside it and an empty home folder, ``make signoff``, then the sign-off's
+release bars for each of the five, each with its own ``--out``. The trial of an
+earlier candidate, e0ec72e, stopped with its machine after the base
+revision's release run had passed; 691e17b adds the spare check's broken
+copy with a stub but no VIA12, and the documents. Its
+clean-clone CI, beside the ``make signoff`` at 8 threads, passed (26
+passed, 0 failed, 11 min at 4 threads).
+
+===================================================  =======  ==========================================
+step                                                 time     result
+===================================================  =======  ==========================================
+``make signoff`` (691e17b)                           84 min   all five SIGNOFF PASS, own checks,
+                                                              the spare checks of the speed grade
+                                                              and revision D, the equivalence of
+                                                              revisions C and D, revision D's routing
+                                                              comparison, view checks and manifests
+                                                              pass
+``signoff run signoff/demap.toml --release``         22 min   SIGNOFF PASS demap-base, 12 of 12 faults
+the same with ``-D variant=revb``                    22 min   SIGNOFF PASS demap-revb, 13 of 13 faults
+the same with ``-D variant=revc``                    24 min   SIGNOFF PASS demap-revc, 15 of 15 faults
+``signoff run signoff/demap_1250.toml --release``    24 min   SIGNOFF PASS demap-1250, 14 of 14 faults
+``signoff run signoff/demap_1250d.toml --release``   24 min   SIGNOFF PASS demap-1250d, 16 of 16 faults
+``--only drc --seed 1`` and ``--seed 2``, speed      12, 14   each PASS (3 of 3 items)
+grade and revision D                                 min
+===================================================  =======  ==========================================
+
+The release runs started once the layouts were built, beside the rest of
+``make signoff``, at 4 threads each; the further DRC draws ran at 2 threads
+each. The clone had no changed file after ``make signoff``: the committed
+views of all five, the scan tables, the spare map and the worst-path
+excerpts came out the same, the GDS, netlist and SPEF of each matched the
+committed manifests, and every run compared its record. The speed grade's
+release run caught 14 faults: its 13 and the write-pointer synchronizer
+fault, which only a release run plants; revision D's caught its 16.
+
+Commit 691e17b, ``signoff run signoff/demap_1250d.toml --release -j 4``::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  rebuilt      8 of 8 items passed, 1 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  frozen       6 of 6 items passed, 138 s
+    PASS  slack        36 of 36 items passed, 285 s
+    PASS  equiv        6 of 6 items passed, 312 s
+    PASS  bench        15 of 15 items passed, 501 s
+    PASS  routing      6 of 6 items passed, 681 s
+    PASS  ir           2 of 2 items passed, 950 s
+    PASS  drc          3 of 3 items passed, 1023 s
+    PASS  mutants      2 of 2 items passed, 1112 s
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  faults       16 of 16 items passed, 296 s
+    PASS  record       16 of 16 items passed, 0 s
+    figures: bench_tone_rate_mtps=4986 synth_cells=29941 die_area_um2=16499 core_area_um2=16499
+      cell_area_um2=4799.4 wire_length_um=1.8294e+05 power_mw=110.51 period_ns=0.8
+      setup_slack_ns=0.039167 hold_slack_ns=0.007684 timed_endpoints=21288 exceptions=7
+      excepted_endpoints=40 max_delays_ns=0.8
+    SIGNOFF PASS demap-1250d: 32 passed; not applicable: antenna, levels
+
+(Lines of the other 18 checks, all PASS, left out.) The speed grade's run
+ended ``SIGNOFF PASS demap-1250: 31 passed; not applicable: frozen,
+antenna, levels`` with setup +39.2 ps, hold +7.7 ps, 110.51 mW and
+4,799.4 um2, the figures of its recorded run. The base run ended
+``SIGNOFF PASS demap-base: 31 passed; not applicable: frozen, antenna,
+levels``, revision B's ``SIGNOFF PASS demap-revb: 32 passed; not
+applicable: antenna, levels`` and revision C's ``SIGNOFF PASS demap-revc:
+32 passed; not applicable: antenna, levels``, with the figures of releases
+1.0 and 1.1.
+
+Two lines in the layout logs that the sign-off does not judge: the
+speed grade's detailed route ends with 1,379 router markers on M2, every
+one between a spare's stub or tie wire and the stub-end blockages
+(``6_2_route_drc.rpt``: 1,288 on stub nets, 91 on tie nets, each against
+an obstruction), which the routing stage removes after the route; and the
+layout tool's final rule check lists one zero-height end-of-line marker
+between the VSS rail and the keep-out's obstruction at (137.0, 0.0) um, in
+all five layouts. The sign-off's ``drc`` and ``routing`` pass on each.
+
 Release 1.2
 -----------
 

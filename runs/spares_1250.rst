@@ -54,7 +54,11 @@ What changed on the way
   wires that the router had drawn beside them: the router keeps its wires
   clear of a fixed shape but not of its line ends. M2 blockages at the stub
   ends during the detailed route (25 nm past each end, 29 nm to each side),
-  removed after it, cleared them all.
+  removed after it, cleared them all. The router's last count in the
+  routing log then reads 1,379 markers on M2, every one between a spare's
+  stub or tie wire and a stub-end blockage (1,288 on stub nets, 91 on tie
+  nets, in ``6_2_route_drc.rpt`` of the release build); the blockages go
+  after the route, and the sign-off's ``drc`` and ``routing`` pass.
 
 Figures against release 1.2
 ---------------------------
@@ -105,6 +109,5 @@ Not checked
   M1, in this layout and in revision D's. They appeared with the stub-end
   blockages (the layout before them had none). The sign-off's ``routing``
   check (opens, shorts, rules) passes, and the loops were left.
-- DRC ran on the sign-off's default window draw only.
 - The spare check follows clocks, ties and scan paths in the netlist; the DEF
   is only held to agree with the netlist on the spare pins' nets.
