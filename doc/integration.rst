@@ -48,8 +48,8 @@ file                       kept       content
 ``demap.gds``              built      layout, in which the three SRAM macros are empty
                                       cells to be replaced by the chip's SRAM views
 ``demap.v``                built      final netlist, scan stitched
-``demap.spef``             built      parasitics (the kit has one extraction model for
-                                      every corner)
+``demap.spef``             built      parasitics from the sign-off's extraction, one file
+                                      for every corner (the kit has one extraction model)
 =========================  =========  =====================================================
 
 Revision B's views differ from the base's wherever the ECO changed the
@@ -91,9 +91,14 @@ Before the views are given out, ``make handoff-views-check`` (with
   at the same corner. A port may come out 8 ps worse or 5 ps better than
   the sign-off, and each bit of a bus within 10 ps of the bus's median.
 
-The timing views are written from the sign-off's own extraction of the
-routed DEF, not from the hand-off SPEF, whose extraction gives 0.86 to 1.6
-times the sign-off's capacitance net by net. Their clock-to-output and
+The hand-off SPEF is extracted from the routed DEF by OpenROAD's own
+extractor with the kit's rules and via resistances, as the sign-off extracts
+it. Apart from its first comment line and its header, it is byte for byte
+the SPEF of that revision's sign-off run, so the parasitics of every net are
+the sign-off's. The timing views and the constraints are written after
+reading it. In release 1.3 and earlier the hand-off SPEF came from the
+layout tool's extraction, and only the timing views rested on the
+sign-off's. The timing views' clock-to-output and
 clock-insertion tables carry the sign-off's 0.95 (early) and 1.05 (late)
 derates. Against release 1.2's views, which read up to 23.2 ps (1.125 GHz
 revisions) and 25.8 ps (speed grade) better than the sign-off, the reissued
@@ -237,10 +242,11 @@ check these points again with its own data:
 - The timing views carry the sign-off's derates, but the reset and
   pointer-crossing exceptions are not in them, so the reset pins' arcs are
   tighter than the block needs.
-- The hand-off SPEF comes from the layout tool's extraction, not the
-  sign-off's that the timing views use. A top that times the block flat
-  from the netlist and SPEF sees up to 1.6 times the views' capacitance on
-  some nets.
+- The hand-off SPEF is the sign-off's extraction, so a top that times the
+  block flat from the netlist and SPEF sees the capacitance that the views
+  were written with. It holds the kit's one extraction model, which the
+  sign-off reads at the slow, typical and fast corners alike, so it carries
+  no RC corner of its own.
 - The arcs include the block's own clock insertion, given under Clocks and
   resets. The top times them with propagated clocks and balances its clock
   tree against that insertion.

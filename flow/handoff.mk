@@ -7,21 +7,24 @@ HANDOFF_SOURCE_revb := build/$(DESIGN)_revb
 HANDOFF_SOURCE_revc := build/$(DESIGN)_revc
 HANDOFF_SOURCE_1250 := build/$(DESIGN)_1250
 HANDOFF_SOURCE_1250d := build/$(DESIGN)_1250d
+HANDOFF_SOURCE_compact := build/$(DESIGN)_compact
 HANDOFF_FUNC_SDC_base := constraints/$(DESIGN)_func.sdc
 HANDOFF_FUNC_SDC_revb := constraints/$(DESIGN)_func_revb.sdc
 HANDOFF_FUNC_SDC_revc := constraints/$(DESIGN)_func_revb.sdc
 HANDOFF_FUNC_SDC_1250 := constraints/$(DESIGN)_func_1250.sdc
 HANDOFF_FUNC_SDC_1250d := constraints/$(DESIGN)_func_1250.sdc
+HANDOFF_FUNC_SDC_compact := constraints/$(DESIGN)_func_revb.sdc
 HANDOFF_SHIFT_SDC_base := constraints/$(DESIGN)_shift.sdc
 HANDOFF_SHIFT_SDC_revb := constraints/$(DESIGN)_shift.sdc
 HANDOFF_SHIFT_SDC_revc := constraints/$(DESIGN)_shift.sdc
 HANDOFF_SHIFT_SDC_1250 := constraints/$(DESIGN)_shift_1250.sdc
 HANDOFF_SHIFT_SDC_1250d := constraints/$(DESIGN)_shift_1250.sdc
+HANDOFF_SHIFT_SDC_compact := constraints/$(DESIGN)_shift.sdc
 HANDOFF_SOURCE = $(HANDOFF_SOURCE_$(HANDOFF_REVISION))
 HANDOFF_FUNC_SDC = $(HANDOFF_FUNC_SDC_$(HANDOFF_REVISION))
 HANDOFF_SHIFT_SDC = $(HANDOFF_SHIFT_SDC_$(HANDOFF_REVISION))
 ifeq ($(HANDOFF_SOURCE),)
-$(error HANDOFF_REVISION is base, revb, revc, 1250 or 1250d, not $(HANDOFF_REVISION))
+$(error HANDOFF_REVISION is base, revb, revc, 1250, 1250d or compact, not $(HANDOFF_REVISION))
 endif
 
 HANDOFF_DIR := build/handoff/$(HANDOFF_REVISION)
@@ -80,26 +83,28 @@ $(HANDOFF_DIR)/$(DESIGN).v: $(HANDOFF_SOURCE)/6_final.v
 	cp $< $@
 	$(handoff_tool_check)
 
-# ABSTRACT AND PARASITICS
+# ABSTRACT
 $(HANDOFF_DIR)/$(DESIGN).lef: $(HANDOFF_COMMON)
 	$(call handoff_view,abstract,$(HANDOFF_WORK)/abstract/abstract.log)
 
-$(HANDOFF_DIR)/$(DESIGN).spef: $(HANDOFF_COMMON)
-	$(call handoff_view,parasitics,$(HANDOFF_WORK)/parasitics/parasitics.log)
+# PARASITICS
+# The sign-off's extraction, which OpenROAD runs on the routed DEF. The timing views and the
+# constraints below are read with this same file.
+HANDOFF_SPEF := $(HANDOFF_DIR)/$(DESIGN).spef
+HANDOFF_SPEF_LOG := $(HANDOFF_WORK)/parasitics/parasitics.log
+
+$(HANDOFF_SPEF): $(HANDOFF_SOURCE)/6_final.def flow/handoff.tcl flow/settings.tcl flow/handoff.mk
+	@mkdir -p $(@D) $(dir $(HANDOFF_SPEF_LOG))
+	HANDOFF_VIEW=parasitics HANDOFF_DB=$(HANDOFF_DB) HANDOFF_DEF=$< HANDOFF_OUT=$@ LAYOUT_DIR=$(dir $(HANDOFF_SPEF_LOG)) \
+	    LAYOUT_THREADS=$(HANDOFF_THREADS) HANDOFF_NOTE='$(call handoff_note,flow/handoff.tcl,$<)' \
+	    $(OPENROAD) -no_init -no_splash -threads $(HANDOFF_THREADS) -exit flow/handoff.tcl > $(HANDOFF_SPEF_LOG) 2>&1 \
+	    || { tail -n 20 $(HANDOFF_SPEF_LOG); exit 1; }
+	@grep -h "^handoff: " $(HANDOFF_SPEF_LOG)
+	$(handoff_tool_check)
 
 # TIMING VIEWS
 # Each corner in a session of its own, from the functional constraints without their driving
-# cells, and from the sign-off's extraction, which OpenROAD runs on the routed DEF. The hand-off
-# SPEF above is not read here.
-HANDOFF_TIMING_SPEF := $(HANDOFF_WORK)/timing_parasitics/$(DESIGN).spef
-
-$(HANDOFF_TIMING_SPEF): $(HANDOFF_SOURCE)/6_final.def flow/handoff.tcl flow/settings.tcl flow/handoff.mk
-	@mkdir -p $(@D)
-	HANDOFF_VIEW=timing_parasitics HANDOFF_DB=$(HANDOFF_DB) HANDOFF_DEF=$< HANDOFF_OUT=$@ LAYOUT_DIR=$(@D)/ \
-	    LAYOUT_THREADS=$(HANDOFF_THREADS) HANDOFF_NOTE= \
-	    $(OPENROAD) -no_init -no_splash -threads $(HANDOFF_THREADS) -exit flow/handoff.tcl > $(@D)/timing_parasitics.log 2>&1 \
-	    || { tail -n 20 $(@D)/timing_parasitics.log; exit 1; }
-	@grep -h "^handoff: " $(@D)/timing_parasitics.log
+# cells, and from the hand-off SPEF.
 
 $(HANDOFF_WORK)/view_sdc/%.sdc: constraints/%.sdc
 	@mkdir -p $(@D)
@@ -108,7 +113,7 @@ $(HANDOFF_WORK)/view_sdc/%.sdc: constraints/%.sdc
 
 HANDOFF_VIEW_SDC := $(addprefix $(HANDOFF_WORK)/view_sdc/,$(notdir $(HANDOFF_FUNC_SDC) $(SDC_COMMON)))
 
-$(HANDOFF_DIR)/$(DESIGN)_%.lib: $(HANDOFF_TIMING_SPEF) $(HANDOFF_VIEW_SDC) $(HANDOFF_COMMON) $(SIGNOFF_SDC_HELPER)
+$(HANDOFF_DIR)/$(DESIGN)_%.lib: $(HANDOFF_SPEF) $(HANDOFF_VIEW_SDC) $(HANDOFF_COMMON) $(SIGNOFF_SDC_HELPER)
 	$(call handoff_view,liberty,$(HANDOFF_WORK)/liberty_$*/liberty.log, \
 	    HANDOFF_CORNER=$* HANDOFF_SPEF=$< HANDOFF_ARRIVALS=$(HANDOFF_WORK)/liberty_$*/clock_arrivals.tsv \
 	    HANDOFF_PORT_ENDS=$(HANDOFF_WORK)/liberty_$*/port_ends.tsv \
@@ -124,7 +129,7 @@ $(HANDOFF_DIR)/$(DESIGN)_func.sdc: $(HANDOFF_FUNC_SDC)
 $(HANDOFF_DIR)/$(DESIGN)_shift.sdc: $(HANDOFF_SHIFT_SDC)
 
 $(HANDOFF_DIR)/$(DESIGN)_func.sdc $(HANDOFF_DIR)/$(DESIGN)_shift.sdc: \
-        $(HANDOFF_DIR)/$(DESIGN)_%.sdc: $(HANDOFF_DIR)/$(DESIGN).spef $(SDC_COMMON) $(HANDOFF_COMMON) $(SIGNOFF_SDC_HELPER)
+        $(HANDOFF_DIR)/$(DESIGN)_%.sdc: $(HANDOFF_SPEF) $(SDC_COMMON) $(HANDOFF_COMMON) $(SIGNOFF_SDC_HELPER)
 	$(call handoff_view,constraints,$(HANDOFF_WORK)/constraints_$*/constraints.log, \
 	    HANDOFF_SPEF=$< LAYOUT_SDC=$(HANDOFF_MODE_SDC_$*))
 

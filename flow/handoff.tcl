@@ -163,29 +163,10 @@ switch $view {
   }
 
   parasitics {
-    foreach lef $lef_files { read_lef $lef }
-    read_db $database
-
-    # The kit's rules hold one process model, so one extraction serves every corner.
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    write_spef $out
-
-    # The writer puts its own name and build in the header's program and version fields. They are
-    # replaced by the script's name, and the note goes on a comment line ahead of the header.
-    set text [read_text $out]
-    foreach {field value} {PROGRAM flow/handoff.tcl VERSION ""} {
-      if {![regsub -line "^\\*$field .*\$" $text "*$field \"$value\"" text]} {
-        error "handoff: $out has no *$field line"
-      }
-    }
-    write_text $out "// $note\n$text"
-  }
-
-  timing_parasitics {
-    # The timing views are written from the sign-off's extraction, OpenROAD's own extractor on the
-    # routed DEF with the kit's via resistances, since the layout tool's extraction gave 0.86 to
-    # 1.6 times its capacitance net by net. The kit has one process model, so this one file serves
-    # every corner, as the sign-off's three files are the same.
+    # OpenROAD's own extractor on the routed DEF, with the kit's rules and via resistances, is what
+    # the sign-off runs. The layout tool's extraction gave 0.85 to 1.42 times its capacitance on
+    # nets above 1 fF. The kit has one process model, so this one file serves every corner and every
+    # view that is timed here.
     foreach lef $lef_files { read_lef $lef }
     read_def $::env(HANDOFF_DEF)
     set vias [regexp -all -inline -line {^set_layer_rc -via (\S+) -resistance (\S+)} [read_text $platform_dir/setRC.tcl]]
@@ -196,7 +177,19 @@ switch $view {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
     write_spef $out
-    puts "handoff: timing parasitics with [expr {[llength $vias] / 3}] via resistances from setRC.tcl"
+
+    # The writer puts the time of the run in the header's date field and its own name and build in
+    # the vendor, program and version fields. They are emptied, so that two builds give the same
+    # bytes, the program field names this script, and the note goes on a comment line ahead of the
+    # header.
+    set text [read_text $out]
+    foreach {field value} {DATE "" VENDOR "" PROGRAM flow/handoff.tcl VERSION ""} {
+      if {![regsub -line "^\\*$field .*\$" $text "*$field \"$value\"" text]} {
+        error "handoff: $out has no *$field line"
+      }
+    }
+    write_text $out "// $note\n$text"
+    puts "handoff: parasitics with [expr {[llength $vias] / 3}] via resistances from setRC.tcl"
   }
 
   liberty {
