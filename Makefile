@@ -51,6 +51,7 @@ include eco/revd_source.mk
 include eco/revc.mk
 include flow/handoff_views.mk
 include flow/speed_1250.mk
+include flow/clock_loops.mk
 include eco/revd.mk
 
 # STAGES

@@ -22,9 +22,29 @@ if {[info exists spare_pitch]} {
     incr removed
   }
   puts "route_detail: $removed stub end blockages removed"
+
+  # Each stub meets its own end blockages, so the route never closes, and the router then skips its
+  # closing step, which opens rings of wire at pins (four on clock leaf nets in the speed grade). A
+  # layout that sets spare_close_route takes that step once the blockages are gone.
+  if {[info exists spare_close_route] && $spare_close_route} {
+    puts "route_detail: [close_route] markers after the closing step"
+  }
 }
 set faults [wiring_faults]
 puts "route_detail: $violations violations, $faults wiring faults"
+
+# CLOCK LOOPS
+# A layout that sets stop_on_clock_loops stops on a ring of wire on any clock net.
+if {[info exists stop_on_clock_loops] && $stop_on_clock_loops} {
+  source flow/clock_net_loops.tcl
+  set loops [clock_net_loops]
+  foreach loop $loops {
+    lassign $loop net clocks layer x y
+    puts "route_detail: loop on $net ([join $clocks {, }]) at $layer ($x, $y)"
+  }
+  if {$loops ne {}} { error "route_detail: [llength $loops] loops on clock nets" }
+  puts "route_detail: no loop on the $::clock_net_count clock nets"
+}
 
 # RESULTS
 # The database is written ahead of extraction, which drops the router's patches.
