@@ -23,7 +23,7 @@ RTL_FILES = $(shell sed -e 's|//.*||' -e '/^[-+]/d' $(RTL_LIST) 2>/dev/null)
 SDC_FUNC := constraints/demap_func.sdc
 SDC_COMMON := constraints/demap_common.sdc
 
-.PHONY: bench-1250 bench-1250d revb handoff signoff latency worst-paths path-margin runs-picture unit bench-four-state all synth place equiv equiv-synth early early-synth bench check-layout ci ci-steps FORCE
+.PHONY: bench-1250 bench-1250d bench-compact revb handoff signoff latency worst-paths path-margin runs-picture unit bench-four-state all synth place equiv equiv-synth early early-synth bench check-layout ci ci-steps FORCE
 all: place
 
 # CONTENT STAMPS
@@ -51,6 +51,7 @@ include eco/revd_source.mk
 include eco/revc.mk
 include flow/handoff_views.mk
 include flow/speed_1250.mk
+include flow/compact.mk
 include flow/clock_loops.mk
 include eco/revd.mk
 
@@ -83,6 +84,10 @@ bench:
 bench-1250:
 	$(SIGNOFF) run signoff/demap_1250.toml -j $(THREADS) --only lock,design,bench --out $(SPEED)/bench
 
+# The compact derivative's, on revision B's design file.
+bench-compact:
+	$(SIGNOFF) run signoff/demap_compact.toml -j $(THREADS) --only lock,design,bench --out $(COMPACT)/bench
+
 # Revision D's on its patched copy, with coverage and mutants, since its RTL and bench differ.
 bench-1250d: revd-source
 	$(SIGNOFF) run signoff/demap_1250d.toml -j $(THREADS) --only $(BENCH_CHECKS) --out $(REVD_TESTS)/signoff_bench
@@ -96,7 +101,7 @@ check-layout: $(BUILD)/4_place.def
 CI_STEPS := bench place equiv early check-layout model-tests cases-check unit-verilator revc-source \
     revc-model-tests revc-cases-check revc-unit-verilator revc-bench revc-bench-unpatched \
     bench-1250 speed-place-global speed-latency revd-source revd-model-tests revd-cases-check revd-unit-verilator \
-    revd-bench revd-bench-unpatched bench-1250d
+    revd-bench revd-bench-unpatched bench-1250d bench-compact compact-place check-layout-compact-placed
 CI_MARKS := $(BUILD)/ci
 
 ci: $(addprefix ci-,$(CI_STEPS))
@@ -119,6 +124,9 @@ runs-picture: $(BUILD)/6_final.png $(REVB)/6_final.png $(REVC)/6_final.png
 	convert $(REVB)/6_final.png -resize 700x -colors 64 runs/demap_revb_final.png
 	convert $(REVC)/6_final.png -resize 700x -colors 64 runs/demap_revc_final.png
 	convert $(SPEED)/6_final.png -resize 700x -colors 64 runs/demap_1250_final.png
+	$(MAKE) --no-print-directory compact-picture compact-picture-final
+	convert $(COMPACT)/4_place.png -resize 700x -colors 64 runs/demap_compact_place.png
+	convert $(COMPACT)/6_final.png -resize 700x -colors 64 runs/demap_compact_final.png
 	$(MAKE) --no-print-directory $(REVD_MARKED)
 	convert $(REVD_MARKED) -resize 760x -colors 64 runs/demap_1250d_spares.png
 
@@ -137,11 +145,14 @@ signoff: $(BUILD)/6_final.def $(BUILD)/6_final.gds $(BUILD)/6_final.v revb revc 
 	$(MAKE) --no-print-directory handoff HANDOFF_REVISION=1250
 	$(MAKE) --no-print-directory revd revd-synth
 	$(MAKE) --no-print-directory handoff HANDOFF_REVISION=1250d
+	$(MAKE) --no-print-directory compact-gds compact-final compact-floorplan-def
+	$(MAKE) --no-print-directory handoff HANDOFF_REVISION=compact
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D variant=revb -j $(THREADS)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D variant=revc -j $(THREADS)
 	$(SIGNOFF) run signoff/demap_1250.toml -j $(THREADS)
 	$(SIGNOFF) run signoff/demap_1250d.toml -j $(THREADS)
+	$(SIGNOFF) run signoff/demap_compact.toml -j $(THREADS)
 	$(MAKE) --no-print-directory own-checks-final utilization latency \
 	    SCAN_TABLE=doc/scan_chains_base.rst SCAN_REVISION="base revision"
 	$(MAKE) --no-print-directory scan-shift xcheck slvt-share clock-tree OWN_CHECKS=build/own_checks/revb \
@@ -155,12 +166,14 @@ signoff: $(BUILD)/6_final.def $(BUILD)/6_final.gds $(BUILD)/6_final.v revb revc 
 	$(MAKE) --no-print-directory check-layout-1250 check-spares-1250
 	$(MAKE) --no-print-directory revd-own-checks revd-latency revd-xcheck-rtl revd-check-layout revd-compare-routing \
 	    check-spares-1250d SCAN_TABLE=doc/scan_chains_1250d.rst SCAN_REVISION="revision D"
-	$(MAKE) --no-print-directory revc-equiv revd-equiv spare-map
+	$(MAKE) --no-print-directory compact-own-checks
+	$(MAKE) --no-print-directory revc-equiv revd-equiv spare-map compact-spare-map
 	$(MAKE) --no-print-directory handoff-views-signoff handoff-views-check handoff-manifest-check HANDOFF_REVISION=base
 	$(MAKE) --no-print-directory handoff-views-signoff handoff-views-check handoff-manifest-check HANDOFF_REVISION=revb
 	$(MAKE) --no-print-directory handoff-views-signoff handoff-views-check handoff-manifest-check HANDOFF_REVISION=revc
 	$(MAKE) --no-print-directory handoff-views-signoff handoff-views-check handoff-manifest-check HANDOFF_REVISION=1250
 	$(MAKE) --no-print-directory handoff-views-signoff handoff-views-check handoff-manifest-check HANDOFF_REVISION=1250d
+	$(MAKE) --no-print-directory handoff-views-signoff handoff-views-check handoff-manifest-check HANDOFF_REVISION=compact
 	$(MAKE) --no-print-directory worst-paths
 
 # WORST PATHS
@@ -188,6 +201,8 @@ worst-paths:
 	    -o runs/worst_paths_1250.rst
 	$(PYTHON) scripts/worst_paths.py build/signoff/$(DESIGN)-1250d --title "Revision D" \
 	    -o runs/worst_paths_1250d.rst
+	$(PYTHON) scripts/worst_paths.py build/signoff/$(DESIGN)-compact --title "Compact derivative" \
+	    -o runs/worst_paths_compact.rst
 
 # The probe runs the RTL of the file list at the period given.
 LATENCY_PERIOD_NS ?= 0.8889

@@ -4,7 +4,9 @@ import re
 
 # BUMPS
 # Each rail sits on its own 50 um grid; the VSS grid is offset by half a
-# pitch in both directions. A bump's pad is 16 um wide.
+# pitch in both directions. A bump's pad is 16 um wide. The block's first
+# bumps stand 25 um (VDD) and 50 um (VSS) from the southwest corner, in x and
+# y alike; a slot of the top's may give its own (--first).
 PITCH = 50.0
 FIRST = {"VDD": 25.0, "VSS": 50.0}
 PAD = 16.0
@@ -42,12 +44,12 @@ def read_def(path):
     return die, {net: sorted(found) for net, found in straps.items()}
 
 
-def feed_points(die, straps, net):
+def feed_points(die, straps, net, first):
     width, height = die
     points = []
-    x = FIRST[net]
+    x = first[net]
     while x < width:
-        y = FIRST[net]
+        y = first[net]
         while y < height:
             for strap in straps[net]:
                 if abs(strap - x) > PAD / 2:
@@ -65,10 +67,18 @@ def feed_points(die, straps, net):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("def_file")
+    parser.add_argument("--first", action="append", default=[], metavar="NET=UM",
+                        help="the first bump of a rail, this far from the southwest corner in x and y")
     args = parser.parse_args()
+    first = dict(FIRST)
+    for item in args.first:
+        net, _, value = item.partition("=")
+        if net not in first or not value:
+            raise SystemExit(f"--first {item}: not VDD=UM or VSS=UM")
+        first[net] = float(value)
     die, straps = read_def(args.def_file)
     for net in ("VDD", "VSS"):
-        points = feed_points(die, straps, net)
+        points = feed_points(die, straps, net, first)
         if not points:
             raise SystemExit(f"no feed point lands on a {net} strap")
         rows = [", ".join(f'["M9", {x}, {y}]' for x, y in points[start:start + 5])

@@ -88,66 +88,115 @@ lassign [master_size fakeram7_256x32] chan_width chan_height
 lassign [master_size fakeram7_128x64] pair_width pair_height
 lassign [master_size fakeregfile_64x64] bank_width bank_height
 
-# Banks in pin-facing column pairs toward the east edge. A core of four banks' height takes a
-# column pair of four, two banks flush north and two flush south, with the LLR registers and the
-# revision B band in a strip of a keep-out and a channel beside it. A lower core takes four columns
-# of two at mid-height, the inner columns back to back, with the band under them.
+# A core under twice a pair macro's and a channel macro's height has no room for the pair macros
+# between the channel macros of one column (macro_plan stacked_pairs).
 set bank_macros [macros_of fakeregfile_64x64 u_deint]
-if {$core_height >= 4 * $bank_height + 2 * $m4_pitch} {
-  set east_strip [expr {$keepout_size + $channel_min}]
-  set column_b [snap_down [expr {$core_width - $east_strip - $bank_width}] $site_width]
-  set column_a [snap_down [expr {$column_b - $bank_channel - $bank_width}] $site_width]
-  set bank_columns [list [list $column_a MY] [list $column_b R0]]
-  set north [snap_down [expr {$core_height - $bank_height}] $m4_pitch]
-  set bank_rows [list $north [snap_down [expr {$north - $bank_height - $macro_gap}] $m4_pitch] \
-    [snap_up [expr {$bank_height + $macro_gap}] $m4_pitch] 0]
-} else {
+set macro_plan [expr {[info exists macro_plan] ? $macro_plan : "columns"}]
+if {$macro_plan eq "stacked_pairs"} {
+
+  # Banks: a pin-facing column pair of three, the crossbars in the channel between, and a third
+  # column of two behind it whose pins face the strip over the keep-out. The LLR output stage
+  # takes the rows under the banks, along the LLR pins. The third column stands north, so that the
+  # strip opens into the rows under the banks beside the keep-out.
   set east_strip $keepout_size
-  set column_d [snap_down [expr {$core_width - $east_strip - $bank_width}] $site_width]
-  set column_c [snap_down [expr {$column_d - $bank_channel - $bank_width}] $site_width]
-  set column_b [snap_down [expr {$column_c - $bank_width - $macro_gap}] $site_width]
+  set column_c [snap_down [expr {$core_width - $east_strip - $bank_width}] $site_width]
+  set column_b [snap_down [expr {$column_c - $macro_gap - $bank_width}] $site_width]
   set column_a [snap_down [expr {$column_b - $bank_channel - $bank_width}] $site_width]
-  set bank_columns [list [list $column_a MY] [list $column_b R0] [list $column_c MY] [list $column_d R0]]
-  set upper [snap_down [expr {$core_height / 2}] $m4_pitch]
-  set bank_rows [list $upper [snap_down [expr {$upper - $bank_height - $macro_gap}] $m4_pitch]]
-}
-set banks_per_column [llength $bank_rows]
-set bank_west_x [lindex $bank_columns 0 0]
-puts "floorplan: [llength $bank_columns] bank columns of $banks_per_column"
-foreach bank $bank_macros {
-  set index [lsearch -exact $bank_macros $bank]
-  lassign [lindex $bank_columns [expr {$index / $banks_per_column}]] x orient
-  put_macro $bank $x [lindex $bank_rows [expr {$index % $banks_per_column}]] $orient
-}
+  set bank_rows {}
+  for {set row 1} {$row <= 3} {incr row} {
+    lappend bank_rows [snap_down [expr {$core_height - $row * $bank_height - ($row - 1) * $macro_gap}] $m4_pitch]
+  }
+  set bank_slots [list [list $column_a MY 0] [list $column_a MY 1] [list $column_a MY 2] \
+    [list $column_b R0 0] [list $column_b R0 1] [list $column_b R0 2] [list $column_c MY 0] [list $column_c MY 1]]
+  set bank_west_x $column_a
+  puts "floorplan: banks in columns of 3, 3 and 2 at x $column_a, $column_b, $column_c"
+  foreach bank $bank_macros slot $bank_slots {
+    lassign $slot x orient row
+    put_macro $bank $x [lindex $bank_rows $row] $orient
+  }
 
-# Pair buffer at mid-height, pins facing the alignment crossbar between the two macros; centred on
-# the core, or as far east as a channel of demapper rows before the banks allows. Where even that
-# would cut into the ingress rows at the west edge, the east macro backs onto the banks and the
-# crossbar channel takes the width that is left.
-set pair_east_x [snap_down [expr {min($core_width / 2 + $pair_channel / 2, \
-  $bank_west_x - $channel_min - $pair_width)}] $site_width]
-set pair_west_x [snap_down [expr {$pair_east_x - $pair_channel - $pair_width}] $site_width]
-if {$pair_west_x < $channel_min} {
-  set pair_west_x [snap_up $channel_min $site_width]
-  set pair_east_x [snap_down [expr {$bank_west_x - $pair_width - $macro_gap}] $site_width]
-}
-set pair_y [expr {$core_height / 2 - $pair_height / 2}]
-put_macro [macros_of fakeram7_128x64 u_pair_buf*west] $pair_west_x $pair_y MY
-put_macro [macros_of fakeram7_128x64 u_pair_buf*east] $pair_east_x $pair_y R0
+  # Pair macros one above the other, lanes 0 and 1 north, pins east toward the alignment crossbar
+  # and the joint demappers in the channel before the banks. A channel between them continues the
+  # gap between the north and south channel macros, so that the lanes' rows reach the joint
+  # demappers below M5.
+  set pair_x [snap_down [expr {$bank_west_x - $joint_channel - $pair_width}] $site_width]
+  set middle [expr {$core_height / 2}]
+  put_macro [macros_of fakeram7_128x64 u_pair_buf*west] $pair_x [snap_up [expr {$middle + $pair_channel / 2}] $m4_pitch] MY
+  put_macro [macros_of fakeram7_128x64 u_pair_buf*east] $pair_x [expr {$middle - $pair_channel / 2 - $pair_height}] MY
 
-# Channel store flush north (lanes 0, 1) and south (lanes 2, 3), pins west toward each lane, whose
-# tone bits come in from the west edge. The east macros keep a channel of demapper rows before the
-# banks and stay west of centre; each lane gets an equal share west of its macro, lanes 0 and 2
-# beside the ingress rows at the west edge.
-set chan_macros [macros_of fakeram7_256x32 u_chan_store]
-set chan_x1 [snap_down [expr {min($bank_west_x - $channel_min, $core_width / 2) - $chan_width}] $site_width]
-set lane_width [expr {($chan_x1 - $channel_min - $chan_width) / 2}]
-set chan_x0 [snap_down [expr {$channel_min + $lane_width}] $site_width]
-set chan_north [expr {$core_height - $chan_height}]
-put_macro [lindex $chan_macros 0] $chan_x0 $chan_north R0
-put_macro [lindex $chan_macros 1] $chan_x1 $chan_north R0
-put_macro [lindex $chan_macros 2] $chan_x0 0 R0
-put_macro [lindex $chan_macros 3] $chan_x1 0 R0
+  # Channel store flush north and south in two columns, pins west toward the lanes: the east column
+  # backs onto the pair macros, lanes 1 and 3 take a channel before it, and lanes 0 and 2 share the
+  # rest with the ingress rows at the west edge.
+  set chan_macros [macros_of fakeram7_256x32 u_chan_store]
+  set chan_x1 [snap_down [expr {$pair_x - $macro_gap - $chan_width}] $site_width]
+  set chan_x0 [snap_down [expr {$chan_x1 - $lane_channel - $chan_width}] $site_width]
+  set chan_north [expr {$core_height - $chan_height}]
+  put_macro [lindex $chan_macros 0] $chan_x0 $chan_north R0
+  put_macro [lindex $chan_macros 1] $chan_x1 $chan_north R0
+  put_macro [lindex $chan_macros 2] $chan_x0 0 R0
+  put_macro [lindex $chan_macros 3] $chan_x1 0 R0
+} else {
+
+  # Banks in pin-facing column pairs toward the east edge. A core of four banks' height takes a
+  # column pair of four, two banks flush north and two flush south, with the LLR registers and the
+  # revision B band in a strip of a keep-out and a channel beside it. A lower core takes four columns
+  # of two at mid-height, the inner columns back to back, with the band under them.
+  if {$core_height >= 4 * $bank_height + 2 * $m4_pitch} {
+    set east_strip [expr {$keepout_size + $channel_min}]
+    set column_b [snap_down [expr {$core_width - $east_strip - $bank_width}] $site_width]
+    set column_a [snap_down [expr {$column_b - $bank_channel - $bank_width}] $site_width]
+    set bank_columns [list [list $column_a MY] [list $column_b R0]]
+    set north [snap_down [expr {$core_height - $bank_height}] $m4_pitch]
+    set bank_rows [list $north [snap_down [expr {$north - $bank_height - $macro_gap}] $m4_pitch] \
+      [snap_up [expr {$bank_height + $macro_gap}] $m4_pitch] 0]
+  } else {
+    set east_strip $keepout_size
+    set column_d [snap_down [expr {$core_width - $east_strip - $bank_width}] $site_width]
+    set column_c [snap_down [expr {$column_d - $bank_channel - $bank_width}] $site_width]
+    set column_b [snap_down [expr {$column_c - $bank_width - $macro_gap}] $site_width]
+    set column_a [snap_down [expr {$column_b - $bank_channel - $bank_width}] $site_width]
+    set bank_columns [list [list $column_a MY] [list $column_b R0] [list $column_c MY] [list $column_d R0]]
+    set upper [snap_down [expr {$core_height / 2}] $m4_pitch]
+    set bank_rows [list $upper [snap_down [expr {$upper - $bank_height - $macro_gap}] $m4_pitch]]
+  }
+  set banks_per_column [llength $bank_rows]
+  set bank_west_x [lindex $bank_columns 0 0]
+  puts "floorplan: [llength $bank_columns] bank columns of $banks_per_column"
+  foreach bank $bank_macros {
+    set index [lsearch -exact $bank_macros $bank]
+    lassign [lindex $bank_columns [expr {$index / $banks_per_column}]] x orient
+    put_macro $bank $x [lindex $bank_rows [expr {$index % $banks_per_column}]] $orient
+  }
+
+  # Pair buffer at mid-height, pins facing the alignment crossbar between the two macros; centred on
+  # the core, or as far east as a channel of demapper rows before the banks allows. Where even that
+  # would cut into the ingress rows at the west edge, the east macro backs onto the banks and the
+  # crossbar channel takes the width that is left.
+  set pair_east_x [snap_down [expr {min($core_width / 2 + $pair_channel / 2, \
+    $bank_west_x - $channel_min - $pair_width)}] $site_width]
+  set pair_west_x [snap_down [expr {$pair_east_x - $pair_channel - $pair_width}] $site_width]
+  if {$pair_west_x < $channel_min} {
+    set pair_west_x [snap_up $channel_min $site_width]
+    set pair_east_x [snap_down [expr {$bank_west_x - $pair_width - $macro_gap}] $site_width]
+  }
+  set pair_y [expr {$core_height / 2 - $pair_height / 2}]
+  put_macro [macros_of fakeram7_128x64 u_pair_buf*west] $pair_west_x $pair_y MY
+  put_macro [macros_of fakeram7_128x64 u_pair_buf*east] $pair_east_x $pair_y R0
+
+  # Channel store flush north (lanes 0, 1) and south (lanes 2, 3), pins west toward each lane, whose
+  # tone bits come in from the west edge. The east macros keep a channel of demapper rows before the
+  # banks and stay west of centre; each lane gets an equal share west of its macro, lanes 0 and 2
+  # beside the ingress rows at the west edge.
+  set chan_macros [macros_of fakeram7_256x32 u_chan_store]
+  set chan_x1 [snap_down [expr {min($bank_west_x - $channel_min, $core_width / 2) - $chan_width}] $site_width]
+  set lane_width [expr {($chan_x1 - $channel_min - $chan_width) / 2}]
+  set chan_x0 [snap_down [expr {$channel_min + $lane_width}] $site_width]
+  set chan_north [expr {$core_height - $chan_height}]
+  put_macro [lindex $chan_macros 0] $chan_x0 $chan_north R0
+  put_macro [lindex $chan_macros 1] $chan_x1 $chan_north R0
+  put_macro [lindex $chan_macros 2] $chan_x0 0 R0
+  put_macro [lindex $chan_macros 3] $chan_x1 0 R0
+}
 
 # Revision B band: rows along the east half of the south edge, up to the keep-out, kept free for
 # the buffers of the LLR bus that revision B moves there. The blockage is soft: its rows keep their
@@ -155,9 +204,13 @@ put_macro [lindex $chan_macros 3] $chan_x1 0 R0
 # The speed grade keeps the band as revision B has it: revision B's LLR pins are there from the
 # start, and the band keeps the LLR registers and the logic off the rows furthest from the ground
 # bumps.
-set revb [odb::dbBlockage_create $block \
-  {*}[box_dbu [list [expr {$core_width / 2}] 0 [lindex $keepout 0] $keepout_size]]]
-$revb setSoft
+# A layout with its LLR output stage on those rows, over the pins, has no band.
+set llr_edge [expr {[info exists llr_edge] ? $llr_edge : "east"}]
+if {$llr_edge eq "east"} {
+  set revb [odb::dbBlockage_create $block \
+    {*}[box_dbu [list [expr {$core_width / 2}] 0 [lindex $keepout 0] $keepout_size]]]
+  $revb setSoft
+}
 
 # CHANNELS
 # A gap under the channel width beside a macro or the keep-out gets no tapped rows: block it.
@@ -256,7 +309,7 @@ proc pin_at {name edge position} {
   } else {
     set layer $::pin_layer_vertical
     set position [expr {$offset + [snap_near [expr {$position - $offset}] $::m4_pitch]}]
-    set location [list $position $::core_height]
+    set location [list $position [expr {$edge eq "south" ? 0 : $::core_height}]]
   }
   place_pin -pin_name $name -layer $layer -location $location -force_to_die_boundary
 }
@@ -284,21 +337,47 @@ set llr_pins {}
 foreach name [ports_like llr_*] { if {$name ni $llr_data} { lappend llr_pins $name } }
 lappend llr_pins {*}$llr_data
 set llr_pitch [expr {10 * $m4_pitch}]
-foreach name $llr_pins {
-  pin_at $name east [expr {$keepout_size + 1 + [lsearch -exact $llr_pins $name] * $llr_pitch}]
+if {$llr_edge eq "south"} {
+  # Revision B's order, running west from the keep-out. The power grid stage moves each pin off
+  # the supply straps once they stand.
+  foreach name $llr_pins {
+    pin_at $name south [expr {[lindex $keepout 0] - 1 - [lsearch -exact $llr_pins $name] * $llr_pitch}]
+  }
+} else {
+  foreach name $llr_pins {
+    pin_at $name east [expr {$keepout_size + 1 + [lsearch -exact $llr_pins $name] * $llr_pitch}]
+  }
 }
 
 # Demap-clock chains take equal strips west of the banks, the decoder-clock chain the east strip.
-set chain_strip [expr {$bank_west_x / 7}]
+# Where the channel macros reach the north edge, the pins keep clear of them: chains 0 to 3 west
+# of the west column, the clocks and resets over the lane channel, chains 4 to 6 between the east
+# column and the banks.
+if {$macro_plan eq "stacked_pairs"} {
+  set west_strip [expr {$chan_x0 / 4}]
+  set east_start [expr {$chan_x1 + $chan_width}]
+  set east_strip_width [expr {($bank_west_x - $east_start) / 3}]
+  set chain_x {}
+  for {set chain 0} {$chain < 4} {incr chain} { lappend chain_x [expr {($chain + 0.5) * $west_strip}] }
+  for {set chain 0} {$chain < 3} {incr chain} { lappend chain_x [expr {$east_start + ($chain + 0.5) * $east_strip_width}] }
+} else {
+  set chain_strip [expr {$bank_west_x / 7}]
+  set chain_x {}
+  for {set chain 0} {$chain < 7} {incr chain} { lappend chain_x [expr {($chain + 0.5) * $chain_strip}] }
+}
 for {set chain 0} {$chain < 7} {incr chain} {
-  set x [expr {($chain + 0.5) * $chain_strip}]
+  set x [lindex $chain_x $chain]
   pin_at "scan_in\[$chain\]" north [expr {$x - 0.5}]
   pin_at "scan_out\[$chain\]" north [expr {$x + 0.5}]
 }
 set east_middle [expr {$core_width - $east_strip / 2}]
 pin_at {scan_in[7]} north [expr {$east_middle - 0.5}]
 pin_at {scan_out[7]} north [expr {$east_middle + 0.5}]
-set middle [expr {4 * $chain_strip}]
+if {$macro_plan eq "stacked_pairs"} {
+  set middle [expr {$chan_x0 + $chan_width + $lane_channel / 2}]
+} else {
+  set middle [expr {4 * $chain_strip}]
+}
 pin_at demap_rst_n north [expr {$middle - 1.5}]
 pin_at demap_clk north $middle
 pin_at scan_en north [expr {$middle + 1.5}]

@@ -37,6 +37,58 @@ add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
 
 pdngen
+
+# LLR PINS ON THE SOUTH EDGE
+# A layout whose LLR bus starts on the south edge places it here, where the M5 straps that reach
+# the edge are known: revision B's order and pitch from the keep-out westward, each pin on a track
+# clear of the straps.
+if {[info exists llr_edge] && $llr_edge eq "south"} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set pin_layer [[ord::get_db_tech] findLayer $pin_layer_vertical]
+  lassign [[$block findTrackGrid $pin_layer] getGridPatternX 0] track_origin track_count track_step
+  set reach [expr {[$pin_layer getWidth] / 2 + round($llr_strap_clearance * $dbu)}]
+
+  set straps {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} continue
+    foreach swire [$net getSWires] {
+      foreach wire [$swire getWires] {
+        if {[$wire isVia] || [$wire getTechLayer] ne $pin_layer} continue
+        if {[$wire yMin] < [$die yMin] + $dbu} { lappend straps [list [$wire xMin] [$wire xMax]] }
+      }
+    }
+  }
+  if {$straps eq {}} { error "pdn: no $pin_layer_vertical strap reaches the south edge" }
+
+  set keepout_x [expr {[$die xMax] - round($keepout_size * $dbu)}]
+  set track [expr {($keepout_x - round($llr_pin_margin * $dbu) - $track_origin) / $track_step}]
+  set step_tracks [expr {round($llr_south_pitch * $dbu) / $track_step}]
+  set llr_pins {}
+  foreach bterm [$block getBTerms] {
+    if {[string match llr_* [$bterm getName]]} { lappend llr_pins [list [$bterm getName] [[$bterm getBBox] xMin]] }
+  }
+  set llr_pins [lmap entry [lsort -integer -decreasing -index 1 $llr_pins] { lindex $entry 0 }]
+  foreach name $llr_pins {
+    while {1} {
+      set x [expr {$track_origin + $track * $track_step}]
+      set clear 1
+      foreach strap $straps {
+        lassign $strap low high
+        if {$x + $reach > $low && $x - $reach < $high} { set clear 0 }
+      }
+      if {$clear} break
+      incr track -1
+    }
+    place_pin -pin_name $name -layer $pin_layer_vertical -location [list [expr {double($x) / $dbu}] 0] \
+      -force_to_die_boundary
+    incr track -$step_tracks
+  }
+  puts [format "pdn: %d LLR pins on the south edge from %.3f to %.3f um" [llength $llr_pins] \
+    [expr {double($x) / $dbu}] [expr {double([[[$block findBTerm [lindex $llr_pins 0]] getBBox] xMin]) / $dbu}]]
+}
+
 check_supplies -floorplanning
 
 write_db $layout_dir/2_2_pdn.odb

@@ -41,6 +41,20 @@ demap-base,setup_slack_ns,0.038874
 demap-base,synth_cells,27719
 demap-base,timed_endpoints,20520
 demap-base,wire_length_um,172932
+demap-compact,bench_tone_rate_mtps,4487
+demap-compact,cell_area_um2,4557.66
+demap-compact,core_area_um2,13982.8
+demap-compact,die_area_um2,13982.8
+demap-compact,excepted_endpoints,40
+demap-compact,exceptions,7
+demap-compact,hold_slack_ns,0.006577
+demap-compact,max_delays_ns,0.88888
+demap-compact,period_ns,0.88888
+demap-compact,power_mw,101.187
+demap-compact,setup_slack_ns,0.040673
+demap-compact,synth_cells,27481
+demap-compact,timed_endpoints,20520
+demap-compact,wire_length_um,171713
 demap-revb,bench_tone_rate_mtps,4487
 demap-revb,cell_area_um2,4534.39
 demap-revb,core_area_um2,16499.2

@@ -11,6 +11,7 @@ def main():
     parser.add_argument("out")
     parser.add_argument("--used", help="spares that an ECO used, one a line, name first")
     parser.add_argument("--used-by", default="revision D", help="the ECO named in the table")
+    parser.add_argument("--layout", default="the 1.25 GHz speed grade", help="the layout named in the title")
     args = parser.parse_args()
 
     groups = OrderedDict()
@@ -60,7 +61,7 @@ def main():
                   + ", ".join(f"{count} ``{cell}``" for cell, count in sorted(mix.items()))
                   + f" ({sum(mix.values())} cells, {sum(mix.values()) * len(groups)} in all). The place is the lower-left"
                   " corner of the group's lower row; the group takes that row and the one above it.\n\n")
-        out.write(".. table:: Spare groups of the 1.25 GHz speed grade\n\n")
+        out.write(f".. table:: Spare groups of {args.layout}\n\n")
         out.write(rule + "\n" + line(header) + "\n" + rule + "\n")
         for row in rows:
             out.write(line(row) + "\n")
