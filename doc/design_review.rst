@@ -358,3 +358,76 @@ built. No requirement was eased.
        notes say that it is not signed off.
      - the release runs
 
+
+Compact derivative
+------------------
+
+The plan of the compact derivative (revision B's function laid out afresh in
+the top's 139.968 x 99.900 um slot, 15% below the block's area) and of the
+hand-off SPEF of every revision was read against the project as released in
+1.3. It found five cases, and the plan was fixed before the layout was
+built. No requirement was eased.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - I1
+     - The feed points keep a bump only when its centre lies inside the
+       die. The block's bump rule (VDD from 25 um, VSS from 50 um on a
+       50 um grid) leaves six VDD bumps in the slot but only two VSS bumps,
+       against six in revision B, and ground already limits the drop.
+     - serious
+     - The top's bump plan for the slot puts VDD from (10, 10) um and VSS
+       from (35, 35) um, three columns of two bumps a rail. The feed points
+       (``flow/feed_points.py --first``), the configuration and the
+       integration notes use it.
+     - the compact derivative's sign-off (``ir``)
+   * - I2
+     - With the spares, the derivative starts at 57% utilization against
+       the block's 48%. Shown as a stated figure beside the others, the
+       README would read as if the block's target held.
+     - serious
+     - The derivative departs from 48% by the slot's design, and the
+       README and the specification say so beside the released revisions'
+       48%.
+     - ``make compact-utilization`` and the README
+   * - I3
+     - The speed grade's records say only that its four clock-net loops at
+       M1 came with the stub-end blockages, which cleared 100 end-of-line
+       markers. Dropping the blockages brings the markers back, and keeping
+       them may bring the loops back.
+     - serious
+     - The four loops are found and their cause recorded first. The
+       compact derivative's spare stage avoids both, its detailed route
+       stops on any clock-net loop, and that gate is seen to stop on the
+       speed grade's routed database.
+     - the compact derivative's detailed route and the gate's failing run
+       on the speed grade
+   * - I4
+     - A crossbar stage added under a define reaches the netlist, but
+       revision B's file list and design file do not carry it, so the RTL
+       checks, equivalence, the bench, the latency probe and the four-state
+       run would judge RTL one cycle short.
+     - serious
+     - A define brings its own file list and design file, read by every one
+       of them and by the configuration. The layout closed without one, so
+       the derivative reads revision B's.
+     - the compact derivative's sign-off (``rtl``, ``equiv``) and
+       ``make compact-latency``
+   * - I5
+     - A listed miss after three attempts covered every target, so the die
+       area could stand open and a layout of 16,500 um2 be released as
+       OPEN.
+     - serious
+     - The outline, die area, keep-out and pin edges are fixed by the slot
+       and cannot be listed. A layout that cannot close in it is not
+       released, and its figures go to the top. The outline is given on the
+       site and row grid (2,592 sites by 370 rows).
+     - the compact derivative's sign-off (``goals``) and
+       ``make check-layout-compact``

@@ -12,7 +12,9 @@ grade is revision B's function at an 800 ps demap clock, laid out afresh in
 revision B's outline with revision B's pins, for the chip's faster bin, and
 it carries spare cells for changes made after its base layers are frozen.
 Revision D is the speed grade with idle beats ignored, made in its metal
-and via layers alone. Only one of them goes into a given top.
+and via layers alone. The compact derivative is revision B's function laid
+out afresh in a 139.968 x 99.900 um slot, 15% smaller, for a top that needs
+the area. Only one of them goes into a given top.
 
 Views
 -----
@@ -21,15 +23,16 @@ Each revision is handed over as one set of views. The text views are
 committed. The project commits no GDS, netlist or SPEF, so these are rebuilt
 from the routed database and only their sums are committed.
 
-==========  ==================  ========================  =======================================
-revision    committed           built                     command
-==========  ==================  ========================  =======================================
-base        ``handoff/base/``   ``build/handoff/base/``   ``make handoff``
-revision B  ``handoff/revb/``   ``build/handoff/revb/``   ``make handoff HANDOFF_REVISION=revb``
-revision C  ``handoff/revc/``   ``build/handoff/revc/``   ``make handoff HANDOFF_REVISION=revc``
-1.25 GHz    ``handoff/1250/``   ``build/handoff/1250/``   ``make handoff HANDOFF_REVISION=1250``
-revision D  ``handoff/1250d/``  ``build/handoff/1250d/``  ``make handoff HANDOFF_REVISION=1250d``
-==========  ==================  ========================  =======================================
+==========  ====================  ==========================  =========================================
+revision    committed             built                       command
+==========  ====================  ==========================  =========================================
+base        ``handoff/base/``     ``build/handoff/base/``     ``make handoff``
+revision B  ``handoff/revb/``     ``build/handoff/revb/``     ``make handoff HANDOFF_REVISION=revb``
+revision C  ``handoff/revc/``     ``build/handoff/revc/``     ``make handoff HANDOFF_REVISION=revc``
+1.25 GHz    ``handoff/1250/``     ``build/handoff/1250/``     ``make handoff HANDOFF_REVISION=1250``
+revision D  ``handoff/1250d/``    ``build/handoff/1250d/``    ``make handoff HANDOFF_REVISION=1250d``
+compact     ``handoff/compact/``  ``build/handoff/compact/``  ``make handoff HANDOFF_REVISION=compact``
+==========  ====================  ==========================  =========================================
 
 =========================  =========  =====================================================
 file                       kept       content
@@ -212,6 +215,42 @@ For a top that takes revision D in place of the speed grade:
   budget (138 ps in the speed grade); every other figure is the speed
   grade's.
 
+Compact derivative
+------------------
+
+For a top that gives the block the slot of 139.968 x 99.900 um (2,592 sites
+by 370 rows) in place of revision B's 152.01 x 108.54 um:
+
+- Function, LLR sign, order, handshake, clocks, scan chains and port budgets
+  are revision B's. Latency is 12 demap cycles, as in revision B.
+- The abstract is the slot. The keep-out is the block's 15 x 15 um at the
+  southeast corner, blocked on every layer. Every pin stands on revision B's
+  edge and layer and in revision B's order along that edge, but at its own
+  place (``handoff/compact/demap_pin_order.txt``). The LLR bus runs on M5
+  along the south edge from 123.94 um (``llr_first``, 1 um west of the
+  keep-out) to 70.33 um (``llr_data[95]``). The tone bus runs down the west
+  edge on M4, 1.175 um apart. Clocks, resets and scan are on the north edge,
+  none over the channel macros that reach it.
+- The top must give the bumps that the static drop was signed off with:
+  each rail on its own 50 um grid, VDD from (10, 10) um and VSS from
+  (35, 35) um of the slot's southwest corner, three columns of two bumps a
+  rail. The block's own rule (VDD from 25 um, VSS from 50 um) would leave
+  two VSS bumps in the slot, and the drop was not checked for that.
+- The supply pins are the M9 straps, 2.0 um wide at 6.25 um pitch, VSS from
+  x = 6.875 um and VDD from x = 10 um. Each bump's pad lands on two or three
+  straps of its net. The workload draws about 101 mW, 85 mW of it in the
+  macros as the sign-off counts them, and the static drop is 1.97% on VDD
+  and 1.74% on VSS.
+- At SS the block leaves 224.6 ps of setup slack on the tone inputs,
+  329.7 ps on ``tone_ready``, 253.3 ps on the LLR outputs and 290.1 ps on
+  ``llr_ready`` against revision B's budgets. Insertion at SS is 228.9 to
+  261.8 ps for ``demap_clk`` (mean 244.4 ps) and 184.5 to 194.6 ps for
+  ``dec_clk``, with 32.9 and 10.1 ps of skew.
+- The layout carries 45 groups of spare cells, as the speed grade's, for a
+  later change in the metal and via layers.
+
+.. include:: spare_map_compact.rst
+
 Power
 -----
 
@@ -287,3 +326,9 @@ The speed grade has 190 more flops (4,557) in the same eight chains. Its
 .. include:: scan_chains_1250.rst
 
 .. include:: scan_chains_1250d.rst
+
+The compact derivative has revision B's 4,367 flops in the same eight
+chains, stitched afresh on its own placement. Its 45 spare flops are in no
+chain.
+
+.. include:: scan_chains_compact.rst

@@ -790,6 +790,134 @@ order and base layers (every cell in its place, fill too) with M1's wires,
 from the speed grade's routed DEF. Its goals hold cells added, removed,
 resized and moved at 0 and the rerouted nets at the six that the ECO needs.
 
+Compact derivative
+------------------
+
+The chip's next top floorplan gives each stream's demapper a slot of
+139.968 x 99.900 um (2,592 sites by 370 rows, 1.4:1, 13,982.8 um2) instead
+of 152.01 x 108.54 um. The compact derivative is revision B's function in
+that slot: revision B's RTL without a define, its bench, cases and model,
+its clocks, modes and constraints, and its port budgets in ns (tone inputs
+445 ps, ``tone_ready`` 356 ps, LLR outputs 520 ps, ``llr_ready`` 400 ps). It
+has the 14 macros of the block, 8 scan chains, a latency of 12 demap cycles
+against the bound of 13, and spare cells as the speed grade has them. The
+slot is fixed. Its outline, die area, keep-out and pin edges are not
+targets that can be listed as missed, and a layout that cannot close in it
+is not released.
+
+Utilization. The derivative's own synthesis with revision B's budgets
+gives 3,899.5 um2 of cells. With the 3,999.4 um2 of macros and the 67.6 um2
+of spare cells it starts at 56.97% in the slot. That departs from the 48%
+that sizes the block, and it does so by the slot's design. The released
+revisions keep their 48%.
+
+Edges. The edges are revision B's, and every pin keeps revision B's order
+along its edge. The tone bus runs down the west edge, and clocks, resets and
+scan are on the north edge. The LLR bus is on M5 along the east half of the
+south edge, 0.48 um apart, from 1 um west of the keep-out (``llr_first``)
+westward to ``llr_data[95]``. Tracks beside the M5 supply straps are
+skipped, so the power grid stage places these pins once the straps stand.
+They span 70.33 to 123.94 um, east of the slot's middle at 69.98 um. The
+15 x 15 um keep-out sits at the southeast corner, blocked on every layer.
+
+Floorplan
+~~~~~~~~~
+
+The slot is 8.6 um lower and 12.0 um narrower than revision B's outline,
+and neither of revision B's macro arrangements fits.
+
+- Pair macros. Two 42 um channel macros in one column leave 15.9 um between
+  them, under a pair macro's 21.6 um (revision B has 24.5 um there). The
+  pair macros therefore leave the channel-macro columns and stand one above
+  the other at x 54.97 um, lanes 0 and 1 (west macro) north and lanes 2 and 3
+  south, both MY with their pins east toward the alignment crossbar. They
+  stand 14.06 um apart, so the channel between them continues the gap
+  between the north and south channel macros. The lanes' rows then reach the
+  joint demappers below M5. The alignment crossbar and the joint demappers
+  take a 14 um channel between the pair macros and the banks.
+- Banks. A column of four banks is 112.2 um tall, over the slot's height.
+  Revision B's four columns of two need 61.5 um of width and the 15 um strip
+  over the keep-out, which would leave 63.5 um for the ingress rows, two
+  channel-macro columns with a lane channel, the pair macros and the joint
+  channel. Those need at least 75.5 um even at the 14 um channel width.
+  Three columns of three, three and two (84.2 um tall) need 39.2 um and the
+  strip. Columns A (banks 0 to 2, MY) and
+  B (banks 3 to 5, R0) face each other across a 14 um channel that holds the
+  write crossbar, the slot logic and the read address generators. Column C
+  (banks 6 and 7, MY) backs onto B and faces the strip over the keep-out.
+  The banks stand flush north, so the 15.7 um under them, over the LLR pins,
+  take the read crossbar's end and the LLR output stage. Column C stands
+  north as well, so that the strip opens into those rows beside the
+  keep-out.
+- Channel store. The two columns stand flush north and south, R0 with their
+  pins west toward the lanes. The east column (x 46.49 um) backs onto the
+  pair macros. Lanes 1 and 3 take a 14 um channel between the columns, and
+  lanes 0 and 2 share the 24.1 um west of the west column (x 24.08 um) with
+  the ingress rows at the west edge.
+- North pins. The channel macros reach the north edge, so no pin stands
+  over them. Chains 0 to 3 share the strip west of the west column, the
+  clocks, resets and scan enable stand over the lane channel, chains 4 to 6
+  stand between the east column and the banks, ``dec_clk`` over the bank
+  channel and chain 7 over the strip.
+
+Channel widths follow from the tracks that must cross them. Facing banks A
+and B put 6 x 208 signal pins on the 84 um of the bank channel, 14.9 a
+micrometre, as revision B's channels have (4 x 208 over 56 um). The read
+data of those six banks (384 nets) leave the channel southward. At 14 um
+the channel has 389 M3 and 291 M5 tracks, of which the M5 supply straps take
+about 9%, so the read data need about 59% of the upright tracks, under the
+75% that global routing allows. The lane and joint channels take the block's
+14 um, the narrowest that keeps tapped rows.
+
+The channel-store read is issued at E0, and the 218 ps access and the wire
+to the lane register share that cycle. The read crossbar runs from the
+banks through the field-select register to the output stage over the LLR
+pins. On the routed layouts at SS (the flow's extraction), the worst paths
+compare with revision B's as follows.
+
+============================================  ==========  ==========
+path (setup slack at SS)                      revision B  compact
+============================================  ==========  ==========
+channel macro to lane register                570.7 ps    589.8 ps
+pair macro to alignment register              297.5 ps    313.5 ps
+bank to field-select register                 540.1 ps    558.1 ps
+LLR output register to ``llr_*``              189.1 ps    235.0 ps
+``tone_*`` to input register                  249.9 ps    232.7 ps
+``tone_ready`` register to the port           231.2 ps    297.0 ps
+============================================  ==========  ==========
+
+In both layouts the lane registers stand at the channel macros' pins, and
+the wire from a macro output to its register takes under 1 ps. The LLR
+output stage stands over its pins in the compact layout, while revision B's
+output registers stayed at the east edge with its ECO.
+
+Power grid and bumps
+~~~~~~~~~~~~~~~~~~~~
+
+The top's bump plan for the slot keeps each rail on its own 50 um grid,
+VDD from (10, 10) um and VSS from (35, 35) um of the slot's southwest
+corner, three columns of two bumps a rail. The block's rule (VDD from 25 um,
+VSS from 50 um) would leave two VSS bumps in the slot.
+
+Below M8 the grid is the speed grade's: M5 straps at 2.7 um and M7 straps
+at 5.4 um, with the core straps 1 um from each macro. With the block's M8
+and M9 mesh (2 um straps, 10.8 um pitch) the VDD drop reached 3.09%
+(21.7 mV) at bank 6 in the northeast, 26 um from the nearest VDD bump, and
+rose steadily along the way: the mesh carried each bump's current that far.
+M8 and M9 carry nothing but supply, so their straps stand at 6.25 um pitch,
+1.125 um apart, where wide metal needs 1.0 um. That is an eighth of the bump
+pitch, so every bump of both rails lands on two or three straps of its net,
+and the VDD straps stand on the VDD bumps' centres.
+
+Routing
+~~~~~~~
+
+The spare stubs keep their end blockages through the detailed route, as in
+the speed grade, and the route stage takes the router's closing step once
+they are gone. That step opens the rings of wire at clock-gate pins that
+the speed grade's route kept (see its clock-loop record), and the route
+stage stops on any loop on a clock net.
+
 RTL freeze
 ----------
 
