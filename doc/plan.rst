@@ -909,6 +909,20 @@ M8 and M9 carry nothing but supply, so their straps stand at 6.25 um pitch,
 pitch, so every bump of both rails lands on two or three straps of its net,
 and the VDD straps stand on the VDD bumps' centres.
 
+Checks
+~~~~~~
+
+Equivalence to revision B's frozen RTL stands in the sign-off's ``equiv``
+(against the derivative's own synthesis) and ``rtl`` checks. The 45 spare
+flops are registers that nothing reads. They are left out of both
+comparisons, which compare the 4,367 registers of the RTL and pass without
+being told of the spares. The own checks are revision B's and the speed
+grade's: scan shift through every chain, the four-state reset run, the SLVT
+share, skew, latency, the start utilization in the slot, the layout check
+(``make check-layout-compact``: the slot's outline, the keep-out empty, every
+pin on revision B's edge and layer in revision B's order, the 14 macros in
+the orientations above), the spare check, the view check and the manifests.
+
 Routing
 ~~~~~~~
 
