@@ -331,7 +331,7 @@ rest on the macros' typical-only views are estimates.
      - +40.7 / +253.3 (sign-off, all corners)
      - 0
      - +6.6 ps at FF (sign-off)
-     - 0
+     - 17 first, 15 after repair, all with free tracks
      - 0 router violations after the closing step; drc pass; no clock-net
        loop
      - 4,557.7

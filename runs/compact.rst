@@ -49,12 +49,19 @@ north                                                                   channel 
                                                                         under the clock, reset and scan
                                                                         enable pins
 north pins off the channel macros      +35.6 ps      17 / 0             detailed route started
+the same with M8 and M9 at 6.25 um     +38.2 ps      17 / 15            15 edges in one gcell row over the
+(the recorded layout, below)                                            east channel macro's north end, all
+                                                                        with free tracks; detailed route
+                                                                        closed there without a marker
 =====================================  ============  =================  ======================================
 
-At global route the last floorplan read +22.2 ps of setup at SS (with the
-10 ps kept for detailed routing) and +9.0 ps of hold at FF. The tightest
-area was 95% of what detailed routing can fill (GRT-9011), at the strip
-beside bank 6, and no part of the die was above 100%.
+At global route the fourth floorplan read +22.2 ps of setup at SS (with
+the 10 ps kept for detailed routing) and +9.0 ps of hold at FF, and the
+recorded layout +21.5 ps and +9.0 ps. In both the tightest area was 95% of
+what detailed routing can fill (GRT-9011), and no part of the die was above
+100%. The recorded layout's detailed route started with 15 edges over the
+adjusted capacity (the 25% of each layer held back), which the other
+floorplans did not do, and we did not route it again without them.
 
 What failed on the way
 ----------------------
