@@ -403,10 +403,13 @@ built. No requirement was eased.
        markers. Dropping the blockages brings the markers back, and keeping
        them may bring the loops back.
      - serious
-     - The four loops are found and their cause recorded first. The
-       compact derivative's spare stage avoids both, its detailed route
-       stops on any clock-net loop, and that gate is seen to stop on the
-       speed grade's routed database.
+     - The four loops are found and their cause recorded first: the route
+       never closes with the blockages, so the router skips the closing
+       step that opens rings at pins. The compact derivative keeps the
+       blockages, which avoid the markers, and its route stage takes the
+       closing step once they are gone, which avoids the loops. Its
+       detailed route stops on any clock-net loop, and that stop is seen
+       to fail on the speed grade's routed database.
      - the compact derivative's detailed route and the gate's failing run
        on the speed grade
    * - I4

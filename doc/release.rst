@@ -1,6 +1,112 @@
 Releases
 ========
 
+Release 1.4
+-----------
+
+Release 1.4 adds the compact derivative: revision B's function laid out
+afresh in the top's 139.968 x 99.900 um slot (13,982.8 um2, 15% below the
+block's 16,500 um2), with revision B's RTL, constraints, budgets and pin
+edges and the speed grade's spare cells, under its own locked limits
+(``signoff/demap_compact.toml``). It starts at 56.97% utilization against
+the block's 48%, by the slot's design. The release also gives every
+revision a hand-off SPEF from the sign-off's extraction. The base revision,
+revisions B, C and D and the spare-cell speed grade stand as released: their
+GDS, DEF and netlists rebuild byte for byte. For each of them the SPEF, the
+constraints views (written after reading it, with another reference
+register) and the manifest (the SPEF's sum) were reissued; their abstracts,
+timing views and pin orders did not change.
+
+Release 1.4 is commit e64783f. Every figure below comes from the layouts
+of its parent ae77811, which changes no file that the build reads: a clean
+clone of ae77811 was built with ``make signoff`` (106 minutes, all six
+SIGNOFF PASS, every own check passing, no changed file afterwards) and
+checked by the release runs of all six, which ended with SIGNOFF PASS,
+nothing open and every planted fault caught: 12, 13 and 15 for the base
+revision and revisions B and C, 14 for the speed grade, 16 for revision D
+and 15 for the compact derivative. Commit e64783f adds a sixteenth planted
+fault to the compact derivative's configuration (an LLR pin off its edge),
+and the compact derivative's release run was repeated on it (the release
+record). The release record, these notes and the README were committed
+after it and change no other file. Figures that rest on the macros'
+typical-only views are estimates.
+
+The compact derivative against its targets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=============================================  ======================  ==========================
+target (limit)                                 compact derivative      run
+=============================================  ======================  ==========================
+die area (the slot; goal at most 14,000 um2)   13,982.8 um2,           sign-off ``goals``,
+                                               139.968 x 99.900 um     ``make check-layout-compact``
+pins: revision B's edges, layers and order;    206 of 206; LLR bus     ``make check-layout-compact``
+LLR bus on the south edge's east half          70.33 to 123.94 um
+keep-out empty; 14 macros as planned           pass                    ``make check-layout-compact``
+setup, all modes and corners (>= 0)            +40.7 ps                sign-off ``slack``
+hold, all modes and corners (>= 0)             +6.6 ps                 sign-off ``slack``
+tone inputs, SS setup (budget 445 ps)          +224.6 ps               sign-off, per port
+``tone_ready``, SS setup (budget 356 ps)       +329.7 ps               sign-off, per port
+LLR outputs, SS setup (budget 520 ps)          +253.3 ps               sign-off, per port
+``llr_ready``, SS setup (budget 400 ps)        +290.1 ps               sign-off, per port
+static drop, VDD / VSS (3%)                    1.97% / 1.74%           sign-off ``ir``
+power, workload at TT                          101.2 mW                sign-off ``power``
+tone rate (goal 4,400 Mtones/s)                4,487                   bench ``workload``
+latency (13 demap cycles)                      12                      ``make compact-latency``
+start utilization in the slot                  56.97% (stated, not     ``make compact-utilization``
+                                               the block's 48%)
+SLVT share (28%)                               13.94%                  own checks
+clock skew SS / FF (80 ps)                     32.9 / 20.7 ps,         own checks
+                                               10.1 / 7.6 ps
+scan: 8 chains, every flop                     4,367 shifted           own checks
+no unknown control output after reset          none (RTL, netlist)     own checks
+spare cells: mix, places, ties, clocks, open   all ten checks pass,    ``make check-spares-compact``
+outputs and stubs, chains, reach (15 um)       45 groups, 12.0 um
+loops on clock nets (none)                     none of 322 nets        the route stage
+views against the sign-off (8 / 5 ps)          -2.2 / +1.4 ps          ``make handoff-views-check``
+DRC, LVS, routing (clean)                      pass; DRC also on       sign-off (``drc`` also
+                                               two further draws       with ``--seed 1``, ``2``)
+=============================================  ======================  ==========================
+
+Skews are ``demap_clk`` then ``dec_clk``. The run record gives the
+floorplans judged on the way, the two sign-off failures of the first route
+(a stub's end-of-line marker with three clock-net loops, and 3.09% VDD
+drop) and their fixes, and the figures against revision B's.
+
+Closed in 1.4
+~~~~~~~~~~~~~
+
+- The compact derivative: its floorplan derived for the slot, its grid for
+  the slot's bump plan (VDD from (10, 10) um, VSS from (35, 35) um, M8 and
+  M9 at 6.25 um pitch), its spare cells and spare map, its layout check,
+  its sign-off configuration with 16 planted faults, its own checks, its
+  views in ``handoff/compact`` and its integration note. CI runs its lock,
+  design and bench checks, its flow through placement and its layout check.
+- The speed grade's four clock-net loops: found and their cause recorded
+  (a route with the stub-end blockages never closes, so the router skips
+  the closing step that opens rings of wire at clock-gate pins). The route
+  stage now takes that step once the blockages are gone and stops on any
+  loop on a clock net where a layout's settings ask, as the compact
+  derivative's do; the stop is seen to fail on the speed grade's routed
+  database. The released layouts' route stages give the same databases.
+- The hand-off SPEF of every revision from the sign-off's extraction
+  (OpenROAD's extractor with the kit's rules and via resistances on the
+  routed DEF). Apart from its first comment line and header it is the SPEF
+  of the revision's sign-off run, so the ratio to the sign-off's
+  capacitance is one on every net.
+- The design review's I1 to I5 each have their run.
+
+Open in 1.4
+~~~~~~~~~~~
+
+Releases 1.0 to 1.3's open items hold, but for the hand-off SPEF, now the
+sign-off's. Release 1.4 adds these:
+
+- The speed grade and revision D keep their four clock-net loops, since
+  their layouts are not routed again; the sign-off's routing check passes on
+  them.
+- The compact derivative's hold at FF has 6.6 ps to spare, on a scan input
+  in the pair buffer's bypass registers.
+
 Release 1.3
 -----------
 

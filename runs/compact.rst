@@ -12,7 +12,8 @@ slot's design. Its own synthesis with revision B's budgets gave 27,481 cells
 The whole sign-off run (``signoff run signoff/demap_compact.toml --record``)
 ends SIGNOFF PASS with 14 of its 14 planted faults caught (the fifteenth is
 planted only at a release run), and the own checks (``make
-compact-own-checks``) pass.
+compact-own-checks``) pass. A sixteenth fault, an LLR pin off its edge, came
+with commit e64783f, and release 1.4's release run caught all 16.
 
 .. image:: demap_compact_place.png
 
@@ -133,12 +134,13 @@ markers on M2), as in the speed grade. After their removal the closing step
 left none. The layout tool's final rule check (``6_final_drc.rpt``) lists
 one zero-height end-of-line marker at the VSS rail beside the keep-out,
 (124.950, 0.000) to (124.968, 0.000) um on M2, as in all five released
-layouts. The sign-off's ``drc`` and ``routing`` checks pass.
+layouts. The sign-off's ``drc`` and ``routing`` checks pass, and ``drc``
+also passes on two further window draws (``--only drc --seed 1`` and
+``--seed 2``, 3 of 3 items each).
 
 Not checked
 -----------
 
-- The sign-off's ``drc`` ran on its default window draw only.
 - The figures through the macros (timing at the macro pins, power, drop)
   rest on the macros' typical-only views, as for every revision.
 - The paths in the specification's comparison table come from the flow's

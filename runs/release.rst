@@ -1,6 +1,76 @@
 Releases
 ========
 
+Release 1.4
+-----------
+
+Release 1.4 was built as release 1.3 was: a clean clone of commit ae77811
+with the locked limits beside it and an empty home folder, ``make signoff``,
+then the sign-off's release bars for each of the six, each with its own
+``--out``, two at a time at 4 threads beside the rest of ``make signoff``.
+A clean-clone CI of the same commit ran beside it at 4 threads (29 passed,
+0 failed, 13 min).
+
+===================================================  =======  ==========================================
+step                                                 time     result
+===================================================  =======  ==========================================
+``make signoff`` (ae77811)                           106 min  all six SIGNOFF PASS, own checks, the
+                                                              spare checks of the speed grade,
+                                                              revision D and the compact derivative,
+                                                              its layout check, the equivalence of
+                                                              revisions C and D, revision D's routing
+                                                              comparison, view checks and manifests
+                                                              pass
+``signoff run signoff/demap.toml --release``         23 min   SIGNOFF PASS demap-base, 12 of 12 faults
+the same with ``-D variant=revb``                    25 min   SIGNOFF PASS demap-revb, 13 of 13 faults
+the same with ``-D variant=revc``                    24 min   SIGNOFF PASS demap-revc, 15 of 15 faults
+``signoff run signoff/demap_1250.toml --release``    23 min   SIGNOFF PASS demap-1250, 14 of 14 faults
+``signoff run signoff/demap_1250d.toml --release``   24 min   SIGNOFF PASS demap-1250d, 16 of 16 faults
+the same with ``signoff/demap_compact.toml``         23 min   SIGNOFF PASS demap-compact, 15 of 15
+(ae77811)                                                     faults
+the same on e64783f, which adds one planted fault    14 min   SIGNOFF PASS demap-compact, 16 of 16
+to the compact derivative's configuration                     faults (at 8 threads, once the rest
+                                                              had ended)
+``--only drc --seed 1`` and ``--seed 2``, compact    14, 14   each PASS (3 of 3 items), on the working
+derivative                                           min      tree's layout of 0144fda, which the
+                                                              clone rebuilt byte for byte
+``make clock-loops-stops-1250``                      1 min    the stop fails on the speed grade's four
+                                                              loops, as it must
+===================================================  =======  ==========================================
+
+The clone had no changed file after ``make signoff``: the committed views
+of all six, the scan tables, the spare maps and the worst-path excerpts came
+out the same. The compact derivative's layout came out byte for byte as in
+the working tree where its recorded run was made (GDS, DEF, netlist and
+database), and every release run compared its record. The five released
+layouts rebuilt byte for byte: their GDS and netlists matched the committed
+manifests, and their SPEFs the reissued ones. The clone was then brought to
+e64783f, which changes the compact derivative's configuration and
+documents only, and its release run was repeated there.
+
+Commit e64783f, ``signoff run signoff/demap_compact.toml --release -j 8``::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  rebuilt      8 of 8 items passed, 1 s
+    PASS  slack        36 of 36 items passed, 137 s
+    PASS  routing      6 of 6 items passed, 247 s
+    PASS  drc          3 of 3 items passed, 470 s
+    PASS  ir           2 of 2 items passed, 584 s
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  faults       16 of 16 items passed, 226 s
+    PASS  record       16 of 16 items passed, 0 s
+    figures: bench_tone_rate_mtps=4487 synth_cells=27481 die_area_um2=13983 core_area_um2=13983
+      cell_area_um2=4557.7 wire_length_um=1.7171e+05 power_mw=101.19 period_ns=0.88888
+      setup_slack_ns=0.040673 hold_slack_ns=0.006577 timed_endpoints=20520 exceptions=7
+      excepted_endpoints=40 max_delays_ns=0.88888
+    SIGNOFF PASS demap-compact: 31 passed; not applicable: frozen, antenna, levels
+
+(Lines of the other 22 checks, all PASS, and of ``frozen``, ``antenna`` and
+``levels``, N/A, left out.) The base run ended ``SIGNOFF PASS demap-base:
+31 passed``, revision B's and C's ``32 passed``, the speed grade's ``31
+passed`` and revision D's ``32 passed``, each with the figures of its
+release.
+
 Release 1.3
 -----------
 
