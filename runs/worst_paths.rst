@@ -4,8 +4,8 @@ Worst paths
 The tables below are excerpts of the sign-off's own timing reports, taken by
 ``make worst-paths`` (``scripts/worst_paths.py``) from the whole sign-off
 runs of the base revision and revision B on commit 4401ca7, of revision C
-on commit 6e4132f, and of the spare-cell 1.25 GHz speed grade and revision
-D on commit 2f6d26d. For each clock they give the worst setup path in the
+on commit 6e4132f, of the spare-cell 1.25 GHz speed grade and revision D on
+commit 2f6d26d, and of the compact derivative on commit 0144fda. For each clock they give the worst setup path in the
 functional mode at SS and the worst hold path at FF, and the worst path of
 the shift mode at SS and at FF. Clock arrivals are those of the launching
 and capturing register, and the stages are the largest cell delays of the
@@ -21,6 +21,8 @@ timing comes from ``make path-margin`` on the same layouts.
 .. include:: worst_paths_1250.rst
 
 .. include:: worst_paths_1250d.rst
+
+.. include:: worst_paths_compact.rst
 
 Setup
 -----
@@ -86,3 +88,15 @@ budget (+264.9 ps in release 1.2). Revision D's worst paths are the spare-cell
 speed grade's: its ECO changed only the valid's input path, which keeps
 +80.5 ps of setup at SS against the tone inputs' budget
 (``runs/revd.rst``).
+
+Compact derivative
+------------------
+
+The compact derivative's worst ``demap_clk`` path, +40.7 ps at SS, is of
+the speed grade's kind: from the pair buffer's alignment register
+(``align_first``) into an E7 metric register of a joint demapper, 23 cells.
+Its worst ``dec_clk`` setup path is the LLR output register to its south
+pin, +253.3 ps against the 520 ps budget, 46 ps more than revision B's,
+since the output stage stands over the pins. Its worst hold path at FF is a
+scan connection in the pair buffer's bypass registers, +6.6 ps, in the
+functional and the shift mode alike.
