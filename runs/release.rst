@@ -9,7 +9,8 @@ with the locked limits beside it and an empty home folder, ``make signoff``,
 then the sign-off's release bars for each of the six, each with its own
 ``--out``, two at a time at 4 threads beside the rest of ``make signoff``.
 A clean-clone CI of the same commit ran beside it at 4 threads (29 passed,
-0 failed, 13 min).
+0 failed, 13 min), and one of 6ff29e6, which adds the release notes to
+e64783f, alone at 8 threads (29 passed, 0 failed, 11 min).
 
 ===================================================  =======  ==========================================
 step                                                 time     result
