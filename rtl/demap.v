@@ -131,6 +131,9 @@ module demap (
     // CHANNEL STORE
     demap_chan_store u_chan_store (
         .clk     (demap_clk),
+`ifdef DEMAP_MACRO_CLOCK_GATE
+        .scan_en (scan_en),
+`endif
         .enable  (chan_enable),
         .write   (chan_write),
         .address (chan_address),

@@ -1,6 +1,9 @@
 // Channel store: gain and noise weight of every tone, one macro a lane.
 module demap_chan_store (
     input  wire         clk,
+`ifdef DEMAP_MACRO_CLOCK_GATE
+    input  wire         scan_en,
+`endif
     input  wire         enable,
     input  wire         write,
     input  wire [7:0]   address,
@@ -11,6 +14,9 @@ module demap_chan_store (
     // Tone k sits in macro k mod 4 at address k div 4, word {w, hQ, hI}.
     demap_sram_256x32 u_sram0 (
         .clk   (clk),
+`ifdef DEMAP_MACRO_CLOCK_GATE
+        .test_enable(scan_en),
+`endif
         .ce    (enable),
         .we    (write),
         .addr  (address),
@@ -20,6 +26,9 @@ module demap_chan_store (
 
     demap_sram_256x32 u_sram1 (
         .clk   (clk),
+`ifdef DEMAP_MACRO_CLOCK_GATE
+        .test_enable(scan_en),
+`endif
         .ce    (enable),
         .we    (write),
         .addr  (address),
@@ -29,6 +38,9 @@ module demap_chan_store (
 
     demap_sram_256x32 u_sram2 (
         .clk   (clk),
+`ifdef DEMAP_MACRO_CLOCK_GATE
+        .test_enable(scan_en),
+`endif
         .ce    (enable),
         .we    (write),
         .addr  (address),
@@ -38,6 +50,9 @@ module demap_chan_store (
 
     demap_sram_256x32 u_sram3 (
         .clk   (clk),
+`ifdef DEMAP_MACRO_CLOCK_GATE
+        .test_enable(scan_en),
+`endif
         .ce    (enable),
         .we    (write),
         .addr  (address),

@@ -56,6 +56,9 @@ module demap_deint (
 
             demap_sram_64x64 u_bank (
                 .wclk (demap_clk),
+`ifdef DEMAP_MACRO_CLOCK_GATE
+                .test_enable(scan_en),
+`endif
                 .wen  (bank_write[k]),
                 .waddr(bank_write_address[6 * k +: 6]),
                 .wdata({4'd0, {5{unit}}}),

@@ -46,6 +46,9 @@ module demap_pair_buf (
 
     demap_sram_128x64 u_sram_west (
         .clk   (clk),
+`ifdef DEMAP_MACRO_CLOCK_GATE
+        .test_enable(scan_en),
+`endif
         .ce    (macro_enable),
         .we    (write),
         .addr  (macro_address),
@@ -55,6 +58,9 @@ module demap_pair_buf (
 
     demap_sram_128x64 u_sram_east (
         .clk   (clk),
+`ifdef DEMAP_MACRO_CLOCK_GATE
+        .test_enable(scan_en),
+`endif
         .ce    (macro_enable),
         .we    (write),
         .addr  (macro_address),

@@ -1,6 +1,9 @@
 // Single-port 128x64 memory of the pair buffer.
 module demap_sram_128x64 (
   input         clk,
+`ifdef DEMAP_MACRO_CLOCK_GATE
+  input         test_enable,
+`endif
   input         ce,
   input         we,
   input  [6:0]  addr,
@@ -8,8 +11,24 @@ module demap_sram_128x64 (
   output [63:0] rdata
 );
 
+`ifdef DEMAP_MACRO_CLOCK_GATE
+  // The macro's clock runs only in cycles with an access, and in scan shift.
+  wire macro_clk;
+
+  demap_macro_clock_gate u_clock_gate (
+    .clk        (clk),
+    .enable     (ce),
+    .test_enable(test_enable),
+    .gclk       (macro_clk)
+  );
+
+`endif
   fakeram7_128x64 u_macro (
+`ifdef DEMAP_MACRO_CLOCK_GATE
+    .clk    (macro_clk),
+`else
     .clk    (clk),
+`endif
     .ce_in  (ce),
     .we_in  (we),
     .addr_in(addr),
