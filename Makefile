@@ -39,6 +39,12 @@ $(STAMPS)/%.sha: FORCE
 
 FORCE:
 
+# The hand-off views of the compact derivative at lower power (flow/compact_lp.mk), named here
+# because flow/handoff.mk checks the revision as it is read.
+HANDOFF_SOURCE_compact_lp := build/$(DESIGN)_compact_lp
+HANDOFF_FUNC_SDC_compact_lp := constraints/$(DESIGN)_func_revb.sdc
+HANDOFF_SHIFT_SDC_compact_lp := constraints/$(DESIGN)_shift.sdc
+
 include tools/tools.mk
 include flow/layout.mk
 include scripts/checks.mk
@@ -52,6 +58,7 @@ include eco/revc.mk
 include flow/handoff_views.mk
 include flow/speed_1250.mk
 include flow/compact.mk
+include flow/compact_lp.mk
 include flow/clock_loops.mk
 include eco/revd.mk
 

@@ -156,6 +156,35 @@ def check_macros(report, components, masters, die, units):
                  + (": " + "; ".join(faults[:4]) if faults else ""))
 
 
+def check_reference(report, components, pins, reference_file, masters):
+    """The macros and pins of a variant laid out in the same floorplan, against the reference DEF's:
+    every macro at the same place in the same orientation, every signal pin at the same place on
+    the same layer."""
+    reference_components = read_components(reference_file)
+    reference_pins = read_pins(reference_file)
+
+    def macro_places(found):
+        return {name: place for name, (master, place) in found.items() if masters[master]["block"]}
+
+    def pin_places(found):
+        return {name: [(layer, pin_box_of(port)) for port in pin["ports"] for layer, _, _ in port["shapes"]]
+                for name, pin in found.items() if not pin["special"] and pin["use"] not in ("POWER", "GROUND")}
+
+    def pin_box_of(port):
+        return (port["place"], tuple(tuple(shape[1:]) for shape in port["shapes"]))
+
+    ours, theirs = macro_places(components), macro_places(reference_components)
+    moved = sorted(name for name in set(ours) | set(theirs) if ours.get(name) != theirs.get(name))
+    report.check("reference macros", bool(theirs) and not moved,
+                 f"{len(ours)} macros against the reference's {len(theirs)}"
+                 + (": differ " + ", ".join(moved[:4]) if moved else ", each at its place and orientation"))
+    ours, theirs = pin_places(pins), pin_places(reference_pins)
+    moved = sorted(name for name in set(ours) | set(theirs) if ours.get(name) != theirs.get(name))
+    report.check("reference pins", bool(theirs) and not moved,
+                 f"{len(ours)} signal pins against the reference's {len(theirs)}"
+                 + (": differ " + ", ".join(moved[:4]) if moved else ", each at its place on its layer"))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("revb_pin_order", help="revision B's pin-order view")
@@ -164,6 +193,7 @@ def main():
                         help="the slot in um")
     parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
                                                            "platforms", "asap7", "lef"))
+    parser.add_argument("--reference", help="a DEF of the same floorplan whose macros and pins this one must match")
     args = parser.parse_args()
 
     report = Report()
@@ -199,6 +229,11 @@ def main():
         check_pins(report, revb_edges, pin_edges(pins, die), die, expected, units)
         check_macros(report, components, masters, die, units)
         check_keepout(report, corner[0], components, masters, pins, compact_file, technology, units)
+        if args.reference:
+            reference_file = DefFile(args.reference, {"COMPONENTS", "PINS"})
+            if reference_file.units != units or reference_file.die != die:
+                raise DefError(f"{args.reference} has another outline or unit")
+            check_reference(report, components, pins, reference_file, masters)
     except (OSError, KeyError, ValueError, IndexError, DefError) as error:
         report.check("inputs", False, f"{type(error).__name__}: {error}")
     print(f"{report.passed} passed, {report.failed} failed")

@@ -8,16 +8,40 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 # The tree builder would put the macros on a tree of their own, clocked well apart from the
 # registers, and their 50 ps of hold at every input would then cost thousands of buffers. Their
 # clock pins leave the clock nets while the tree is built and join the register tree after it.
+# Where a macro clock pin is on the output of a clock gate of its own (settings: macro_clock_gates),
+# the gate's clock pin is set aside in its place, and the macro stays on the gate's output.
+proc macro_clock_gate {pin} {
+  foreach iterm [[$pin getNet] getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {![string match ICG* [[$inst getMaster] getName]]} { return {} }
+    if {![info exists ::macro_clock_gates] || !$::macro_clock_gates} {
+      error "cts: [$pin getName] is behind the clock gate [$inst getName], and the settings give no macro_clock_gates"
+    }
+    return $inst
+  }
+  return {}
+}
+
 set macro_clocks {}
+set macro_gates 0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   foreach iterm [$inst getITerms] {
     if {[[$iterm getMTerm] getName] ni $macro_clock_pins} continue
-    lappend macro_clocks [list $iterm [$iterm getNet]]
-    $iterm disconnect
+    set gate [macro_clock_gate $iterm]
+    if {$gate eq {}} {
+      lappend macro_clocks [list $iterm [$iterm getNet] {}]
+      $iterm disconnect
+    } else {
+      set gate_clock [$gate findITerm CLK]
+      lappend macro_clocks [list $gate_clock [$gate_clock getNet] $iterm]
+      $gate_clock disconnect
+      incr macro_gates
+    }
   }
 }
-puts "cts: [llength $macro_clocks] macro clock pins set aside"
+puts "cts: [llength $macro_clocks] macro clock pins set aside, $macro_gates of them behind their own gates"
 
 # TREE
 estimate_parasitics -placement
@@ -72,25 +96,34 @@ proc distance {a b} {
   expr {abs($ax - $bx) + abs($ay - $by)}
 }
 
+# A macro's own clock gate takes that buffer's place: its clock pin hangs where the buffer would,
+# and the gate stands at the macro's clock pin, which stays on the gate's output.
 set leaves_of {}
 foreach entry $macro_clocks {
-  lassign $entry iterm root
+  lassign $entry iterm root macro_pin
+  set target [expr {$macro_pin eq {} ? $iterm : $macro_pin}]
   if {![dict exists $leaves_of $root]} {
     dict set leaves_of $root [lmap buffer [tree_buffers $root] {
       if {[clocks_registers $buffer]} { set buffer } else continue }]
   }
   set leaf [lindex [lsort -real -index 0 [lmap buffer [dict get $leaves_of $root] {
-    list [distance $buffer $iterm] $buffer }]] 0 1]
+    list [distance $buffer $target] $buffer }]] 0 1]
   set feed [[$leaf findITerm A] getNet]
   set parent [driver_of $feed]
   if {$parent ne {} && [[$parent getMaster] getName] eq $clock_buffer} {
     set feed [[$parent findITerm A] getNet]
   }
   $iterm connect $feed
-  lassign [centre $iterm] pin_x pin_y
-  insert_buffer -buffer_cell $clock_buffer -load_pins [get_pins [$iterm getName]] \
-    -location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]] \
-    -buffer_name macro_clkbuf -net_name macro_clknet
+  lassign [centre $target] pin_x pin_y
+  if {$macro_pin eq {}} {
+    insert_buffer -buffer_cell $clock_buffer -load_pins [get_pins [$iterm getName]] \
+      -location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]] \
+      -buffer_name macro_clkbuf -net_name macro_clknet
+  } else {
+    set gate [$iterm getInst]
+    $gate setLocation $pin_x $pin_y
+    $gate setPlacementStatus PLACED
+  }
 }
 
 # TIMING BEHIND THE TREE
