@@ -64,14 +64,17 @@ def simulate(case, period_ns):
 
 # LOG ANALYSIS
 
-def read_log(path):
+def read_log(path, times=None):
     accepts = []
     writes = []
     for number, line in enumerate(open(path), 1):
         fields = line.split()
         if not fields:
             continue
-        if fields[0] == "accept" and len(fields) == 5:
+        if fields[0] == "edge" and len(fields) == 3:
+            if times is not None:
+                times[int(fields[1])] = float(fields[2])
+        elif fields[0] == "accept" and len(fields) == 5:
             accepts.append((int(fields[1]), int(fields[2]), int(fields[3]), int(fields[4], 16)))
         elif fields[0] == "write" and len(fields) == 6:
             writes.append((int(fields[1]), int(fields[2]), int(fields[3]), int(fields[4], 16), int(fields[5], 16)))
@@ -132,6 +135,33 @@ def last_symbol_units(latencies, case):
     return [latency for latency, unit in latencies if unit["serial"] in symbol_start]
 
 
+def power_window(case, log, period_ns):
+    """The workload's data symbols: from the rising edge that accepts the first data beat to the
+    edge that writes the last LLR unit into the banks (a unit of the last data beat that carries
+    LLRs), each widened by half a period to the falling edge outside it, so that both edges'
+    activity is inside."""
+    times = {}
+    accepts, _ = read_log(log, times)
+    latencies, _ = analyse(case, log)
+    data = [serial for serial, accept in enumerate(accepts) if accept[1] == dm.KIND_DATA]
+    if not data or not latencies:
+        raise SystemExit(f"latency: {case}: no data beat accepted or no unit written")
+    first_edge = accepts[data[0]][0]
+    last_edge, last_serial = max((accepts[unit["serial"]][0] + latency - 1, unit["serial"])
+                                 for latency, unit in latencies)
+    for edge in (first_edge, last_edge):
+        if edge not in times:
+            raise SystemExit(f"latency: {case}: no time logged for edge {edge}")
+    half = float(period_ns) / 2.0
+    start = times[first_edge] - half
+    end = times[last_edge] + half
+    print(f"window {case}: first data beat (beat {data[0]}) accepted at edge {first_edge} "
+          f"({times[first_edge]:.3f} ns); the last LLR unit, of beat {last_serial} (accepted at edge "
+          f"{accepts[last_serial][0]}), written at edge {last_edge} ({times[last_edge]:.3f} ns)")
+    print(f"window {case}: from_ns {start:.3f} to_ns {end:.3f} ({end - start:.3f} ns); "
+          f"{len(accepts)} beats, {len(data)} of them data beats")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--files", help="file list of the design (file names and +define+NAME lines), "
@@ -140,6 +170,8 @@ def main():
     parser.add_argument("--log", nargs=2, action="append", metavar=("CASE", "LOG"),
                         help="analyse an existing probe log instead of simulating")
     parser.add_argument("--period-ns", default="0.8889")
+    parser.add_argument("--window", action="store_true",
+                        help="also print the power window of the workload's data symbols")
     arguments = parser.parse_args()
     if arguments.build:
         global BUILD
@@ -164,6 +196,8 @@ def main():
     for case, count, low, high, last in rows:
         print(f"{case:<10} {count:>6} {low:>4} {high:>4} {last if last is not None else '-':>16}")
     print(f"latency {worst} demap edges, bound {BOUND}")
+    if arguments.window:
+        power_window("workload", dict(logs)["workload"], arguments.period_ns)
     if worst > BOUND:
         print("LATENCY FAIL")
         return 1

@@ -16,8 +16,11 @@ module latency_tb;
       $fatal(1, "cannot write %s", log_name);
   end
 
-  always @(posedge bench.demap_clk)
+  // The time of every rising edge, for the power window of the workload's data symbols.
+  always @(posedge bench.demap_clk) begin
     edges++;
+    $fdisplay(log_file, "edge %0d %0.3f", edges, $realtime);
+  end
 
   // Both logs sample at the falling edge, so an entry belongs to the rising edge that follows.
   always @(negedge bench.demap_clk) begin
