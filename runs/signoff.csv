@@ -55,6 +55,20 @@ demap-compact,setup_slack_ns,0.040673
 demap-compact,synth_cells,27481
 demap-compact,timed_endpoints,20520
 demap-compact,wire_length_um,171713
+demap-compact-lp,bench_tone_rate_mtps,4487
+demap-compact-lp,cell_area_um2,4591.29
+demap-compact-lp,core_area_um2,13982.8
+demap-compact-lp,die_area_um2,13982.8
+demap-compact-lp,excepted_endpoints,40
+demap-compact-lp,exceptions,7
+demap-compact-lp,hold_slack_ns,0.00532
+demap-compact-lp,max_delays_ns,0.88888
+demap-compact-lp,period_ns,0.88888
+demap-compact-lp,power_mw,81.8904
+demap-compact-lp,setup_slack_ns,0.029922
+demap-compact-lp,synth_cells,27725
+demap-compact-lp,timed_endpoints,20564
+demap-compact-lp,wire_length_um,172727
 demap-revb,bench_tone_rate_mtps,4487
 demap-revb,cell_area_um2,4534.39
 demap-revb,core_area_um2,16499.2
