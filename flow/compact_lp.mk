@@ -111,3 +111,32 @@ power-breakdown-bad:
 	    build/signoff/demap-compact/power/instances.tsv > $(POWER_BREAKDOWN)/bad/inflated/power/instances.tsv
 	$(call must_fail,$(PYTHON) scripts/power_breakdown.py $(POWER_BREAKDOWN)/bad/short --config signoff/demap_compact.toml,a line cut short,$(POWER_BREAKDOWN)/bad/short.log,^FAIL power_breakdown: .*5 fields)
 	$(call must_fail,$(PYTHON) scripts/power_breakdown.py $(POWER_BREAKDOWN)/bad/inflated --config signoff/demap_compact.toml,one bank's power ten times over,$(POWER_BREAKDOWN)/bad/inflated.log,^FAIL power_breakdown: the table does not add up)
+
+# PICTURE WITH THE MACRO CLOCK GATES
+# The routed die at 0.1 um a pixel with each of the 22 macro clock gates ringed in red.
+COMPACT_LP_MARKED := $(COMPACT_LP)/6_final_gates.png
+
+$(COMPACT_LP_MARKED): $(COMPACT_LP)/6_final.def flow/picture.tcl flow/mark_gates.py
+	LAYOUT_DIR=$(COMPACT_LP) PICTURE_DEF=$(COMPACT_LP)/6_final.def PICTURE_PNG=$(COMPACT_LP)/6_final_die.png \
+	    PICTURE_RESOLUTION=0.1 QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit flow/picture.tcl \
+	    > $(COMPACT_LP)/6_final_die_picture.log 2>&1 || { tail -n 20 $(COMPACT_LP)/6_final_die_picture.log; exit 1; }
+	$(PYTHON) flow/mark_gates.py $(COMPACT_LP)/6_final_die.png $@ --def $(COMPACT_LP)/6_final.def --expect 22 \
+	    --resolution 0.1
+
+.PHONY: compact-lp-picture
+compact-lp-picture: $(COMPACT_LP_MARKED)
+	convert $(COMPACT_LP_MARKED) -resize 760x -colors 64 runs/demap_compact_lp_final.png
+
+# MACRO CLOCK PINS
+# Arrival against the registers' mean, transition, and each gate's enable slack, on the final
+# layout with extracted parasitics; the compact derivative's for comparison.
+.PHONY: compact-lp-macro-clocks compact-macro-clocks
+macro_clocks_run = LAYOUT_DIR=$(1) LAYOUT_SDC=constraints/demap_func_revb.sdc LAYOUT_VARIANT=$(2) LAYOUT_THREADS=$(THREADS) \
+    $(PNR_RUN) -log $(1)/macro_clocks.log scripts/macro_clocks.tcl > /dev/null || { tail -n 20 $(1)/macro_clocks.log; exit 1; }; \
+    grep -a "^macro_clocks: " $(1)/macro_clocks.log
+
+compact-lp-macro-clocks:
+	@$(call macro_clocks_run,$(COMPACT_LP),flow/settings_compact_lp.tcl)
+
+compact-macro-clocks:
+	@$(call macro_clocks_run,$(COMPACT),flow/settings_compact.tcl)
