@@ -23,7 +23,7 @@ RTL_FILES = $(shell sed -e 's|//.*||' -e '/^[-+]/d' $(RTL_LIST) 2>/dev/null)
 SDC_FUNC := constraints/demap_func.sdc
 SDC_COMMON := constraints/demap_common.sdc
 
-.PHONY: bench-1250 bench-1250d bench-compact revb handoff signoff latency worst-paths path-margin runs-picture unit bench-four-state all synth place equiv equiv-synth early early-synth bench check-layout ci ci-steps FORCE
+.PHONY: bench-1250 bench-1250d bench-compact bench-compact-lp revb handoff signoff latency worst-paths path-margin runs-picture unit bench-four-state all synth place equiv equiv-synth early early-synth bench check-layout ci ci-steps FORCE
 all: place
 
 # CONTENT STAMPS
@@ -95,6 +95,11 @@ bench-1250:
 bench-compact:
 	$(SIGNOFF) run signoff/demap_compact.toml -j $(THREADS) --only lock,design,bench --out $(COMPACT)/bench
 
+# The compact derivative's at lower power, on its own design file, whose bench runs carry the
+# macro clock gates' checker.
+bench-compact-lp:
+	$(SIGNOFF) run signoff/demap_compact_lp.toml -j $(THREADS) --only lock,design,bench --out $(COMPACT_LP)/bench
+
 # Revision D's on its patched copy, with coverage and mutants, since its RTL and bench differ.
 bench-1250d: revd-source
 	$(SIGNOFF) run signoff/demap_1250d.toml -j $(THREADS) --only $(BENCH_CHECKS) --out $(REVD_TESTS)/signoff_bench
@@ -108,7 +113,8 @@ check-layout: $(BUILD)/4_place.def
 CI_STEPS := bench place equiv early check-layout model-tests cases-check unit-verilator revc-source \
     revc-model-tests revc-cases-check revc-unit-verilator revc-bench revc-bench-unpatched \
     bench-1250 speed-place-global speed-latency revd-source revd-model-tests revd-cases-check revd-unit-verilator \
-    revd-bench revd-bench-unpatched bench-1250d bench-compact compact-place check-layout-compact-placed
+    revd-bench revd-bench-unpatched bench-1250d bench-compact compact-place check-layout-compact-placed \
+    bench-compact-lp compact-lp-place check-layout-compact-lp-placed
 CI_MARKS := $(BUILD)/ci
 
 ci: $(addprefix ci-,$(CI_STEPS))
@@ -117,6 +123,8 @@ ci-steps:
 	@echo $(CI_STEPS)
 
 ci-equiv ci-early ci-check-layout: ci-place
+
+ci-check-layout-compact-lp-placed: ci-compact-place ci-compact-lp-place
 
 ci-%:
 	@mkdir -p $(CI_MARKS)
@@ -138,11 +146,12 @@ runs-picture: $(BUILD)/6_final.png $(REVB)/6_final.png $(REVC)/6_final.png
 	convert $(REVD_MARKED) -resize 760x -colors 64 runs/demap_1250d_spares.png
 
 # SIGN-OFF
-# The whole run from a clean checkout: the three layouts of 1.125 GHz and the speed grade's to GDS,
-# revision C's patched copy and its synthesis, the hand-off views (which the sign-off compares with
-# the committed ones) and the floorplan DEFs that planted faults read, the sign-off command on
-# every revision and the speed grade, then the project's own checks, revision C's equivalence, the
-# views as an integrator reads them, the manifests and the worst paths. Outside CI.
+# The whole run from a clean checkout: the three layouts of 1.125 GHz, the speed grade's and the two
+# compact layouts to GDS, revision C's patched copy and its synthesis, revision D, the hand-off
+# views (which the sign-off compares with the committed ones) and the floorplan DEFs that planted
+# faults read, the sign-off command on all seven, the power runs of the compact derivatives over
+# the other's window, then the project's own checks, the power breakdowns, revision C's
+# equivalence, the views as an integrator reads them, the manifests and the worst paths. Outside CI.
 
 signoff: $(BUILD)/6_final.def $(BUILD)/6_final.gds $(BUILD)/6_final.v revb revc revc-synth $(OWN_CHECKS)/2_floorplan.def
 	$(MAKE) --no-print-directory handoff HANDOFF_REVISION=base
@@ -154,12 +163,16 @@ signoff: $(BUILD)/6_final.def $(BUILD)/6_final.gds $(BUILD)/6_final.v revb revc 
 	$(MAKE) --no-print-directory handoff HANDOFF_REVISION=1250d
 	$(MAKE) --no-print-directory compact-gds compact-final compact-floorplan-def
 	$(MAKE) --no-print-directory handoff HANDOFF_REVISION=compact
+	$(MAKE) --no-print-directory compact-lp-gds compact-lp-final compact-lp-floorplan-def
+	$(MAKE) --no-print-directory handoff HANDOFF_REVISION=compact_lp
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D variant=revb -j $(THREADS)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D variant=revc -j $(THREADS)
 	$(SIGNOFF) run signoff/demap_1250.toml -j $(THREADS)
 	$(SIGNOFF) run signoff/demap_1250d.toml -j $(THREADS)
 	$(SIGNOFF) run signoff/demap_compact.toml -j $(THREADS)
+	$(SIGNOFF) run signoff/demap_compact_lp.toml -j $(THREADS)
+	$(MAKE) --no-print-directory compact-power-window-run compact-lp-power-whole-run
 	$(MAKE) --no-print-directory own-checks-final utilization latency \
 	    SCAN_TABLE=doc/scan_chains_base.rst SCAN_REVISION="base revision"
 	$(MAKE) --no-print-directory scan-shift xcheck slvt-share clock-tree OWN_CHECKS=build/own_checks/revb \
@@ -174,13 +187,16 @@ signoff: $(BUILD)/6_final.def $(BUILD)/6_final.gds $(BUILD)/6_final.v revb revc 
 	$(MAKE) --no-print-directory revd-own-checks revd-latency revd-xcheck-rtl revd-check-layout revd-compare-routing \
 	    check-spares-1250d SCAN_TABLE=doc/scan_chains_1250d.rst SCAN_REVISION="revision D"
 	$(MAKE) --no-print-directory compact-own-checks
-	$(MAKE) --no-print-directory revc-equiv revd-equiv spare-map compact-spare-map
+	$(MAKE) --no-print-directory compact-lp-own-checks compact-lp-macro-clocks compact-macro-clocks
+	$(MAKE) --no-print-directory compact-power-breakdown compact-lp-power-breakdown power-breakdown-bad
+	$(MAKE) --no-print-directory revc-equiv revd-equiv spare-map compact-spare-map compact-lp-spare-map
 	$(MAKE) --no-print-directory handoff-views-signoff handoff-views-check handoff-manifest-check HANDOFF_REVISION=base
 	$(MAKE) --no-print-directory handoff-views-signoff handoff-views-check handoff-manifest-check HANDOFF_REVISION=revb
 	$(MAKE) --no-print-directory handoff-views-signoff handoff-views-check handoff-manifest-check HANDOFF_REVISION=revc
 	$(MAKE) --no-print-directory handoff-views-signoff handoff-views-check handoff-manifest-check HANDOFF_REVISION=1250
 	$(MAKE) --no-print-directory handoff-views-signoff handoff-views-check handoff-manifest-check HANDOFF_REVISION=1250d
 	$(MAKE) --no-print-directory handoff-views-signoff handoff-views-check handoff-manifest-check HANDOFF_REVISION=compact
+	$(MAKE) --no-print-directory handoff-views-signoff handoff-views-check handoff-manifest-check HANDOFF_REVISION=compact_lp
 	$(MAKE) --no-print-directory worst-paths
 
 # WORST PATHS
@@ -210,6 +226,8 @@ worst-paths:
 	    -o runs/worst_paths_1250d.rst
 	$(PYTHON) scripts/worst_paths.py build/signoff/$(DESIGN)-compact --title "Compact derivative" \
 	    -o runs/worst_paths_compact.rst
+	$(PYTHON) scripts/worst_paths.py build/signoff/$(DESIGN)-compact-lp --title "Compact derivative at lower power" \
+	    --gates 'clock_gate\.u_cell/ENA$$' -o runs/worst_paths_compact_lp.rst
 
 # The probe runs the RTL of the file list at the period given.
 LATENCY_PERIOD_NS ?= 0.8889

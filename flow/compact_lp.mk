@@ -81,17 +81,24 @@ compact-lp-power-window:
 
 # POWER BREAKDOWN
 # The sign-off's workload power grouped by unit, by kind and by threshold voltage, from a run's
-# per-instance table: the variant's sign-off run, and the compact derivative's over the same
-# window from a power run of its own (signoff/demap_compact_window.toml, its released
-# configuration with the window added). The script fails where the table and the run's figures
+# per-instance table: the variant's sign-off run and its whole run without the window
+# (signoff/demap_compact_lp_whole.toml), and the compact derivative's over the same window from a
+# power run of its own (signoff/demap_compact_window.toml, its released configuration with the
+# window added) and its released sign-off run. The script fails where the table and the run's figures
 # disagree by more than 1%, and on a table it cannot read, as the bad-input target shows.
 POWER_BREAKDOWN := build/own_checks/power_breakdown
 power_breakdown = $(PYTHON) scripts/power_breakdown.py $(1) --config $(2) --title "$(3)" -o $(POWER_BREAKDOWN)/$(4).rst
 
-.PHONY: compact-lp-power-breakdown compact-power-window-run compact-power-breakdown power-breakdown-bad
+.PHONY: compact-lp-power-breakdown compact-lp-power-whole-run compact-power-window-run compact-power-breakdown \
+    power-breakdown-bad
 compact-lp-power-breakdown:
 	@mkdir -p $(POWER_BREAKDOWN)
-	$(call power_breakdown,build/signoff/demap-compact-lp,signoff/demap_compact_lp.toml,the compact derivative at lower power,compact_lp)
+	$(call power_breakdown,build/signoff/demap-compact-lp,signoff/demap_compact_lp.toml,the compact derivative at lower power over the window,compact_lp)
+	$(call power_breakdown,build/power_window/compact_lp_whole,signoff/demap_compact_lp_whole.toml,the compact derivative at lower power over its whole run,compact_lp_whole)
+
+# The variant's power over its whole workload run, without the window.
+compact-lp-power-whole-run:
+	$(SIGNOFF) run signoff/demap_compact_lp_whole.toml -j $(THREADS) --only power --out build/power_window/compact_lp_whole
 
 compact-power-window-run:
 	$(SIGNOFF) run signoff/demap_compact_window.toml -j $(THREADS) --only power --out build/power_window/compact
@@ -129,11 +136,13 @@ compact-lp-picture: $(COMPACT_LP_MARKED)
 
 # MACRO CLOCK PINS
 # Arrival against the registers' mean, transition, and each gate's enable slack, on the final
-# layout with extracted parasitics; the compact derivative's for comparison.
+# layout with extracted parasitics, one corner a session; the compact derivative's for comparison.
 .PHONY: compact-lp-macro-clocks compact-macro-clocks
-macro_clocks_run = LAYOUT_DIR=$(1) LAYOUT_SDC=constraints/demap_func_revb.sdc LAYOUT_VARIANT=$(2) LAYOUT_THREADS=$(THREADS) \
-    $(PNR_RUN) -log $(1)/macro_clocks.log scripts/macro_clocks.tcl > /dev/null || { tail -n 20 $(1)/macro_clocks.log; exit 1; }; \
-    grep -a "^macro_clocks: " $(1)/macro_clocks.log
+macro_clocks_run = for corner in SS FF; do \
+    LAYOUT_DIR=$(1) LAYOUT_SDC=constraints/demap_func_revb.sdc LAYOUT_VARIANT=$(2) MACRO_CLOCKS_CORNER=$$corner \
+    $(PNR_RUN) -log $(1)/macro_clocks_$$corner.log scripts/macro_clocks.tcl > /dev/null \
+    || { tail -n 20 $(1)/macro_clocks_$$corner.log; exit 1; }; \
+    grep -a "^macro_clocks " $(1)/macro_clocks_$$corner.log; done
 
 compact-lp-macro-clocks:
 	@$(call macro_clocks_run,$(COMPACT_LP),flow/settings_compact_lp.tcl)

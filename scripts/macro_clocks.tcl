@@ -1,73 +1,82 @@
 source flow/settings.tcl
+set_thread_count [setting_from_env CHECK_THREADS 4]
 
-# Each macro clock pin of the final layout, with extracted parasitics: its clock's arrival at the
-# slow and the fast corner against the mean arrival at that clock's registers, and its transition
-# at the slow corner, where it is largest. Where a pin is on the output of a clock gate of its own,
-# the gate's enable slack is given too: setup at the slow corner, hold at the fast one.
+# Each macro clock pin of the final layout, with parasitics extracted from the routed wires, at one
+# corner a session so that no figure mixes the slow and the fast views: its clock's late arrival
+# with the constraints' derates against the mean of that clock's registers (as the clock-tree
+# check counts them), and its transition. Where the pin is on the output of a clock gate of its
+# own, the gate's enable slack is given too: setup in the slow session, hold in the fast one.
+set database $layout_dir/6_final.odb
+set corner [string toupper [setting_from_env MACRO_CLOCKS_CORNER SS]]
+switch $corner {
+  SS { set corner_libs $slow_lib_files; set path_delay max; set check setup }
+  FF { set corner_libs $fast_lib_files; set path_delay min; set check hold }
+  default { error "macro_clocks: the corner must be SS or FF" }
+}
+if {![file exists $database]} { error "macro_clocks: no database $database" }
+foreach lef $lef_files { read_lef $lef }
+foreach lib $corner_libs { read_liberty $lib }
+read_db $database
+set block [ord::get_db_block]
 set ::clock_tree_built 1
-read_corner_stage 6_final.odb
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules {*}[timing_extraction_options]
+read_sdc $func_sdc
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+set extracted $layout_dir/macro_clocks_$corner.spef
+write_spef $extracted
+read_spef $extracted
 
-proc pin_slew {pin corner} {
-  set worst 0.0
-  foreach transition {rise fall} {
-    set value [get_property -object_type pin $pin slew_max_$transition]
-    if {$value ne "" && $value > $worst} { set worst $value }
-  }
-  return $worst
+proc mean {values} {
+  expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
+}
+
+proc is_macro {pin} {
+  set inst [$::block findInst [get_full_name [get_cells -of_objects $pin]]]
+  expr {$inst ne "NULL" && [[$inst getMaster] isBlock]}
 }
 
 set register_mean {}
-foreach clock [lmap found [all_clocks] { get_name $found }] {
-  foreach corner [list $setup_corner $hold_corner] {
-    set arrivals {}
-    foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
-      set master [get_property [get_property [$pin instance] liberty_cell] name]
-      if {$master in $macro_masters || [string match ICG* $master]} continue
-      set arrival [clock_arrival $pin $corner]
-      if {$arrival ne {}} { lappend arrivals $arrival }
-    }
-    if {$arrivals eq {}} { error "macro_clocks: no register of $clock at $corner" }
-    dict set register_mean $clock $corner [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+foreach clock {demap_clk dec_clk} {
+  set arrivals {}
+  foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
+    if {[is_macro $pin]} continue
+    lappend arrivals [get_property $pin arrival_max_rise]
   }
+  if {$arrivals eq {}} { error "macro_clocks: no register of $clock" }
+  dict set register_mean $clock [mean $arrivals]
+  puts [format "macro_clocks %s: %s register mean %.1f ps" $corner $clock [dict get $register_mean $clock]]
 }
 
 set count 0
 set gates 0
-foreach master $macro_masters {
-  foreach pin [get_pins -of_objects [get_cells -filter "ref_name == $master" *]] {
-    if {[get_name [get_property $pin liberty_port]] ni $macro_clock_pins} continue
-    set clock {}
-    foreach found [get_property $pin clocks] { set clock [get_name $found] }
-    if {$clock eq {}} { error "macro_clocks: no clock reaches [get_full_name $pin]" }
-    set line [format "macro_clocks: %s %s" [get_full_name $pin] $clock]
-    foreach corner [list $setup_corner $hold_corner] {
-      set arrival [clock_arrival $pin $corner $clock]
-      if {$arrival eq {}} { error "macro_clocks: no arrival at [get_full_name $pin] at $corner" }
-      append line [format " %s %.1f ps (%+.1f)" $corner $arrival \
-        [expr {$arrival - [dict get $register_mean $clock $corner]}]]
-    }
-    set slew [pin_slew $pin $setup_corner]
-    append line [format " slew %.1f ps" $slew]
-    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-    set gate [$driver instance]
-    set gate_master [get_property [get_property $gate liberty_cell] name]
-    if {[string match ICG* $gate_master]} {
-      set enable [get_pins [get_full_name $gate]/ENA]
-      set setup_path [find_timing_paths -to $enable -path_delay max -scenes $setup_corner]
-      set hold_path [find_timing_paths -to $enable -path_delay min -scenes $hold_corner]
-      if {$setup_path eq "" || $hold_path eq ""} { error "macro_clocks: the enable of [get_full_name $gate] is not timed" }
-      append line [format " gate %s %s enable setup %.1f ps, hold %.1f ps" [get_full_name $gate] $gate_master \
-        [get_property $setup_path slack] [get_property $hold_path slack]]
-      incr gates
-    }
-    puts $line
-    incr count
+set offsets {}
+foreach pin [get_pins -filter "is_clock" */*] {
+  if {![is_macro $pin]} continue
+  set clocks [lmap found [get_property $pin clocks] { get_name $found }]
+  if {[llength $clocks] != 1} { error "macro_clocks: [get_full_name $pin] has clocks {$clocks}" }
+  set clock [lindex $clocks 0]
+  set arrival [get_property $pin arrival_max_rise]
+  set offset [expr {$arrival - [dict get $register_mean $clock]}]
+  dict lappend offsets $clock $offset
+  set slew [tcl::mathfunc::max [get_property $pin slew_max_rise] [get_property $pin slew_max_fall]]
+  set line [format "macro_clocks %s: %s %s arrival %.1f ps (%+.1f against the registers' mean), slew %.1f ps" \
+    $corner [get_full_name $pin] $clock $arrival $offset $slew]
+  set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  set gate [get_cells -of_objects $driver]
+  set gate_master [get_property $gate ref_name]
+  if {[string match ICG* $gate_master]} {
+    set path [find_timing_paths -to [get_pins [get_full_name $gate]/ENA] -path_delay $path_delay]
+    if {$path eq ""} { error "macro_clocks: the enable of [get_full_name $gate] is not timed" }
+    append line [format ", gate %s (%s), enable %s slack %.1f ps" [get_full_name $gate] $gate_master $check \
+      [get_property $path slack]]
+    incr gates
   }
+  puts $line
+  incr count
 }
-foreach clock [dict keys $register_mean] {
-  foreach corner [list $setup_corner $hold_corner] {
-    puts [format "macro_clocks: %s register mean at %s %.1f ps" $clock $corner [dict get $register_mean $clock $corner]]
-  }
+if {$count == 0} { error "macro_clocks: no macro clock pin" }
+dict for {clock values} $offsets {
+  puts [format "macro_clocks %s: %s, %d macro clock pins %+.1f to %+.1f ps against the registers' mean" \
+    $corner $clock [llength $values] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
 }
-puts "macro_clocks: $count macro clock pins, $gates of them behind their own gates"
+puts "macro_clocks $corner: $count macro clock pins, $gates of them behind their own gates"

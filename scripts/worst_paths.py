@@ -85,12 +85,35 @@ def describe(path, count):
     return ", ".join(f"{cell} {delay * 1000:.1f}" for delay, _, cell in largest)
 
 
+def worst_gate(table, kind, check, corner, pattern):
+    """The worst clock-gate enable of a corner's endpoint table, as a row of the excerpt: its
+    start, end and slack, the rest given by the path reports alone."""
+    if not table.is_file():
+        fail(f"missing table {table}")
+    found = []
+    for number, line in enumerate(table.read_text().splitlines(), 1):
+        fields = line.split("\t")
+        if fields[0] != "slack" or fields[1] != kind or fields[2] != check:
+            continue
+        if len(fields) != 7:
+            fail(f"{table}:{number}: unread slack row")
+        if pattern.search(fields[5]):
+            found.append((float(fields[4]), fields[5], fields[6]))
+    if not found:
+        fail(f"no clock-gate enable matches in {table}")
+    slack, end, start = min(found)
+    return [f"func {corner} {check}, clock-gate enable ({len(found)} gates)", "-", start, end,
+            f"{slack * 1000:+.1f}", "-", "-", "-", "-"]
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("signoff_dir", type=Path, help="the sign-off's log folder of one variant")
     parser.add_argument("--title", required=True)
     parser.add_argument("--stages", type=int, default=3)
     parser.add_argument("-o", "--output", type=Path, required=True)
+    parser.add_argument("--gates", help="also the worst enable of the clock gates whose enable pins match this "
+                        "regular expression, setup at SS and hold at FF, from the sign-off's endpoint tables")
     args = parser.parse_args()
 
     rows = []
@@ -109,6 +132,11 @@ def main():
             f"{worst['slack'] * 1000:+.1f}", f"{worst['launch'] * 1000:.1f}", capture,
             str(len(worst["stages"])), describe(worst, args.stages),
         ])
+
+    if args.gates:
+        for corner, kind, check in (("SS", "max", "setup"), ("FF", "min", "hold")):
+            rows.append(worst_gate(args.signoff_dir / "timing" / "func" / corner / "sta.tsv", kind, check,
+                                   corner, re.compile(args.gates)))
 
     header = ["check", "clock", "start", "end", "slack (ps)", "launch clock (ps)",
               "capture clock (ps)", "stages", f"largest {args.stages} stages (ps)"]
