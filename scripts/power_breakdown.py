@@ -80,7 +80,7 @@ def unit_of(instance, cell):
     if instance.startswith("spare"):
         return "spare cells"
     if "." not in instance:
-        return "top level (ports, repair buffers, ties)"
+        return "top level (fillers, taps, ties, port and repair buffers)"
     parts = instance.split(".")
     first = re.sub(r"\[\d+\]$", "", parts[0])
     if first == "u_deint" and len(parts) > 2:
