@@ -434,3 +434,85 @@ built. No requirement was eased.
        site and row grid (2,592 sites by 370 rows).
      - the compact derivative's sign-off (``goals``) and
        ``make check-layout-compact``
+
+Power recovery
+--------------
+
+The plan of the compact derivative at lower power (the compact derivative's
+function, slot and pins with each macro clock pin gated on its accesses,
+judged against at most 85.0 mW under sustained traffic) was read against the
+project as released in 1.4. It found five cases, and the plan was fixed
+before the variant was built. No requirement was eased.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - J1
+     - The clock-tree stage sets each macro clock pin aside, builds the
+       tree and hangs the pin on a buffer of its own one level above the
+       nearest register leaf of the pin's net. Behind a gate that net is
+       the gate's output, which has no leaf, so the stage stops; rewired to
+       the root, the macro bypasses its gate. Left to the tree builder, the
+       gated macros would be balanced with the registers, bringing back
+       50 ps of hold at every macro input.
+     - serious
+     - The gate takes the buffer's place: its clock pin is set aside and
+       hung one level above the nearest register leaf, the gate stands at
+       the macro's clock pin, and the macro stays on the gate's output. The
+       variant's settings ask for it (``macro_clock_gates``); without them
+       a gated macro pin stops the stage. The released layouts' tree
+       databases rebuild byte for byte.
+     - the variant's clock tree (``make compact-lp-cts``): each macro's
+       arrival against its registers' mean and the hold-buffer count
+       (``runs/power_compact_lp.rst``)
+   * - J2
+     - The block's ICGx1 into a 25 fF macro clock pin gives about a 200 ps
+       transition and 105 ps of delay, past the clock-pin slew limit.
+     - serious
+     - A wrapper of its own (``demap_macro_clock_gate``) on the kit's
+       strongest gate, ICGx8DC, with ``scan_en`` as test enable; slew and
+       arrival at every macro clock pin reported.
+     - the variant's sign-off (``electrical``, ``clocks``) and its run
+       record
+   * - J3
+     - With the variant near 80 mW, one gate held open adds about 1.5 mW and
+       stays under 85.0 mW, so a fault planted against the power goal is
+       never caught and every release run fails.
+     - serious
+     - A two-way check on every gated port (its gate opens at an edge of
+       the port's own clock exactly when the port's enable is high) in a
+       checker file of the variant's file list, bound into every gate; a
+       gate that drops reads and a gate held open are planted against the
+       bench.
+     - the variant's bench and planted faults
+       (``macro_gate_drops_reads``, ``macro_gate_held_open``)
+   * - J4
+     - Listing gate-open mutants in the testbench's folder edits a locked
+       file and fails the ``lock`` check of every configuration.
+     - serious
+     - The testbench's folder stays as it is; the two-way check catches
+       such mutants, and any note on them is in the variant's run record.
+     - the sign-off's ``lock`` on all seven configurations
+   * - J5
+     - The sign-off's power averages the whole workload run, about 3.2 us,
+       a fifth of it reset, configuration and channel beats, drain and
+       quiet cycles, where gating saves far more than under traffic: about
+       31 mW over the whole run against about 21 mW under traffic.
+     - serious
+     - The variant's power window runs from the first data beat accepted to
+       the last LLR unit written into the banks, read from the workload run
+       (``make compact-lp-power-window``); the compact derivative is
+       measured over the same window by a run of its own, and the
+       whole-run figures of both stand beside the windowed ones.
+     - the variant's ``power``, and the compact derivative's over the same
+       window (``runs/power_compact_lp.rst``)
+
+The drop under a burst, when every bank writes, is the ungated design's, so
+the compact derivative's drop is quoted as the bound. The kit gate's enable
+check is reported under setup and hold, not under clock gating.

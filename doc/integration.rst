@@ -14,7 +14,9 @@ it carries spare cells for changes made after its base layers are frozen.
 Revision D is the speed grade with idle beats ignored, made in its metal
 and via layers alone. The compact derivative is revision B's function laid
 out afresh in a 139.968 x 99.900 um slot, 15% smaller, for a top that needs
-the area. Only one of them goes into a given top.
+the area, and the compact derivative at lower power is the same in the same
+slot with its macro clocks gated on their accesses. Only one of them goes
+into a given top.
 
 Views
 -----
@@ -32,6 +34,9 @@ revision C  ``handoff/revc/``     ``build/handoff/revc/``     ``make handoff HAN
 1.25 GHz    ``handoff/1250/``     ``build/handoff/1250/``     ``make handoff HANDOFF_REVISION=1250``
 revision D  ``handoff/1250d/``    ``build/handoff/1250d/``    ``make handoff HANDOFF_REVISION=1250d``
 compact     ``handoff/compact/``  ``build/handoff/compact/``  ``make handoff HANDOFF_REVISION=compact``
+compact at  ``handoff/``          ``build/handoff/``          ``make handoff
+lower       ``compact_lp/``       ``compact_lp/``             HANDOFF_REVISION=compact_lp``
+power
 ==========  ====================  ==========================  =========================================
 
 =========================  =========  =====================================================
@@ -251,6 +256,43 @@ by 370 rows) in place of revision B's 152.01 x 108.54 um:
 
 .. include:: spare_map_compact.rst
 
+Compact derivative at lower power
+---------------------------------
+
+For the same top and slot, at lower power under the same workload:
+
+- Nothing changes at the pins. Function, LLR sign, order, handshake,
+  clocks, scan chains, latency (12 demap cycles), port budgets, outline,
+  keep-out, pin places (``handoff/compact_lp/demap_pin_order.txt``, the
+  compact derivative's, pin for pin), bumps and supply straps are the
+  compact derivative's, and the layout check holds its macros and pins to
+  the compact derivative's place for place.
+- Power: 81.89 mW under sustained traffic (the workload's data symbols,
+  352.5 to 2787.5 ns of the run), against the compact derivative's
+  104.56 mW over the same window; 70.25 mW over the whole run, against
+  101.19 mW (``runs/power_compact_lp.rst``). The saving rests on the macros'
+  typical-only views, which charge a macro clock pin's full energy on every
+  edge; a real memory gated this way saves less, the load of its clock pin
+  and its internal clock buffers. A top that budgets power from these
+  figures should take them as estimates until the chip's SRAM views are in.
+- The static drop at the windowed power is 1.22% on VDD and 1.09% on VSS.
+  In the second half of a symbol, when every bank writes, the drop is the
+  ungated design's: the compact derivative's 1.97% and 1.74% are the bound
+  under burst.
+- At SS the block leaves 235.1 ps of setup slack on the tone inputs,
+  307.1 ps on ``tone_ready``, 255.8 ps on the LLR outputs and 258.9 ps on
+  ``llr_ready``. Insertion at SS is 215.1 to 262.4 ps for ``demap_clk``
+  (mean 227.9 ps) and 206.3 to 227.2 ps for ``dec_clk``, with 47.3 and
+  20.8 ps of skew (late arrival with derates, from the own clock-tree
+  check); the timing views carry the arrivals that the top balances against.
+- In scan shift ``scan_en`` opens every macro clock gate, so the macros are
+  clocked as in the compact derivative; their contents are not kept through
+  a shift.
+- The layout carries the compact derivative's 45 groups of spare cells, at
+  their own places in this layout.
+
+.. include:: spare_map_compact_lp.rst
+
 Power
 -----
 
@@ -332,3 +374,8 @@ chains, stitched afresh on its own placement. Its 45 spare flops are in no
 chain.
 
 .. include:: scan_chains_compact.rst
+
+The compact derivative at lower power has the same 4,367 flops in eight
+chains, stitched on its own placement, and 45 spare flops in no chain.
+
+.. include:: scan_chains_compact_lp.rst

@@ -932,6 +932,56 @@ they are gone. That step opens the rings of wire at clock-gate pins that
 the speed grade's route kept (see its clock-loop record), and the route
 stage stops on any loop on a clock net.
 
+Compact derivative at lower power
+---------------------------------
+
+The compact derivative at lower power has the compact derivative's
+function, slot, outline, keep-out, pins and pin order, macro places and
+orientations, bump plan, grid and spare cells, at lower power under the same
+workload. Its RTL is the compact derivative's under the define
+``DEMAP_MACRO_CLOCK_GATE``, with its own file list (``rtl/files_lp.f``) and
+design file (``design_lp.json``), which synthesis, the equivalence
+reference, the bench, the latency probe, the four-state reset run and the
+sign-off read. Without the define the RTL elaborates as before. Latency
+stays 12 demap cycles, and ports, throughput and the LLR stream are the
+compact derivative's for every input.
+
+Power. The macros' Liberty charges 2.69 pJ on every rising edge of a macro
+clock pin, enabled or not, and the compact derivative clocks all 22 macro
+clock pins from the root clocks: 4 channel-store, 2 pair-buffer and 8 bank
+write clocks on ``demap_clk``, 8 bank read clocks on ``dec_clk``. Yet the
+banks are written only in the second half of each symbol, and the read side
+issues a beat in about half the decoder cycles. The power goal (at most
+85.0 mW) holds under sustained traffic: the workload's data symbols, from
+the first data beat accepted to the last LLR unit written into the banks.
+Reset, the configuration and channel beats, the drain and the quiet cycles,
+about a fifth of the run, are outside that window, since the gates save far
+more there than under traffic.
+
+Macro clock gates. Each macro clock pin is behind a clock gate of its own,
+``demap_macro_clock_gate``, in the macro's wrapper: open in a cycle with an
+access to that port (the channel and pair macros on ``ce``, each bank's
+write port on ``wen`` and read port on ``ren``) and in scan shift
+(``scan_en`` as test enable). The gate is the kit's ICGx8DC, since the
+block's ICGx1 into a 25 fF macro clock pin would give about 200 ps of
+transition. A gated macro holds its outputs on an idle edge, where the
+ungated model gives an unknown; no logic reads a macro's output after an
+idle edge. A checker bound into every memory wrapper (in the variant's file
+list) asserts at each port's own clock that the macro's clock pin rises
+exactly when that port's enable pin is high, so that a gate that drops an
+access and a gate held open both fail every bench run. In scan shift every
+gate is open, and the macros see whatever enables the shifting registers
+give.
+
+Clock tree. The tree stage sets each gate's clock pin aside in place of the
+macro's, builds the tree, hangs the gate's clock pin on the net one level
+above the nearest register leaf, where the buffer of an ungated macro would
+hang, and moves the gate to the macro's clock pin; the macro stays on the
+gate's output. The variant's settings ask for this (``macro_clock_gates``),
+and the stage stops on a gated macro pin without them. Left to the tree
+builder, the gated macros would be balanced with the registers, and their
+50 ps of hold at every input would come back.
+
 RTL freeze
 ----------
 
