@@ -1,6 +1,109 @@
 Releases
 ========
 
+Release 1.5
+-----------
+
+Release 1.5 adds the compact derivative at lower power
+(``demap-compact-lp``): the compact derivative's function, slot, pins,
+floorplan, bumps, grid and spare cells, with each of its 22 macro clock pins
+behind a clock gate of its own that opens only in cycles that access that
+port, under its own locked limits (``signoff/demap_compact_lp.toml``, power
+at most 85.0 mW under sustained traffic). The base revision, revisions B, C
+and D, the spare-cell speed grade and the compact derivative stand as
+released: their layouts rebuild byte for byte and keep signing off.
+
+Release 1.5 is commit 9f7b544. A clean clone of it with an empty home
+folder rebuilt all seven layouts; their GDS, netlists and SPEFs matched the
+committed manifests, so the six released layouts came out byte for byte.
+Its ``make signoff`` signed off all seven and passed the project's own
+checks, and the ``--release`` runs of all seven ended SIGNOFF PASS with
+nothing open and every planted fault caught (12, 13, 15, 14, 16, 16 and 18),
+each comparing its record (``runs/release.rst``). Figures that rest on
+the macros' typical-only views are estimates.
+
+The compact derivative at lower power against its targets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=============================================  ======================  ==============================
+target (limit)                                 at lower power          run
+=============================================  ======================  ==============================
+power under sustained traffic (goal at most    81.89 mW (the compact   sign-off ``power``, ``goals``;
+85.0 mW; 352.489 to 2787.459 ns)               derivative 104.56 mW)   ``make compact-power-window-run``
+power over the whole run (stated)              70.25 mW (101.19 mW)    ``make compact-lp-power-whole-run``
+die area, outline, keep-out (the slot)         13,982.8 um2, as the    sign-off ``goals``,
+                                               compact derivative      ``make check-layout-compact-lp``
+pins and macros at the compact derivative's    206 pins, 14 macros     ``make check-layout-compact-lp``
+places
+setup, all modes and corners (>= 0)            +29.9 ps                sign-off ``slack``
+hold, all modes and corners (>= 0)             +5.3 ps                 sign-off ``slack``
+clock-gate enables, setup SS / hold FF (>= 0)  +190.9 / +127.1 ps      sign-off ``slack`` (endpoints)
+tone inputs, SS setup (budget 445 ps)          +235.1 ps               sign-off, per port
+``tone_ready``, SS setup (budget 356 ps)       +307.1 ps               sign-off, per port
+LLR outputs, SS setup (budget 520 ps)          +255.8 ps               sign-off, per port
+``llr_ready``, SS setup (budget 400 ps)        +258.9 ps               sign-off, per port
+static drop, VDD / VSS (3%)                    1.22% / 1.09% (window;  sign-off ``ir``
+                                               bound under burst
+                                               1.97% / 1.74%)
+tone rate (goal 4,400 Mtones/s)                4,487                   bench ``workload``
+latency (13 demap cycles)                      12                      ``make compact-lp-latency``
+macro clock transition (clock slew 60 ps, TT)  40.1 to 41.6 ps at SS   ``make compact-lp-macro-clocks``
+SLVT share (28%)                               17.67%                  own checks
+clock skew SS (80 ps)                          47.3 / 20.8 ps          own checks
+scan: 8 chains, every flop                     4,367 shifted           own checks
+no unknown control output after reset          none (RTL, netlist)     own checks
+spare cells                                    45 groups, all checks   ``make check-spares-compact-lp``
+                                               pass
+loops on clock nets (none)                     none of 319 nets        the route stage
+views against the sign-off (8 / 5 ps)          -1.2 / +1.3 ps          ``make handoff-views-check``
+DRC, LVS, routing (clean)                      pass; DRC also on       sign-off (``drc`` also
+                                               seeds 1 and 2           ``--seed 1``, ``--seed 2``)
+=============================================  ======================  ==============================
+
+Skews are ``demap_clk`` then ``dec_clk``. The run record
+(``runs/power_compact_lp.rst``) gives where the power goes, the gates'
+saving and what else was weighed, the macro clock pins against their
+registers, the clock tree against the compact derivative's and the figures
+against it.
+
+Closed in 1.5
+~~~~~~~~~~~~~
+
+- The compact derivative at lower power: the macro clock gates under
+  ``DEMAP_MACRO_CLOCK_GATE`` behind their own wrapper (ICGx8DC, ``scan_en``
+  as test enable), its file list and design file, the checker bound into
+  every macro wrapper and run in every bench run, the tree stage's handling
+  of a gated macro (the gate in the buffer's place; the released layouts'
+  tree databases rebuild byte for byte), its layout in the compact
+  derivative's floorplan, its sign-off configuration with the power window
+  and 18 planted faults (two of them the gates'), its own checks, macro
+  clock report, views in ``handoff/compact_lp``, scan table, spare map,
+  integration note and run record. CI runs its lock, design and bench
+  checks, its flow through placement and its layout check.
+- The power window read from the workload run (``make
+  compact-lp-power-window``), the compact derivative's power over it from a
+  run of its own, and the power breakdown by unit, kind and threshold
+  voltage, held to each run's ``power_mw`` within 1%.
+- The design review's J1 to J5 each have their run; R6.1 and R6.2 are
+  answered in the run record.
+
+Open in 1.5
+~~~~~~~~~~~
+
+Releases 1.0 to 1.4's open items hold. Release 1.5 adds these:
+
+- The saving rests on the macros' typical-only views, which charge a macro
+  clock pin's full energy on every edge, enabled or not; a real memory
+  gated this way saves less.
+- The variant's hold at FF has 5.3 ps to spare, on a scan input of a joint
+  demapper.
+- A fourth surviving mutant, bank 6's ``wen_in`` stuck at 1 at the macro's
+  pin, is equivalent behind the write clock's gate; no test can catch it.
+- The variant's global route, as the compact derivative's, starts with 15
+  edges over the adjusted capacity over the east channel macro's north end
+  (the cause is in the run record); the detailed route closes there with no
+  marker.
+
 Release 1.4
 -----------
 

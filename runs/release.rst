@@ -1,6 +1,85 @@
 Releases
 ========
 
+Release 1.5
+-----------
+
+Release 1.5 was built as release 1.4 was: a clean clone of commit 9f7b544
+with the locked limits beside it and an empty home folder, ``make signoff``
+at 8 threads, then the sign-off's release bars for each of the seven, each
+with its own ``--out``, two at a time at 4 threads beside the rest of
+``make signoff``, once its layouts and views were built. A clean-clone CI
+of the same commit ran beside them at 4 threads (32 passed, 0 failed,
+30 min on the loaded machine). Alone at 8 threads, a clean-clone CI of
+808073e, whose CI steps and their inputs are those of 9f7b544, took 12
+minutes (32 passed, 0 failed).
+
+===================================================  =======  ==========================================
+step                                                 time     result
+===================================================  =======  ==========================================
+``make signoff`` (9f7b544)                           258 min  all seven SIGNOFF PASS, own checks, the
+                                                              spare checks of the speed grade,
+                                                              revision D and both compact derivatives,
+                                                              their layout checks, the macro clock
+                                                              report, the power runs and breakdowns,
+                                                              the equivalence of revisions C and D,
+                                                              revision D's routing comparison, view
+                                                              checks and manifests pass
+``signoff run signoff/demap.toml --release``         37 min   SIGNOFF PASS demap-base, 12 of 12 faults
+the same with ``-D variant=revb``                    39 min   SIGNOFF PASS demap-revb, 13 of 13 faults
+the same with ``-D variant=revc``                    53 min   SIGNOFF PASS demap-revc, 15 of 15 faults
+``signoff run signoff/demap_1250.toml --release``    52 min   SIGNOFF PASS demap-1250, 14 of 14 faults
+``signoff run signoff/demap_1250d.toml --release``   61 min   SIGNOFF PASS demap-1250d, 16 of 16 faults
+the same with ``signoff/demap_compact.toml``         58 min   SIGNOFF PASS demap-compact, 16 of 16
+                                                              faults
+the same with ``signoff/demap_compact_lp.toml``      45 min   SIGNOFF PASS demap-compact-lp, 18 of 18
+                                                              faults
+``--only drc --seed 1`` and ``--seed 2``, compact    17, 20   each PASS (3 of 3 items), at 3 threads on
+derivative at lower power                            min      the clone's layout
+===================================================  =======  ==========================================
+
+The release runs took longer than release 1.4's (23 to 25 minutes each)
+because three sign-off runs shared the 15 cores for most of their time.
+All seven layouts, once built, matched the committed manifests (GDS,
+netlist and SPEF of each, 21 of 21 files), and every release run compared
+its record. The six released layouts therefore rebuilt byte for byte, and
+the compact derivative at lower power's rebuilt byte for byte as in the
+working tree where its recorded run was made. The clone had no changed
+file after ``make signoff``: the committed views of all seven, the scan tables, the
+spare maps and the worst-path excerpts came out the same. ``make signoff``
+took 258 minutes against release 1.4's 106, with the release runs, a CI run
+and the two DRC draws beside it; its two lines marked FAIL are the power
+breakdown's runs on a cut line and an inflated row, which must fail and
+did.
+
+Commit 9f7b544, ``signoff run signoff/demap_compact_lp.toml --release -j 4``::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  rebuilt      8 of 8 items passed, 3 s
+    PASS  slack        36 of 36 items passed, 1144 s
+    PASS  routing      6 of 6 items passed, 1200 s
+    PASS  bench        14 of 14 items passed, 1661 s
+    PASS  power        4 of 4 items passed, 1691 s
+    PASS  ir           2 of 2 items passed, 1887 s
+    PASS  drc          3 of 3 items passed, 1982 s
+    PASS  mutants      2 of 2 items passed, 2170 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  faults       18 of 18 items passed, 521 s
+    PASS  record       16 of 16 items passed, 0 s
+    figures: bench_tone_rate_mtps=4487 synth_cells=27725 die_area_um2=13983 core_area_um2=13983
+      cell_area_um2=4591.3 wire_length_um=1.7273e+05 power_mw=81.89 period_ns=0.88888
+      setup_slack_ns=0.029922 hold_slack_ns=0.00532 timed_endpoints=20564 exceptions=7
+      excepted_endpoints=40 max_delays_ns=0.88888
+    SIGNOFF PASS demap-compact-lp: 31 passed; not applicable: frozen, antenna, levels
+
+(Lines of the other 19 checks, all PASS, and of ``frozen``, ``antenna`` and
+``levels``, N/A, left out.) The base run ended ``SIGNOFF PASS demap-base:
+31 passed``, revision B's and C's ``32 passed``, the speed grade's ``31
+passed``, revision D's ``32 passed`` and the compact derivative's ``31
+passed``, each with the figures of its release. The power run of the
+compact derivative over the variant's window in ``make signoff`` gave
+``power_mw=104.56``, as recorded.
+
 Release 1.4
 -----------
 
