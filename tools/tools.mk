@@ -82,7 +82,7 @@ unit:
 bench-four-state:
 	@mkdir -p build/bench_four_state
 	@status=0; for run in $(BENCH_RUNS); do \
-	    $(FOUR_STATE) -f rtl/files.f tb/macros/*.v $(ICG_MODEL) tb/demap_tb.sv --top demap_tb --seed 1 \
+	    $(FOUR_STATE) -f rtl/files.f $(MACRO_MODELS) $(ICG_MODEL) tb/demap_tb.sv --top demap_tb --seed 1 \
 	        $$(echo $$run | tr ',' ' ') +period_ns=0.8889 > build/bench_four_state/$$run.log 2>&1; \
 	    if tail -n 1 build/bench_four_state/$$run.log | grep -q "^BENCH PASS"; then echo "PASS $$run"; \
 	    else echo "FAIL $$run, see build/bench_four_state/$$run.log"; status=1; fi; \
