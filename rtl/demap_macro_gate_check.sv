@@ -32,13 +32,23 @@ module demap_macro_gate_check (
 
 endmodule
 
-// The channel store's and the pair buffer's macros: one port, enabled by ce.
+// The channel store's and the pair buffer's macros: one port, enabled by ce. The wide channel
+// store (DEMAP_CHAN_STORE_WIDE) has 256x64 macros in place of the 256x32 ones.
+`ifdef DEMAP_CHAN_STORE_WIDE
+bind demap_sram_256x64 demap_macro_gate_check u_clock_check (
+  .clk        (clk),
+  .access     (ce),
+  .test_enable(test_enable),
+  .macro_clk  (macro_clk)
+);
+`else
 bind demap_sram_256x32 demap_macro_gate_check u_clock_check (
   .clk        (clk),
   .access     (ce),
   .test_enable(test_enable),
   .macro_clk  (macro_clk)
 );
+`endif
 
 bind demap_sram_128x64 demap_macro_gate_check u_clock_check (
   .clk        (clk),

@@ -1,0 +1,38 @@
+// Simulation model of the kit's 256x64 single-port memory macro (fakeram_256x64), written from its
+// Liberty and LEF views: pins clk, ce_in, we_in, addr_in[7:0], wd_in[63:0] and rd_out[63:0]; on a
+// rising clock edge with ce_in high the word at addr_in is read out (the word held before the
+// edge) and, with we_in high, replaced by wd_in. A cycle without ce_in leaves rd_out unknown.
+module fakeram_256x64 (
+  input             clk,
+  input             ce_in,
+  input             we_in,
+  input      [7:0]  addr_in,
+  input      [63:0] wd_in,
+  output reg [63:0] rd_out
+);
+
+  reg [63:0] memory [0:255];
+
+  integer index;
+
+  // Unknown controls make the read data unknown, and spoil every word that the
+  // macro could have written: one word, or all of them if the address is unknown.
+  always @(posedge clk) begin
+    if (ce_in === 1'b1 && ^{we_in, addr_in} !== 1'bx) begin
+      rd_out <= memory[addr_in];
+      if (we_in)
+        memory[addr_in] <= wd_in;
+    end else begin
+      rd_out <= {64{1'bx}};
+      if (ce_in !== 1'b0 && we_in !== 1'b0) begin
+        if (^addr_in === 1'bx) begin
+          for (index = 0; index < 256; index = index + 1)
+            memory[index] <= {64{1'bx}};
+        end else begin
+          memory[addr_in] <= {64{1'bx}};
+        end
+      end
+    end
+  end
+
+endmodule
