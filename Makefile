@@ -21,9 +21,11 @@ RTL_LIST := rtl/files.f
 # A list may hold +define+NAME lines, which are not files.
 RTL_FILES = $(shell sed -e 's|//.*||' -e '/^[-+]/d' $(RTL_LIST) 2>/dev/null)
 SDC_FUNC := constraints/demap_func.sdc
+# The macros' simulation models, one or more globs: the bench's, or a variant's own beside them.
+MACRO_MODELS := tb/macros/*.v
 SDC_COMMON := constraints/demap_common.sdc
 
-.PHONY: bench-1250 bench-1250d bench-compact bench-compact-lp revb handoff signoff latency worst-paths path-margin runs-picture unit bench-four-state all synth place equiv equiv-synth early early-synth bench check-layout ci ci-steps FORCE
+.PHONY: bench-1250 bench-1250d bench-compact bench-compact-lp bench-compact-wide revb handoff signoff latency worst-paths path-margin runs-picture unit bench-four-state all synth place equiv equiv-synth early early-synth bench check-layout ci ci-steps FORCE
 all: place
 
 # CONTENT STAMPS
@@ -59,6 +61,7 @@ include flow/handoff_views.mk
 include flow/speed_1250.mk
 include flow/compact.mk
 include flow/compact_lp.mk
+include flow/compact_wide.mk
 include flow/clock_loops.mk
 include eco/revd.mk
 
@@ -99,6 +102,11 @@ bench-compact:
 # macro clock gates' checker.
 bench-compact-lp:
 	$(SIGNOFF) run signoff/demap_compact_lp.toml -j $(THREADS) --only lock,design,bench --out $(COMPACT_LP)/bench
+
+# The compact derivative's with the wide channel store, on its own design file, whose bench runs
+# carry the macro clock gates' checker.
+bench-compact-wide:
+	$(SIGNOFF) run signoff/demap_compact_wide.toml -j $(THREADS) --only lock,design,bench --out $(COMPACT_WIDE)/bench
 
 # Revision D's on its patched copy, with coverage and mutants, since its RTL and bench differ.
 bench-1250d: revd-source
@@ -234,4 +242,5 @@ LATENCY_PERIOD_NS ?= 0.8889
 LATENCY_BUILD ?= build/tb/latency
 
 latency:
-	$(PYTHON) tests/latency/latency.py --files $(RTL_LIST) --period-ns $(LATENCY_PERIOD_NS) --build $(LATENCY_BUILD)
+	$(PYTHON) tests/latency/latency.py --files $(RTL_LIST) --period-ns $(LATENCY_PERIOD_NS) --build $(LATENCY_BUILD) \
+	    --macros $(MACRO_MODELS)

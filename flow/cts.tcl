@@ -108,9 +108,13 @@ foreach entry $macro_clocks {
   }
   set leaf [lindex [lsort -real -index 0 [lmap buffer [dict get $leaves_of $root] {
     list [distance $buffer $target] $buffer }]] 0 1]
+  # A gate may hang further up (settings: macro_gate_levels, one by default), as far as the tree's
+  # buffers go.
+  set levels [expr {$macro_pin ne {} && [info exists macro_gate_levels] ? $macro_gate_levels : 1}]
   set feed [[$leaf findITerm A] getNet]
-  set parent [driver_of $feed]
-  if {$parent ne {} && [[$parent getMaster] getName] eq $clock_buffer} {
+  for {set level 0} {$level < $levels} {incr level} {
+    set parent [driver_of $feed]
+    if {$parent eq {} || [[$parent getMaster] getName] ne $clock_buffer} break
     set feed [[$parent findITerm A] getNet]
   }
   $iterm connect $feed

@@ -84,7 +84,9 @@ proc put_macro {name x y orient} {
   lappend ::placed_macros $name
 }
 
-lassign [master_size fakeram7_256x32] chan_width chan_height
+# A variant may keep its channel store on another master (chan_master).
+set chan_master [expr {[info exists chan_master] ? $chan_master : "fakeram7_256x32"}]
+lassign [master_size $chan_master] chan_width chan_height
 lassign [master_size fakeram7_128x64] pair_width pair_height
 lassign [master_size fakeregfile_64x64] bank_width bank_height
 
@@ -124,17 +126,46 @@ if {$macro_plan eq "stacked_pairs"} {
   put_macro [macros_of fakeram7_128x64 u_pair_buf*west] $pair_x [snap_up [expr {$middle + $pair_channel / 2}] $m4_pitch] MY
   put_macro [macros_of fakeram7_128x64 u_pair_buf*east] $pair_x [expr {$middle - $pair_channel / 2 - $pair_height}] MY
 
-  # Channel store flush north and south in two columns, pins west toward the lanes: the east column
-  # backs onto the pair macros, lanes 1 and 3 take a channel before it, and lanes 0 and 2 share the
-  # rest with the ingress rows at the west edge.
-  set chan_macros [macros_of fakeram7_256x32 u_chan_store]
-  set chan_x1 [snap_down [expr {$pair_x - $macro_gap - $chan_width}] $site_width]
-  set chan_x0 [snap_down [expr {$chan_x1 - $lane_channel - $chan_width}] $site_width]
-  set chan_north [expr {$core_height - $chan_height}]
-  put_macro [lindex $chan_macros 0] $chan_x0 $chan_north R0
-  put_macro [lindex $chan_macros 1] $chan_x1 $chan_north R0
-  put_macro [lindex $chan_macros 2] $chan_x0 0 R0
-  put_macro [lindex $chan_macros 3] $chan_x1 0 R0
+  set chan_macros [macros_of $chan_master u_chan_store]
+  set chan_plan [expr {[info exists chan_plan] ? $chan_plan : "two_columns"}]
+  if {$chan_plan eq "two_columns"} {
+    # Channel store flush north and south in two columns, pins west toward the lanes: the east
+    # column backs onto the pair macros, lanes 1 and 3 take a channel before it, and lanes 0 and 2
+    # share the rest with the ingress rows at the west edge.
+    set chan_x1 [snap_down [expr {$pair_x - $macro_gap - $chan_width}] $site_width]
+    set chan_x0 [snap_down [expr {$chan_x1 - $lane_channel - $chan_width}] $site_width]
+    set chan_north [expr {$core_height - $chan_height}]
+    put_macro [lindex $chan_macros 0] $chan_x0 $chan_north R0
+    put_macro [lindex $chan_macros 1] $chan_x1 $chan_north R0
+    put_macro [lindex $chan_macros 2] $chan_x0 0 R0
+    put_macro [lindex $chan_macros 3] $chan_x1 0 R0
+  } else {
+    # Wide channel store: two macros of two lanes each in one column, lanes 0 and 1 north. The
+    # south macro stands flush south; the north one stands as high as the north pins allow, its
+    # top chan_pin_clearance under the edge, so that no macro, widened by 1 um, overlaps a pin.
+    # In the column plan the column backs onto the pair macros, pins west toward the lanes; in the
+    # west plan it stands at the west edge, chan_pin_clearance in from the tone pins, pins east
+    # toward the lanes between it and the pair macros.
+    set chan_north [snap_down [expr {$core_height - $chan_pin_clearance - $chan_height}] $m4_pitch]
+    if {$chan_plan eq "column"} {
+      set chan_x [snap_down [expr {$pair_x - $macro_gap - $chan_width}] $site_width]
+      set chan_orient R0
+    } elseif {$chan_plan eq "west"} {
+      set chan_x [snap_up $chan_pin_clearance $site_width]
+      set chan_orient MY
+    } else {
+      error "floorplan: unknown channel plan $chan_plan"
+    }
+    if {$chan_north - $chan_height < $channel_min} {
+      error "floorplan: [format %.3f [expr {$chan_north - $chan_height}]] um between the channel macros, under $channel_min"
+    }
+    put_macro [lindex $chan_macros 0] $chan_x $chan_north $chan_orient
+    put_macro [lindex $chan_macros 1] $chan_x 0 $chan_orient
+    puts [format "floorplan: channel macros %s at x %.3f, y 0 and %.3f" $chan_orient $chan_x $chan_north]
+    # The pins come from pin_view; the computed ones only need these.
+    set chan_x0 $chan_x
+    set chan_x1 $chan_x
+  }
 } else {
 
   # Banks in pin-facing column pairs toward the east edge. A core of four banks' height takes a
@@ -187,7 +218,7 @@ if {$macro_plan eq "stacked_pairs"} {
   # tone bits come in from the west edge. The east macros keep a channel of demapper rows before the
   # banks and stay west of centre; each lane gets an equal share west of its macro, lanes 0 and 2
   # beside the ingress rows at the west edge.
-  set chan_macros [macros_of fakeram7_256x32 u_chan_store]
+  set chan_macros [macros_of $chan_master u_chan_store]
   set chan_x1 [snap_down [expr {min($bank_west_x - $channel_min, $core_width / 2) - $chan_width}] $site_width]
   set lane_width [expr {($chan_x1 - $channel_min - $chan_width) / 2}]
   set chan_x0 [snap_down [expr {$channel_min + $lane_width}] $site_width]

@@ -23,13 +23,14 @@ SCAN_REVISION ?=
 
 scan-shift: $(CHECK_NETLIST) scripts/scan_shift.py scripts/netlist.py
 	$(CHECK_ENV) $(PYTHON) scripts/scan_shift.py $< --out $(OWN_CHECKS)/scan_shift/$(basename $(notdir $<)) \
-	    $(if $(SCAN_TABLE),--table $(SCAN_TABLE) --revision "$(SCAN_REVISION)")
+	    --macros $(MACRO_MODELS) $(if $(SCAN_TABLE),--table $(SCAN_TABLE) --revision "$(SCAN_REVISION)")
 
 xcheck-rtl: $(RTL_LIST) $(RTL_FILES) scripts/xcheck.py scripts/xcheck.sv
-	$(CHECK_ENV) $(PYTHON) scripts/xcheck.py --rtl $(RTL_LIST) --out $(OWN_CHECKS)/xcheck/rtl
+	$(CHECK_ENV) $(PYTHON) scripts/xcheck.py --rtl $(RTL_LIST) --out $(OWN_CHECKS)/xcheck/rtl --macros $(MACRO_MODELS)
 
 xcheck: $(CHECK_NETLIST) scripts/xcheck.py scripts/xcheck.sv
-	$(CHECK_ENV) $(PYTHON) scripts/xcheck.py --netlist $< --out $(OWN_CHECKS)/xcheck/$(basename $(notdir $<))
+	$(CHECK_ENV) $(PYTHON) scripts/xcheck.py --netlist $< --out $(OWN_CHECKS)/xcheck/$(basename $(notdir $<)) \
+	    --macros $(MACRO_MODELS)
 
 slvt-share: $(CHECK_NETLIST) scripts/slvt_share.py
 	$(PYTHON) scripts/slvt_share.py $<

@@ -403,7 +403,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist")
     parser.add_argument("--out", default="build/own_checks/scan_shift")
-    parser.add_argument("--macros", default="tb/macros/*.v")
+    parser.add_argument("--macros", nargs="+", default=["tb/macros/*.v"],
+                        help="the macro models: one or more globs, default tb/macros/*.v")
     parser.add_argument("--table", help="reStructuredText table of the chains, written only when every chain shifts")
     parser.add_argument("--revision", help="the revision named in the table's title")
     args = parser.parse_args()
@@ -415,9 +416,12 @@ def main():
         fail("CHECK_SIM must name the four-state simulator command (top module and sources follow it)")
     if not os.path.isfile(args.netlist):
         fail(f"no netlist {args.netlist}")
-    macros = sorted(glob.glob(args.macros))
-    if not macros:
-        fail(f"no macro models match {args.macros}")
+    macros = []
+    for pattern in args.macros:
+        found = sorted(glob.glob(pattern))
+        if not found:
+            fail(f"no macro models match {pattern}")
+        macros += found
 
     try:
         module = netlist.read(args.netlist, "demap")

@@ -32,7 +32,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", help="a gate-level netlist instead of the RTL")
     parser.add_argument("--rtl", default="rtl/files.f")
-    parser.add_argument("--macros", default="tb/macros/*.v")
+    parser.add_argument("--macros", nargs="+", default=["tb/macros/*.v"],
+                        help="the macro models: one or more globs, default tb/macros/*.v")
     parser.add_argument("--out", default="build/own_checks/xcheck")
     args = parser.parse_args()
 
@@ -40,9 +41,12 @@ def main():
     if not command:
         fail("CHECK_SIM must name the four-state simulator command (top module and sources follow it)")
     bench = os.path.join(os.path.dirname(os.path.abspath(__file__)), "xcheck.sv")
-    macros = sorted(glob.glob(args.macros))
-    if not macros:
-        fail(f"no macro models match {args.macros}")
+    macros = []
+    for pattern in args.macros:
+        found = sorted(glob.glob(pattern))
+        if not found:
+            fail(f"no macro models match {pattern}")
+        macros += found
     if args.netlist:
         design = [args.netlist]
         defines = []

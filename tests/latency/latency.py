@@ -19,7 +19,7 @@ BUILD = ROOT / "build" / "tb" / "latency"  # --build gives another
 CLOCK_GATE = "platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
 
 
-def source_files(file_list):
+def source_files(file_list, macro_globs=("tb/macros/*.v",)):
     listed = pathlib.Path(file_list) if file_list else ROOT / "rtl" / "files.f"
     if not listed.exists():
         raise SystemExit(f"latency: {listed} is missing")
@@ -35,7 +35,11 @@ def source_files(file_list):
         if not path.is_absolute() and not (ROOT / path).exists():
             path = listed.parent / path
         arguments.append(str(ROOT / path))
-    arguments += sorted(glob.glob(str(ROOT / "tb" / "macros" / "*.v")))
+    for pattern in macro_globs:
+        found = sorted(glob.glob(str(ROOT / pattern)))
+        if not found:
+            raise SystemExit(f"latency: no macro models match {pattern}")
+        arguments += found
     arguments.append(os.path.join(os.environ["FLOW_HOME"], CLOCK_GATE))
     return arguments + [str(ROOT / "tb" / "demap_tb.sv"), str(ROOT / "tests" / "latency" / "latency_tb.sv")]
 
@@ -167,6 +171,8 @@ def main():
     parser.add_argument("--files", help="file list of the design (file names and +define+NAME lines), "
                         "default rtl/files.f; the macro models and the clock gate's model are added")
     parser.add_argument("--build", help="build folder of the probe, default build/tb/latency")
+    parser.add_argument("--macros", nargs="+", default=["tb/macros/*.v"],
+                        help="the macro models: one or more globs from the project's root, default tb/macros/*.v")
     parser.add_argument("--log", nargs=2, action="append", metavar=("CASE", "LOG"),
                         help="analyse an existing probe log instead of simulating")
     parser.add_argument("--period-ns", default="0.8889")
@@ -180,7 +186,7 @@ def main():
     if arguments.log:
         logs = [(case, pathlib.Path(path)) for case, path in arguments.log]
     else:
-        build(source_files(arguments.files))
+        build(source_files(arguments.files, arguments.macros))
         logs = [(case, simulate(case, arguments.period_ns)) for case in CASES]
 
     rows = []

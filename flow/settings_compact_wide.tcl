@@ -1,0 +1,27 @@
+# The compact derivative with the wide channel store: the compact derivative at lower power's
+# slot, pins, bumps, grid, banks, pair macros, spare cells, route and gated macro clocks, with the
+# channel store on two 256x64 macros in one column. flow/settings.tcl reads this file last.
+source flow/settings_compact_lp.tcl
+
+# LIBRARIES
+# The channel store's 256x64 macro in place of the 256x32, in every view that the stages read.
+set macro_masters {fakeram_256x64 fakeram7_128x64 fakeregfile_64x64}
+foreach files {lef_files slow_lib_files fast_lib_files} {
+  set $files [lmap file [set $files] { string map {fakeram7_256x32 fakeram_256x64} $file }]
+}
+
+# FLOORPLAN
+# Every signal pin where the compact derivative's abstract view has it. The two channel macros
+# stand in one column backing onto the pair macros, pins west toward the four lanes, the south one
+# flush south and the north one lowered under the north pins: a macro's top 1 um under the pins'
+# 0.084 um deep shapes, which leaves 14.78 um between the macros for the lanes' rows to the joint
+# channel. The choice and the floorplan weighed beside it are in the run record.
+set pin_view handoff/compact/demap.lef
+set chan_master fakeram_256x64
+set chan_plan column
+set chan_pin_clearance [expr {1.0 + 0.084}]
+
+# CLOCK TREE
+# Each macro's gate hangs where the compact derivative at lower power hangs it, or higher
+# (macro_gate_levels), as the run record weighs.
+set macro_gate_levels 1
