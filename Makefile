@@ -46,6 +46,11 @@ FORCE:
 HANDOFF_SOURCE_compact_lp := build/$(DESIGN)_compact_lp
 HANDOFF_FUNC_SDC_compact_lp := constraints/$(DESIGN)_func_revb.sdc
 HANDOFF_SHIFT_SDC_compact_lp := constraints/$(DESIGN)_shift.sdc
+# And those of the compact derivative with the wide channel store (flow/compact_wide.mk), whose
+# sessions read its settings, constraints and macro views (COMPACT_WIDE_HANDOFF_VARS).
+HANDOFF_SOURCE_compact_wide := build/$(DESIGN)_compact_wide
+HANDOFF_FUNC_SDC_compact_wide := constraints/$(DESIGN)_func_wide.sdc
+HANDOFF_SHIFT_SDC_compact_wide := constraints/$(DESIGN)_shift_wide.sdc
 
 include tools/tools.mk
 include flow/layout.mk
@@ -117,15 +122,26 @@ check-layout: $(BUILD)/4_place.def
 	$(PYTHON) flow/check_layout.py $(LAYOUT_CHECK_ARGS)
 
 # CI
-# Each step leaves a mark when it passes; .ci/run counts the marks.
-CI_STEPS := bench place equiv early check-layout model-tests cases-check unit-verilator revc-source \
-    revc-model-tests revc-cases-check revc-unit-verilator revc-bench revc-bench-unpatched \
-    bench-1250 speed-place-global speed-latency revd-source revd-model-tests revd-cases-check revd-unit-verilator \
-    revd-bench revd-bench-unpatched bench-1250d bench-compact compact-place check-layout-compact-placed \
-    bench-compact-lp compact-lp-place check-layout-compact-lp-placed
+# Each step leaves a mark when it passes; .ci/run counts the marks. The steps run in two lanes side
+# by side, each a make of its own with its share of the threads: the layouts (placement, equivalence,
+# early sign-off, layout checks) and the rest (benches, models, cases, unit benches, patched
+# copies). No step of one lane reads or writes what a step of the other does.
+CI_LAYOUT_STEPS := place equiv early check-layout speed-place-global compact-place check-layout-compact-placed \
+    compact-lp-place check-layout-compact-lp-placed compact-wide-place check-layout-compact-wide-placed \
+    constraints-wide-check
+CI_CHECK_STEPS := bench model-tests cases-check unit-verilator revc-source revc-model-tests revc-cases-check \
+    revc-unit-verilator revc-bench revc-bench-unpatched bench-1250 speed-latency revd-source revd-model-tests \
+    revd-cases-check revd-unit-verilator revd-bench revd-bench-unpatched bench-1250d bench-compact \
+    bench-compact-lp bench-compact-wide
+CI_STEPS := $(CI_LAYOUT_STEPS) $(CI_CHECK_STEPS)
 CI_MARKS := $(BUILD)/ci
 
+.PHONY: ci-lane-layout ci-lane-checks
 ci: $(addprefix ci-,$(CI_STEPS))
+
+ci-lane-layout: $(addprefix ci-,$(CI_LAYOUT_STEPS))
+
+ci-lane-checks: $(addprefix ci-,$(CI_CHECK_STEPS))
 
 ci-steps:
 	@echo $(CI_STEPS)
@@ -134,11 +150,14 @@ ci-equiv ci-early ci-check-layout: ci-place
 
 ci-check-layout-compact-lp-placed: ci-compact-place ci-compact-lp-place
 
+ci-check-layout-compact-wide-placed: ci-compact-wide-place
+
+# Each step prints its time, so that the lanes can be balanced.
 ci-%:
 	@mkdir -p $(CI_MARKS)
 	@rm -f $(CI_MARKS)/$*.pass
-	$(MAKE) --no-print-directory $*
-	@touch $(CI_MARKS)/$*.pass
+	@start=$$(date +%s); $(MAKE) --no-print-directory $* && \
+	    { touch $(CI_MARKS)/$*.pass; echo "ci step $* took $$(( $$(date +%s) - start )) s"; }
 
 # PICTURE FOR THE RECORD
 runs-picture: $(BUILD)/6_final.png $(REVB)/6_final.png $(REVC)/6_final.png
@@ -154,12 +173,13 @@ runs-picture: $(BUILD)/6_final.png $(REVB)/6_final.png $(REVC)/6_final.png
 	convert $(REVD_MARKED) -resize 760x -colors 64 runs/demap_1250d_spares.png
 
 # SIGN-OFF
-# The whole run from a clean checkout: the three layouts of 1.125 GHz, the speed grade's and the two
-# compact layouts to GDS, revision C's patched copy and its synthesis, revision D, the hand-off
+# The whole run from a clean checkout: the three layouts of 1.125 GHz, the speed grade's and the
+# three compact layouts to GDS, revision C's patched copy and its synthesis, revision D, the hand-off
 # views (which the sign-off compares with the committed ones) and the floorplan DEFs that planted
-# faults read, the sign-off command on all seven, the power runs of the compact derivatives over
-# the other's window, then the project's own checks, the power breakdowns, revision C's
-# equivalence, the views as an integrator reads them, the manifests and the worst paths. Outside CI.
+# faults read, the sign-off command on all eight, the power runs of the compact derivatives over
+# the other's window and of the wide channel store over its whole run and under burst, then the
+# project's own checks, the power breakdowns, revision C's equivalence, the views as an integrator
+# reads them, the manifests and the worst paths. Outside CI.
 
 signoff: $(BUILD)/6_final.def $(BUILD)/6_final.gds $(BUILD)/6_final.v revb revc revc-synth $(OWN_CHECKS)/2_floorplan.def
 	$(MAKE) --no-print-directory handoff HANDOFF_REVISION=base
@@ -173,6 +193,8 @@ signoff: $(BUILD)/6_final.def $(BUILD)/6_final.gds $(BUILD)/6_final.v revb revc 
 	$(MAKE) --no-print-directory handoff HANDOFF_REVISION=compact
 	$(MAKE) --no-print-directory compact-lp-gds compact-lp-final compact-lp-floorplan-def
 	$(MAKE) --no-print-directory handoff HANDOFF_REVISION=compact_lp
+	$(MAKE) --no-print-directory compact-wide-gds compact-wide-final compact-wide-floorplan-def
+	$(MAKE) --no-print-directory compact-wide-handoff-handoff
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D variant=revb -j $(THREADS)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D variant=revc -j $(THREADS)
@@ -180,7 +202,9 @@ signoff: $(BUILD)/6_final.def $(BUILD)/6_final.gds $(BUILD)/6_final.v revb revc 
 	$(SIGNOFF) run signoff/demap_1250d.toml -j $(THREADS)
 	$(SIGNOFF) run signoff/demap_compact.toml -j $(THREADS)
 	$(SIGNOFF) run signoff/demap_compact_lp.toml -j $(THREADS)
+	$(SIGNOFF) run signoff/demap_compact_wide.toml -j $(THREADS)
 	$(MAKE) --no-print-directory compact-power-window-run compact-lp-power-whole-run
+	$(MAKE) --no-print-directory compact-wide-power-whole-run compact-wide-burst-run
 	$(MAKE) --no-print-directory own-checks-final utilization latency \
 	    SCAN_TABLE=doc/scan_chains_base.rst SCAN_REVISION="base revision"
 	$(MAKE) --no-print-directory scan-shift xcheck slvt-share clock-tree OWN_CHECKS=build/own_checks/revb \
@@ -196,8 +220,12 @@ signoff: $(BUILD)/6_final.def $(BUILD)/6_final.gds $(BUILD)/6_final.v revb revc 
 	    check-spares-1250d SCAN_TABLE=doc/scan_chains_1250d.rst SCAN_REVISION="revision D"
 	$(MAKE) --no-print-directory compact-own-checks
 	$(MAKE) --no-print-directory compact-lp-own-checks compact-lp-macro-clocks compact-macro-clocks
-	$(MAKE) --no-print-directory compact-power-breakdown compact-lp-power-breakdown power-breakdown-bad
-	$(MAKE) --no-print-directory revc-equiv revd-equiv spare-map compact-spare-map compact-lp-spare-map
+	$(MAKE) --no-print-directory compact-wide-own-checks compact-wide-macro-clocks
+	$(MAKE) --no-print-directory check-layout-compact-wide-bad constraints-wide-check constraints-wide-check-bad
+	$(MAKE) --no-print-directory compact-power-breakdown compact-lp-power-breakdown compact-wide-power-breakdown \
+	    power-breakdown-bad
+	$(MAKE) --no-print-directory revc-equiv revd-equiv spare-map compact-spare-map compact-lp-spare-map \
+	    compact-wide-spare-map
 	$(MAKE) --no-print-directory handoff-views-signoff handoff-views-check handoff-manifest-check HANDOFF_REVISION=base
 	$(MAKE) --no-print-directory handoff-views-signoff handoff-views-check handoff-manifest-check HANDOFF_REVISION=revb
 	$(MAKE) --no-print-directory handoff-views-signoff handoff-views-check handoff-manifest-check HANDOFF_REVISION=revc
@@ -205,6 +233,8 @@ signoff: $(BUILD)/6_final.def $(BUILD)/6_final.gds $(BUILD)/6_final.v revb revc 
 	$(MAKE) --no-print-directory handoff-views-signoff handoff-views-check handoff-manifest-check HANDOFF_REVISION=1250d
 	$(MAKE) --no-print-directory handoff-views-signoff handoff-views-check handoff-manifest-check HANDOFF_REVISION=compact
 	$(MAKE) --no-print-directory handoff-views-signoff handoff-views-check handoff-manifest-check HANDOFF_REVISION=compact_lp
+	$(MAKE) --no-print-directory compact-wide-handoff-handoff-views-signoff compact-wide-handoff-handoff-views-check \
+	    compact-wide-handoff-handoff-manifest-check
 	$(MAKE) --no-print-directory worst-paths
 
 # WORST PATHS
@@ -236,6 +266,9 @@ worst-paths:
 	    -o runs/worst_paths_compact.rst
 	$(PYTHON) scripts/worst_paths.py build/signoff/$(DESIGN)-compact-lp --title "Compact derivative at lower power" \
 	    --gates 'clock_gate\.u_cell/ENA$$' -o runs/worst_paths_compact_lp.rst
+	$(PYTHON) scripts/worst_paths.py build/signoff/$(DESIGN)-compact-wide --title "Compact derivative with the wide channel store" \
+	    --gates 'clock_gate\.u_cell/ENA$$' --starts 'channel read=^u_chan_store\.u_sram[01]\.u_macro/rd_out' \
+	    -o runs/worst_paths_compact_wide.rst
 
 # The probe runs the RTL of the file list at the period given.
 LATENCY_PERIOD_NS ?= 0.8889

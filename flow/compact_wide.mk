@@ -129,14 +129,15 @@ compact-wide-own-checks:
 	    SCAN_REVISION="compact derivative with the wide channel store"
 	$(MAKE) --no-print-directory check-layout-compact-wide check-spares-compact-wide
 
-# POWER WINDOW
+# POWER WINDOWS
 # The workload's data symbols, read from the variant's RTL at the workload's period by the compact
 # derivative at lower power's rule: the window of the sign-off's power in
-# signoff/demap_compact_wide.toml.
+# signoff/demap_compact_wide.toml; and the burst window of signoff/demap_compact_wide_burst.toml,
+# the bank writes of the second half of the middle data symbol.
 .PHONY: compact-wide-power-window
 compact-wide-power-window:
 	$(PYTHON) tests/latency/latency.py --files rtl/files_wide.f --period-ns $(LATENCY_PERIOD_NS) \
-	    --build $(COMPACT_WIDE)/latency --window --macros $(COMPACT_WIDE_MODELS)
+	    --build $(COMPACT_WIDE)/latency --window --burst --macros $(COMPACT_WIDE_MODELS)
 
 # POWER
 # The variant's whole workload run without the window, and a power and drop run over a burst
@@ -204,11 +205,34 @@ constraints-wide-check-bad:
 
 # FLOORPLAN FIGURES
 # The slacks that a floorplan decides, for the run record's comparison of floorplans: on the placed
-# database and on the one after global routing's repairs, each with placement parasitics.
+# database and on the one after global routing's repairs, each with placement parasitics, and with
+# GROUP_SLACKS_DBS=6_final.odb on the routed one with its extraction.
+GROUP_SLACKS_DBS ?= 4_place.odb 6_1_route_global.odb
 .PHONY: group-slacks
 group-slacks:
-	@for db in 4_place.odb 6_1_route_global.odb; do \
+	@for db in $(GROUP_SLACKS_DBS); do \
 	    LAYOUT_DIR=$(BUILD) LAYOUT_SDC=$(SDC_FUNC) GROUP_SLACKS_DB=$$db $(PNR_RUN) -log $(BUILD)/group_slacks_$$db.log \
 	        scripts/group_slacks.tcl > /dev/null || { tail -n 20 $(BUILD)/group_slacks_$$db.log; exit 1; }; \
 	    grep -a "^group_slacks: " $(BUILD)/group_slacks_$$db.log | sed "s|^|$$db |"; \
 	done
+
+# HAND-OFF VIEWS
+# The hand-off targets of flow/handoff.mk and flow/handoff_views.mk for the variant, whose sessions
+# read its settings, common constraints and macro views: `make compact-wide-handoff-TARGET`.
+COMPACT_WIDE_HANDOFF_VARS = HANDOFF_REVISION=compact_wide LAYOUT_VARIANT=$(COMPACT_WIDE_SETTINGS) \
+    SDC_COMMON=constraints/demap_common_wide.sdc MACRO_LIBS="$(COMPACT_WIDE_MACRO_LIBS)"
+
+compact-wide-handoff-%:
+	$(MAKE) --no-print-directory $* $(COMPACT_WIDE_HANDOFF_VARS) $(COMPACT_WIDE_MAKE_ARGS)
+
+# TRIALS
+# A layout trial of the variant with other settings (TRIAL_SETTINGS, a file that reads the
+# variant's) in a build folder of its own (TRIAL_BUILD), for the run record's comparisons.
+TRIAL_BUILD ?= build/demap_compact_wide_trial
+TRIAL_SETTINGS ?= flow/settings_compact_wide.tcl
+
+compact-wide-trial-%:
+	$(MAKE) --no-print-directory $* $(COMPACT_WIDE_VARS) BUILD=$(TRIAL_BUILD) LAYOUT_VARIANT=$(TRIAL_SETTINGS) \
+	    OWN_CHECKS=$(TRIAL_BUILD)/own_checks \
+	    UTILIZATION_ARGS="--outline $(COMPACT_OUTLINE) --spares $(TRIAL_BUILD)/3_3_spares.txt" $(COMPACT_WIDE_MAKE_ARGS)
+

@@ -32,7 +32,15 @@ proc route_touched_nets {} {
   set ::overflow [route_counting_overflow -end_incremental -congestion_report_file $::congestion_report]
 }
 
-repair_design
+# A variant may also lift the case analysis on scan_en for this repair (route_scan_enable_repair),
+# as the placement's repair does, so that the enable's buffer tree is repaired on the global routes
+# after the clock tree and hold buffers have moved its loads, and may keep a share of each slew
+# limit in hand (route_slew_margin, percent) for the detailed route's longer wires.
+set route_repair_options {}
+if {[info exists route_slew_margin]} { lappend route_repair_options -slew_margin $route_slew_margin }
+if {[info exists route_scan_enable_repair] && $route_scan_enable_repair} { unset_case_analysis [get_ports scan_en] }
+repair_design {*}$route_repair_options
+if {[info exists route_scan_enable_repair] && $route_scan_enable_repair} { set_case_analysis 0 [get_ports scan_en] }
 route_touched_nets
 
 estimate_parasitics -global_routing

@@ -21,6 +21,15 @@ set chan_master fakeram_256x64
 set chan_plan column
 set chan_pin_clearance [expr {1.0 + 0.084}]
 
+# ROUTING
+# The global route's repair also repairs the scan-enable tree, with the case analysis lifted as at
+# placement, and keeps 10% of each slew limit in hand. Without them the first sign-off found 21 scan
+# enable pins of joint demapper 0 and the write side at 0.347 ns against 0.32 ns at SS, behind one
+# INVx1 of the tree built at placement whose loads the clock tree and hold buffers had moved; with
+# them the worst slew is 0.247 ns (the run record).
+set route_scan_enable_repair 1
+set route_slew_margin 10
+
 # CLOCK TREE
 # Each macro's gate hangs where the compact derivative at lower power hangs it, or higher
 # (macro_gate_levels), as the run record weighs.

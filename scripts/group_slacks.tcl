@@ -1,13 +1,18 @@
 source flow/settings.tcl
 
-# Worst setup slack at SS of the paths that a floorplan decides, on a placed or clock-tree database
-# (GROUP_SLACKS_DB, a file of LAYOUT_DIR) with placement parasitics: the channel read (from the
-# channel-store macros), the channel write (into them), the pair read and write, the bank writes and
-# reads, and the ports. One line a group, for the run record's comparison of floorplans.
+# Worst setup slack at SS of the paths that a floorplan decides, on a placed, clock-tree or routed
+# database (GROUP_SLACKS_DB, a file of LAYOUT_DIR), with placement parasitics before routing and
+# the routed wires' extraction on the final database: the channel read (from the channel-store
+# macros), the channel write (into them), the pair read and write, the bank writes and reads, and
+# the ports. One line a group, for the run record's comparison of floorplans and variants.
 set stage_db [setting_from_env GROUP_SLACKS_DB 4_place.odb]
 if {$stage_db ne "4_place.odb"} { set ::clock_tree_built 1 }
 read_corner_stage $stage_db
-estimate_parasitics -placement
+if {$stage_db eq "6_final.odb"} {
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules {*}[timing_extraction_options]
+} else {
+  estimate_parasitics -placement
+}
 
 proc worst {label args} {
   set paths [find_timing_paths -path_delay max -scenes $::setup_corner -sort_by_slack -group_path_count 1 {*}$args]

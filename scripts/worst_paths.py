@@ -85,9 +85,9 @@ def describe(path, count):
     return ", ".join(f"{cell} {delay * 1000:.1f}" for delay, _, cell in largest)
 
 
-def worst_gate(table, kind, check, corner, pattern):
-    """The worst clock-gate enable of a corner's endpoint table, as a row of the excerpt: its
-    start, end and slack, the rest given by the path reports alone."""
+def worst_row(table, kind, check, pattern, field):
+    """The worst row of a corner's endpoint table whose end (field 5) or start (field 6) matches,
+    and how many matched."""
     if not table.is_file():
         fail(f"missing table {table}")
     found = []
@@ -97,12 +97,25 @@ def worst_gate(table, kind, check, corner, pattern):
             continue
         if len(fields) != 7:
             fail(f"{table}:{number}: unread slack row")
-        if pattern.search(fields[5]):
+        if pattern.search(fields[field]):
             found.append((float(fields[4]), fields[5], fields[6]))
     if not found:
-        fail(f"no clock-gate enable matches in {table}")
-    slack, end, start = min(found)
-    return [f"func {corner} {check}, clock-gate enable ({len(found)} gates)", "-", start, end,
+        fail(f"no {'end' if field == 5 else 'start'} matches {pattern.pattern} in {table}")
+    return min(found), len(found)
+
+
+def worst_gate(table, kind, check, corner, pattern):
+    """The worst clock-gate enable of a corner's endpoint table, as a row of the excerpt: its
+    start, end and slack, the rest given by the path reports alone."""
+    (slack, end, start), count = worst_row(table, kind, check, pattern, 5)
+    return [f"func {corner} {check}, clock-gate enable ({count} gates)", "-", start, end,
+            f"{slack * 1000:+.1f}", "-", "-", "-", "-"]
+
+
+def worst_start(table, kind, check, corner, label, pattern):
+    """The worst endpoint of the paths from the starts that match, as a row of the excerpt."""
+    (slack, end, start), count = worst_row(table, kind, check, pattern, 6)
+    return [f"func {corner} {check}, {label} ({count} ends)", "-", start, end,
             f"{slack * 1000:+.1f}", "-", "-", "-", "-"]
 
 
@@ -114,6 +127,9 @@ def main():
     parser.add_argument("-o", "--output", type=Path, required=True)
     parser.add_argument("--gates", help="also the worst enable of the clock gates whose enable pins match this "
                         "regular expression, setup at SS and hold at FF, from the sign-off's endpoint tables")
+    parser.add_argument("--starts", action="append", default=[], metavar="LABEL=REGEX",
+                        help="also the worst path from the starts that match, setup at SS and hold at FF, "
+                        "from the sign-off's endpoint tables")
     args = parser.parse_args()
 
     rows = []
@@ -137,6 +153,14 @@ def main():
         for corner, kind, check in (("SS", "max", "setup"), ("FF", "min", "hold")):
             rows.append(worst_gate(args.signoff_dir / "timing" / "func" / corner / "sta.tsv", kind, check,
                                    corner, re.compile(args.gates)))
+
+    for entry in args.starts:
+        label, separator, expression = entry.partition("=")
+        if not separator or not label or not expression:
+            fail(f"--starts takes LABEL=REGEX, not {entry}")
+        for corner, kind, check in (("SS", "max", "setup"), ("FF", "min", "hold")):
+            rows.append(worst_start(args.signoff_dir / "timing" / "func" / corner / "sta.tsv", kind, check,
+                                    corner, label, re.compile(expression)))
 
     header = ["check", "clock", "start", "end", "slack (ps)", "launch clock (ps)",
               "capture clock (ps)", "stages", f"largest {args.stages} stages (ps)"]

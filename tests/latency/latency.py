@@ -166,6 +166,45 @@ def power_window(case, log, period_ns):
           f"{len(accepts)} beats, {len(data)} of them data beats")
 
 
+def burst_window(case, log, period_ns):
+    """The bank writes of the second half of the workload's middle data symbol, where every bank
+    writes in most cycles: from the edge that writes the units of the symbol's middle beat to the
+    edge that writes those of its last beat (each the beat's accepting edge plus the latency that
+    the probe measured), widened by half a period as the power window is."""
+    times = {}
+    accepts, writes = read_log(log, times)
+    latencies, _ = analyse(case, log)
+    latency = max(value for value, _ in latencies)
+    symbols = []
+    first = None
+    for serial, accept in enumerate(accepts):
+        if accept[1] != dm.KIND_DATA:
+            continue
+        if first is None:
+            first = serial
+        if accept[2]:
+            symbols.append((first, serial))
+            first = None
+    if not symbols:
+        raise SystemExit(f"latency: {case}: no whole data symbol")
+    number = len(symbols) // 2
+    low, high = symbols[number]
+    start_edge = accepts[(low + high + 1) // 2][0] + latency - 1
+    end_edge = accepts[high][0] + latency - 1
+    for edge in (start_edge, end_edge):
+        if edge not in times:
+            raise SystemExit(f"latency: {case}: no time logged for edge {edge}")
+    banks = {}
+    for write in writes:
+        banks[write[0]] = banks.get(write[0], 0) + 1
+    cycles = end_edge - start_edge + 1
+    full = sum(1 for edge in range(start_edge, end_edge + 1) if banks.get(edge, 0) == 8)
+    half = float(period_ns) / 2.0
+    print(f"burst {case}: data symbol {number} of {len(symbols)} (beats {low} to {high}), second half written "
+          f"at edges {start_edge} to {end_edge}: all 8 banks write in {full} of {cycles} cycles")
+    print(f"burst {case}: from_ns {times[start_edge] - half:.3f} to_ns {times[end_edge] + half:.3f}")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--files", help="file list of the design (file names and +define+NAME lines), "
@@ -178,6 +217,8 @@ def main():
     parser.add_argument("--period-ns", default="0.8889")
     parser.add_argument("--window", action="store_true",
                         help="also print the power window of the workload's data symbols")
+    parser.add_argument("--burst", action="store_true",
+                        help="also print the window of the bank writes of the second half of the middle data symbol")
     arguments = parser.parse_args()
     if arguments.build:
         global BUILD
@@ -204,6 +245,8 @@ def main():
     print(f"latency {worst} demap edges, bound {BOUND}")
     if arguments.window:
         power_window("workload", dict(logs)["workload"], arguments.period_ns)
+    if arguments.burst:
+        burst_window("workload", dict(logs)["workload"], arguments.period_ns)
     if worst > BOUND:
         print("LATENCY FAIL")
         return 1
