@@ -69,6 +69,20 @@ demap-compact-lp,setup_slack_ns,0.029922
 demap-compact-lp,synth_cells,27725
 demap-compact-lp,timed_endpoints,20564
 demap-compact-lp,wire_length_um,172727
+demap-compact-wide,bench_tone_rate_mtps,4487
+demap-compact-wide,cell_area_um2,4601.49
+demap-compact-wide,core_area_um2,13982.8
+demap-compact-wide,die_area_um2,13982.8
+demap-compact-wide,excepted_endpoints,40
+demap-compact-wide,exceptions,7
+demap-compact-wide,hold_slack_ns,0.008185
+demap-compact-wide,max_delays_ns,0.88888
+demap-compact-wide,period_ns,0.88888
+demap-compact-wide,power_mw,75.3417
+demap-compact-wide,setup_slack_ns,0.038401
+demap-compact-wide,synth_cells,27965
+demap-compact-wide,timed_endpoints,20520
+demap-compact-wide,wire_length_um,168950
 demap-revb,bench_tone_rate_mtps,4487
 demap-revb,cell_area_um2,4534.39
 demap-revb,core_area_um2,16499.2
