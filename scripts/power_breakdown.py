@@ -15,7 +15,7 @@ import re
 import sys
 import tomllib
 
-MACRO_MASTERS = ("fakeram7_256x32", "fakeram7_128x64", "fakeregfile_64x64")
+MACRO_MASTERS = ("fakeram7_256x32", "fakeram_256x64", "fakeram7_128x64", "fakeregfile_64x64")
 COLUMNS = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]
 TOLERANCE = 0.01
 
