@@ -516,3 +516,102 @@ before the variant was built. No requirement was eased.
 The drop under a burst, when every bank writes, is the ungated design's, so
 the compact derivative's drop is quoted as the bound. The kit gate's enable
 check is reported under setup and hold, not under clock gating.
+
+Compact derivative with the wide channel store
+----------------------------------------------
+
+The plan of the compact derivative with the wide channel store (the compact
+derivative at lower power in the same slot, with the same pins and bumps,
+with its channel store on two of the kit's 256x64 macros, judged against at
+most 78.0 mW under sustained traffic) was read twice, independently, against
+the project as released in 1.5. The two reads found five cases between them,
+and the plan was fixed before the variant was built. No requirement was
+eased.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - K1
+     - The block's common constraints give the doubled derate of
+       typical-only views to the three released macro masters by name. In
+       the variant the 256x64 macro would be timed at 5%, and with the
+       256x32 library not loaded the pattern matches nothing, which stops
+       the flow's constraint reading and fails the sign-off's ``sdc``
+       check; naming the new master in the shared file would stop the seven
+       released flows instead.
+     - serious
+     - The variant has functional and shift constraints of its own
+       (``constraints/demap_func_wide.sdc``, ``demap_shift_wide.sdc``) on
+       common constraints of its own that give the derate to its own three
+       masters; ``make constraints-wide-check`` holds every other line to
+       the block's file and is seen to fail on a changed derate and on the
+       released masters left in (``constraints-wide-check-bad``). The
+       released constraints are unchanged.
+     - the variant's ``sdc`` check and its placement, which stop on any
+       constraint warning (``runs/compact_wide.rst``); the released views'
+       manifests in ``make signoff``
+   * - K2
+     - A 16.72 um channel macro flush north between the pin groups leaves
+       the pair macros no place east of it (they need 84.9 um east of their
+       west edge), and they do not fit between two 42 um macros of one
+       column. "Under a pin" was not defined.
+     - serious
+     - The binding numbers are in the plan. The chosen floorplan keeps the
+       banks and pair macros and stands both channel macros in one column
+       at the compact derivative's channel-store place, the north one
+       lowered 1.084 um under the north edge, which leaves 14.78 um between
+       the two macros; a floorplan with the column at the west edge was
+       judged beside it. A macro is under a pin when its footprint,
+       widened by 1 um, overlaps the pin's shape: by that rule no 16.72 um
+       macro fits flush north between the pin groups at all (17.0 um
+       between the pins).
+     - both floorplans at placement and global route
+       (``runs/compact_wide.rst``); the layout check (``make
+       check-layout-compact-wide``) and its planted macro under the north
+       pins (``make check-layout-compact-wide-bad``)
+   * - K3
+     - The plan raised the aim of CI from 20 to 25 minutes, while a clean
+       clone already took 20 minutes at 8 threads.
+     - serious
+     - CI keeps its aim of 20 minutes at 8 threads; the variant's flow runs
+       only through global placement there, and independent steps run side
+       by side in two lanes within the 8 threads rather than any check
+       being trimmed. The time is measured from a clean clone.
+     - CI from a clean clone (README)
+   * - K4
+     - The views charge a 256x64 macro's clock pin 2.69 pJ, the same as a
+       256x32's, so the power goal is met only by that figure; the access
+       energy at which it is lost was not asked for.
+     - serious
+     - The specification, run record, README and integration note state
+       beside the figure that the saving rests on the views, with the
+       access energy of a 256x64 at which the variant would reach 78.0 mW
+       and the power at twice a 256x32's.
+     - the variant's ``power`` and its breakdown
+       (``runs/compact_wide.rst``)
+   * - K5
+     - The compact derivative at lower power quoted the compact
+       derivative's drop as its bound under burst, which holds only for the
+       same macro places; the variant moves the channel store.
+     - serious
+     - A power and drop run of the variant's own layout over the bank
+       writes of the second half of the workload's middle data symbol,
+       where every bank writes in 91 of 92 cycles, stated as the bound
+       under burst beside the judged figure.
+     - ``make compact-wide-burst-run`` (``--only power,ir`` with
+       ``signoff/demap_compact_wide_burst.toml``; ``runs/compact_wide.rst``)
+
+Minor cases, each fixed: the scripts that read the macro models from the
+bench's folder (latency probe, four-state reset run, scan-shift run and the
+simulator's make include) take the models as an option, their default
+unchanged; the planted fault of a channel gate that drops reads is planted
+again on the 256x64 wrapper (``macro_gate_drops_reads_wide``); the power
+grid straps the new macro over its M4 supply pins in its orientation, as it
+does the others; a 256x64 holds 16 kbit and its LEF footprint is
+702.24 um2.

@@ -15,8 +15,10 @@ Revision D is the speed grade with idle beats ignored, made in its metal
 and via layers alone. The compact derivative is revision B's function laid
 out afresh in a 139.968 x 99.900 um slot, 15% smaller, for a top that needs
 the area, and the compact derivative at lower power is the same in the same
-slot with its macro clocks gated on their accesses. Only one of them goes
-into a given top.
+slot with its macro clocks gated on their accesses. The compact derivative
+with the wide channel store is the compact derivative at lower power with
+its channel store on two 256x64 macros in place of four 256x32, in the same
+slot with the same pins. Only one of them goes into a given top.
 
 Views
 -----
@@ -37,6 +39,11 @@ compact     ``handoff/compact/``  ``build/handoff/compact/``  ``make handoff HAN
 compact at  ``handoff/``          ``build/handoff/``          ``make handoff
 lower       ``compact_lp/``       ``compact_lp/``             HANDOFF_REVISION=compact_lp``
 power
+compact     ``handoff/``          ``build/handoff/``          ``make compact-wide-handoff-handoff``
+with the    ``compact_wide/``     ``compact_wide/``
+wide
+channel
+store
 ==========  ====================  ==========================  =========================================
 
 =========================  =========  =====================================================
@@ -293,6 +300,49 @@ For the same top and slot, at lower power under the same workload:
 
 .. include:: spare_map_compact_lp.rst
 
+Compact derivative with the wide channel store
+----------------------------------------------
+
+For the same top and slot, with other memories:
+
+- Nothing changes at the pins or bumps. Function, LLR sign, order,
+  handshake, clocks, scan chains, latency (12 demap cycles), port budgets,
+  outline, keep-out, pin places (``handoff/compact_wide/demap_pin_order.txt``,
+  the compact derivative's, pin for pin), bumps and supply straps are the
+  compact derivative's.
+- 12 macros: the channel store is two ``fakeram_256x64`` (16 kbit, 16.72 x
+  42.0 um each) in one column at x 38.124 um, the south one flush south and
+  the north one with its top 1.084 um under the north edge; the pair macros
+  and banks stand where the compact derivative's do. The chip's SRAM views
+  must supply that master.
+- Power: 75.34 mW under sustained traffic (the workload's data symbols,
+  352.5 to 2787.5 ns of the run), against 81.89 mW for the compact
+  derivative at lower power over the same window; 64.75 mW over the whole
+  run (``runs/compact_wide.rst``). The saving rests on the macros'
+  typical-only views, which charge a 256x64's clock edge the same 2.69 pJ as
+  a 256x32's; a real 256x64 draws more a cycle than a 256x32 and less than
+  two. At 3.87 pJ a cycle the variant reaches 78.0 mW, and at twice a
+  256x32's it draws 81.39 mW. A top that budgets power from these figures
+  should take them as estimates until the chip's SRAM views are in.
+- The static drop at the windowed power is 1.22% on VDD and 1.08% on VSS.
+  Over the bank writes of a symbol's second half, when every bank writes,
+  this layout's own run gives 1.72% and 1.53% at 94.30 mW: the bound under
+  burst.
+- At SS the block leaves 241.7 ps of setup slack on the tone inputs,
+  315.8 ps on ``tone_ready``, 230.3 ps on the LLR outputs and 278.9 ps on
+  ``llr_ready``. Insertion at SS is 213.9 to 271.6 ps for ``demap_clk``
+  (mean 231.1 ps) and 203.1 to 218.8 ps for ``dec_clk``, with 57.7 and
+  15.7 ps of skew (late arrival with derates, from the own clock-tree
+  check). The timing view of ``llr_ready``'s hold at SS is 8.3 ps
+  pessimistic against the sign-off, past the 8 ps that the view check
+  allows; every other arc is within 3.8 ps.
+- In scan shift ``scan_en`` opens every macro clock gate, as in the compact
+  derivative at lower power.
+- The layout carries 38 groups of spare cells, re-spread around the new
+  macros.
+
+.. include:: spare_map_compact_wide.rst
+
 Power
 -----
 
@@ -379,3 +429,9 @@ The compact derivative at lower power has the same 4,367 flops in eight
 chains, stitched on its own placement, and 45 spare flops in no chain.
 
 .. include:: scan_chains_compact_lp.rst
+
+The compact derivative with the wide channel store has the same 4,367 flops
+in eight chains, stitched on its own placement, and 38 spare flops in no
+chain.
+
+.. include:: scan_chains_compact_wide.rst

@@ -982,6 +982,125 @@ and the stage stops on a gated macro pin without them. Left to the tree
 builder, the gated macros would be balanced with the registers, and their
 50 ps of hold at every input would come back.
 
+Compact derivative with the wide channel store
+----------------------------------------------
+
+The compact derivative with the wide channel store has the compact
+derivative at lower power's function, slot, outline, keep-out, pins and pin
+order, bump plan, grid, banks, pair macros, gated macro clocks and spare
+cells, with its channel store on two of the kit's 256x64 single-port macros
+(``fakeram_256x64``) in place of four 256x32. Its RTL is the compact
+derivative at lower power's under the define ``DEMAP_CHAN_STORE_WIDE``
+beside ``DEMAP_MACRO_CLOCK_GATE``, with its own file list
+(``rtl/files_wide.f``) and design file (``design_wide.json``), which
+synthesis, the equivalence reference, the bench, the latency probe, the
+four-state reset run, the power windows and the sign-off read. Without the
+new define the RTL elaborates as before. Latency stays 12 demap cycles, and
+ports, throughput and the LLR stream are the compact derivative's for every
+input.
+
+Mapping. All four channel macros are read at the same address in every
+cycle of the data state, and a channel packet writes all four lanes of a
+group at the same address (Units, Packets). Tone ``k`` therefore sits in
+macro ``(k mod 4) div 2`` at address ``k div 4``, in bits
+``32 (k mod 2) + 31`` to ``32 (k mod 2)`` of the word, each half the word
+``{w, hQ, hI}`` as before: lanes 0 and 1 in macro 0 (``u_sram0``), lanes 2
+and 3 in macro 1 (``u_sram1``). One clock gate stands before each macro, open
+on ``ce``, so the variant has 20 gated macro clock pins in 12 macros, each
+with the two-way checker.
+
+The macro. ``fakeram_256x64`` holds 256 words of 64 bits (16 kbit, twice a
+256x32's 8 kbit) in 16.72 x 42.0 um (702.24 um2, two 256x32 footprints),
+every signal pin on its west edge on M4 at 0.288 um pitch: read data over
+the south 18.2 um, then write data, address and controls, and the clock at
+the north end. Its views give the same 218 ps access, 50 ps hold, 2.69 pJ a
+clock edge and 0.129 mW of leakage as the 256x32. Its simulation model is
+the project's own, written from those views (``macros/fakeram_256x64.v``),
+outside the bench's folder: a read on the clock edge with ``ce_in`` returns
+the word held before the edge, a write with ``we_in`` replaces it, and
+unknown controls spoil the read data and the words that could have been
+written, as in the 256x32's model. The scripts that take the macro models
+(latency probe, four-state reset run, scan-shift run and the four-state
+bench) take them as an option, the bench's folder by default.
+
+Assumed power for the static drop. The macros' fixed figure is 1.6 mW for
+an 8 kbit macro (a 256x32 or a 128x64) and 1.2 mW for a bank. A 256x64
+holds 16 kbit, so it is assumed at 3.2 mW, and the macros' fixed total
+stays 19.2 mW (2 x 3.2 + 2 x 1.6 + 8 x 1.2).
+
+Constraints. The block's common constraints give the doubled derate of
+typical-only views to the three released macro masters by name, a list that
+in this variant would miss ``fakeram_256x64`` and name a master that is not
+loaded. The variant has functional and shift constraints of its own
+(revision B's functional budgets, the base shift constraints) on common
+constraints of its own that name its three masters, and are otherwise the
+block's line for line (``make constraints-wide-check``).
+
+Floorplan. The binding numbers: the north pins stand on M5 at x 2.5 to 21.6
+(chains 0 to 3), 37.9 to 42.5 (resets, clocks, ``scan_en``), 59.5 to 81.0
+(chains 4 to 6), 101.1 (``dec_clk``) and 132.0 to 133.0 um (chain 7), each
+0.084 um deep. A macro stands under a pin when its footprint, widened by
+1 um on every side, overlaps the pin's shape, so a 16.72 um macro flush
+north needs 18.72 um between two pins: only east of 81.0 um, where the banks
+stand. East of the pair macros' west edge the floorplan needs 84.9 um (pair
+macros, joint channel, three bank columns with their channel, the 15 um
+strip), so the pair macros stay at x 54.972 um. The channel store therefore
+stands in one column at the compact derivative's channel-store place,
+backing onto the pair macros, pins west toward the lanes: the south macro
+(lanes 2 and 3) flush south and the north macro (lanes 0 and 1) with its top
+1.084 um under the north edge, which leaves 14.78 um between the two for the
+lanes' rows to the joint channel. The four lanes stand west of the column,
+each at its half of its macro's read pins (the south 18.2 um of the macro),
+and the ingress rows at the west edge. The second floorplan judged, the
+column at the west edge with its pins east and the lanes between it and the
+pair macros, left 9 ps less setup slack and a third more hold buffers at
+global route (run record). The macros' places:
+
+=================================  =========  =========  ===========
+macro                              x (um)     y (um)     orientation
+=================================  =========  =========  ===========
+``u_chan_store.u_sram0``           38.124     56.784     N
+``u_chan_store.u_sram1``           38.124     0          N
+``u_pair_buf.u_sram_west``         54.972     56.976     FN
+``u_pair_buf.u_sram_east``         54.972     21.312     FN
+banks 0, 1, 2                      85.698     71.856,    FN
+                                              43.776,
+                                              15.696
+banks 3, 4, 5                      108.108    71.856,    N
+                                              43.776,
+                                              15.696
+banks 6, 7                         116.586    71.856,    FN
+                                              43.776
+=================================  =========  =========  ===========
+
+``flow/compact_wide_macros.txt`` gives the same table to the layout check.
+The power grid straps the new macro as it does the others, M5 straps over
+its M4 supply pins in either orientation.
+
+Routing. The global route's repair also repairs the scan-enable tree, with
+the case analysis on ``scan_en`` lifted as at placement, and keeps 10% of
+each slew limit in hand: the tree built at placement had lost its margin
+once the clock tree and hold buffers moved its loads.
+
+Power. The goal (at most 78.0 mW) is judged under sustained traffic by the
+compact derivative at lower power's rule, over the same window, since the
+workload's edges do not move (``make compact-wide-power-window``): 75.34 mW
+in the recorded sign-off run, against 81.89 mW for the compact derivative at
+lower power, 64.75 mW over the whole run. The views charge a 256x64's clock
+edge the same 2.69 pJ as a 256x32's, while a real 256x64 draws more a cycle
+than a 256x32 and less than two. Both channel macros are clocked in every
+cycle of the window, so each pJ more a cycle adds 2.25 mW: the goal holds up
+to 3.87 pJ a cycle (1.44 times a 256x32's), and at twice a 256x32's the
+variant draws 81.39 mW. The static drop is judged at the windowed power
+(1.22% on VDD, 1.08% on VSS); its bound under burst comes from the variant's
+own layout over the bank writes of the second half of the middle data
+symbol: 1.72% and 1.53% at 94.30 mW (run record).
+
+Clock tree. The gates hang where the compact derivative at lower power
+hangs them, one level above the nearest register leaf. One level higher
+was tried (review finding R7.1): it clocked the macros up to 94 ps ahead of
+their registers and doubled the hold buffers (run record).
+
 RTL freeze
 ----------
 
