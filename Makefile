@@ -179,7 +179,8 @@ runs-picture: $(BUILD)/6_final.png $(REVB)/6_final.png $(REVC)/6_final.png
 # faults read, the sign-off command on all eight, the power runs of the compact derivatives over
 # the other's window and of the wide channel store over its whole run and under burst, then the
 # project's own checks, the power breakdowns, revision C's equivalence, the views as an integrator
-# reads them, the manifests and the worst paths. Outside CI.
+# reads them, the manifests and the worst paths. Outside CI. The wide channel store's view check
+# comes last: it fails on one arc (runs/compact_wide.rst), and everything else is made first.
 
 signoff: $(BUILD)/6_final.def $(BUILD)/6_final.gds $(BUILD)/6_final.v revb revc revc-synth $(OWN_CHECKS)/2_floorplan.def
 	$(MAKE) --no-print-directory handoff HANDOFF_REVISION=base
@@ -233,9 +234,9 @@ signoff: $(BUILD)/6_final.def $(BUILD)/6_final.gds $(BUILD)/6_final.v revb revc 
 	$(MAKE) --no-print-directory handoff-views-signoff handoff-views-check handoff-manifest-check HANDOFF_REVISION=1250d
 	$(MAKE) --no-print-directory handoff-views-signoff handoff-views-check handoff-manifest-check HANDOFF_REVISION=compact
 	$(MAKE) --no-print-directory handoff-views-signoff handoff-views-check handoff-manifest-check HANDOFF_REVISION=compact_lp
-	$(MAKE) --no-print-directory compact-wide-handoff-handoff-views-signoff compact-wide-handoff-handoff-views-check \
-	    compact-wide-handoff-handoff-manifest-check
+	$(MAKE) --no-print-directory compact-wide-handoff-handoff-manifest-check
 	$(MAKE) --no-print-directory worst-paths
+	$(MAKE) --no-print-directory compact-wide-handoff-handoff-views-signoff compact-wide-handoff-handoff-views-check
 
 # WORST PATHS
 # Excerpts of the last sign-off runs' timing reports, for the run records, and the flow's setup and
