@@ -285,8 +285,15 @@ slack to the sign-off's within 1.2 ps optimistic and, but for one arc,
 signed off 48.2 ps). In this layout the falling ``llr_ready`` reaches
 ``u_deint.u_output.skid_valid[0]`` through two gates (47.8 ps of hold), so
 the view's falling hold table decides the arc; in the compact derivative at
-lower power that path has three gates and the rising table decides it. The
-cause of the falling table's 8.3 ps was not found; the view errs on the safe
+lower power that path has three gates and the rising table decides it. Timed
+in OpenSTA as the view's session times it (the view's constraints without
+driving cells, the hand-off SPEF, the clock and data ports' transitions set
+to the table's indices), the falling hold constraint at a 10 ps clock and
+10 ps data transition is 114.1 ps, where the view's table gives 122.8 ps;
+the rising one is 115.6 ps at 15.2 ps and 10.1 ps, as the rising table
+gives. The layout tool's model writer thus puts about 8.7 ps more into this
+falling hold table, close to the 8 ps hold uncertainty; why it does so for
+this arc and not the rising one was not found. The view errs on the safe
 side, and the miss is listed.
 
 Mutants
