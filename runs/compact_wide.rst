@@ -292,8 +292,11 @@ to the table's indices), the falling hold constraint at a 10 ps clock and
 10 ps data transition is 114.1 ps, where the view's table gives 122.8 ps;
 the rising one is 115.6 ps at 15.2 ps and 10.1 ps, as the rising table
 gives. The layout tool's model writer thus puts about 8.7 ps more into this
-falling hold table, close to the 8 ps hold uncertainty; why it does so for
-this arc and not the rising one was not found. The view errs on the safe
+falling hold table, close to the 8 ps hold uncertainty. The same comparison
+on ``tone_valid``, ``tone_last`` and ``tone_data[0]`` finds their rising and
+falling tables apart by what OpenSTA finds between their rising and falling
+hold slacks (12.8, 2.5 and 8.7 ps), so the excess is this arc's alone; why
+was not found. The view errs on the safe
 side, and the miss is listed.
 
 Mutants
