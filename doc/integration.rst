@@ -36,15 +36,14 @@ revision C  ``handoff/revc/``     ``build/handoff/revc/``     ``make handoff HAN
 1.25 GHz    ``handoff/1250/``     ``build/handoff/1250/``     ``make handoff HANDOFF_REVISION=1250``
 revision D  ``handoff/1250d/``    ``build/handoff/1250d/``    ``make handoff HANDOFF_REVISION=1250d``
 compact     ``handoff/compact/``  ``build/handoff/compact/``  ``make handoff HANDOFF_REVISION=compact``
-compact at  ``handoff/``          ``build/handoff/``          ``make handoff
-lower       ``compact_lp/``       ``compact_lp/``             HANDOFF_REVISION=compact_lp``
-power
+compact LP  ``handoff/``          ``build/handoff/``          ``make handoff
+            ``compact_lp/``       ``compact_lp/``             HANDOFF_REVISION=compact_lp``
 compact     ``handoff/``          ``build/handoff/``          ``make compact-wide-handoff-handoff``
-with the    ``compact_wide/``     ``compact_wide/``
-wide
-channel
-store
+wide        ``compact_wide/``     ``compact_wide/``
 ==========  ====================  ==========================  =========================================
+
+Compact LP is the compact derivative at lower power, compact wide the
+compact derivative with the wide channel store.
 
 =========================  =========  =====================================================
 file                       kept       content
