@@ -1,6 +1,49 @@
 Releases
 ========
 
+Toward release 1.6
+------------------
+
+Release 1.6, which adds the compact derivative with the wide channel store,
+is not yet made: its release trial (a clean clone of the release commit,
+``make signoff`` of all eight layouts and the eight release runs) is still
+to run. These runs were made on the way, each from a clean clone with an
+empty home folder:
+
+=====================================================  =======  ==========================================
+step                                                   time     result
+=====================================================  =======  ==========================================
+``make signoff THREADS=8``, commit 790e8b7 (the seven  217 min  all seven SIGNOFF PASS (base 30 passed,
+released layouts, with the wide channel store's                 revb 31, revc 31, 1250 30, 1250d 32,
+changes to the RTL, floorplan and clock-tree stages;            compact 31, compact-lp 31); all 21
+its ``make signoff`` did not yet build the variant)             manifest files match, so the seven
+                                                                layouts rebuilt byte for byte; own
+                                                                checks, view checks and power
+                                                                breakdowns pass (the two bad-input runs
+                                                                fail as they must); no file changed
+``--release`` on that clone, ``-D variant=base``,      running  see below
+``revb``, ``revc`` (``-j 4``, three at a time)
+``--release``, ``signoff/demap_1250.toml``             -        SIGNOFF PASS, 14 of 14 faults
+``--release``, ``signoff/demap_1250d.toml``            -        SIGNOFF PASS, 16 of 16 faults
+``--release``, ``signoff/demap_compact.toml``          -        SIGNOFF PASS, 16 of 16 faults
+``--release``, ``signoff/demap_compact_lp.toml``       -        SIGNOFF PASS, 18 of 18 faults
+compact derivative with the wide channel store,        7 min,   the layout and views rebuilt with all 3
+commit a9f70aa: ``make compact-wide-gds                25 min   manifest files matching the committed
+compact-wide-final compact-wide-floorplan-def                   ones; SIGNOFF PASS demap-compact-wide,
+compact-wide-handoff-handoff``, then ``signoff run              31 passed, 19 of 19 faults
+signoff/demap_compact_wide.toml --release -j 6``
+=====================================================  =======  ==========================================
+
+The release runs on the trial's clone ran at 3 threads, two at a time,
+beside the rest of its ``make signoff`` and other runs, so their times are
+not given. Between commit 790e8b7 and the later ones, the released layouts'
+stages changed in one place only: the global route stage gained the
+variant's options, which the released settings leave unset. The compact
+derivative at lower power's layout from the trial, taken through that stage
+again as commit 3bd76e3 has it (unchanged since), gave the same database
+and so the same layout byte for byte. CI from a clean clone of commit a119f28, alone at 8 threads: 36
+steps passed in 15.5 minutes.
+
 Release 1.5
 -----------
 
