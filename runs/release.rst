@@ -21,8 +21,8 @@ its ``make signoff`` did not yet build the variant)             manifest files m
                                                                 checks, view checks and power
                                                                 breakdowns pass (the two bad-input runs
                                                                 fail as they must); no file changed
-``--release`` on that clone, ``-D variant=base``,      running  see below
-``revb``, ``revc`` (``-j 4``, three at a time)
+``--release`` on that clone, ``-D variant=base``,      -        SIGNOFF PASS each: 12 of 12, 13 of 13
+``revb``, ``revc`` (``-j 4``, three at a time)                  and 15 of 15 faults
 ``--release``, ``signoff/demap_1250.toml``             -        SIGNOFF PASS, 14 of 14 faults
 ``--release``, ``signoff/demap_1250d.toml``            -        SIGNOFF PASS, 16 of 16 faults
 ``--release``, ``signoff/demap_compact.toml``          -        SIGNOFF PASS, 16 of 16 faults
@@ -34,9 +34,10 @@ compact-wide-handoff-handoff``, then ``signoff run              31 passed, 19 of
 signoff/demap_compact_wide.toml --release -j 6``
 =====================================================  =======  ==========================================
 
-The release runs on the trial's clone ran at 3 threads, two at a time,
-beside the rest of its ``make signoff`` and other runs, so their times are
-not given. Between commit 790e8b7 and the later ones, the released layouts'
+The release runs on the trial's clone ran at 3 or 4 threads, two or three
+at a time, beside the rest of its ``make signoff`` and other runs, so their
+times are not given; all seven ended SIGNOFF PASS with every planted fault
+caught, at the commit that preceded the variant's last flow changes. Between commit 790e8b7 and the later ones, the released layouts'
 stages changed in one place only: the global route stage gained the
 variant's options, which the released settings leave unset. The compact
 derivative at lower power's layout from the trial, taken through that stage
