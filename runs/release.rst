@@ -4,11 +4,39 @@ Releases
 Toward release 1.6
 ------------------
 
-Release 1.6, which adds the compact derivative with the wide channel store,
-is not yet made: its release trial (a clean clone of the release commit,
-``make signoff`` of all eight layouts and the eight release runs) is still
-to run. These runs were made on the way, each from a clean clone with an
-empty home folder:
+Release 1.6 adds the compact derivative with the wide channel store. Its
+trial is a clean clone of commit beebe54 with the locked limits beside it
+and an empty home folder, ``make signoff THREADS=8`` alone on the machine,
+then the sign-off's release bars for each of the eight, each with its own
+``--out``, at 4 threads, four at a time.
+
+===================================================  =======  ==========================================
+step                                                 time     result
+===================================================  =======  ==========================================
+``make signoff THREADS=8`` (beebe54)                 102 min  all eight SIGNOFF PASS (base 31 passed,
+                                                              revb 32, revc 32, 1250 31, 1250d 32,
+                                                              compact 31, compact-lp 31, compact-wide
+                                                              31; planted faults 11, 12, 14, 13, 15,
+                                                              15, 17 and 18 of as many caught); all 24
+                                                              manifest files match, so all eight
+                                                              layouts rebuilt byte for byte; own
+                                                              checks, layout and spare checks, power
+                                                              runs and breakdowns, macro clock
+                                                              reports, equivalence of revisions C and
+                                                              D, and the seven released view checks
+                                                              pass (the bad-input runs fail as they
+                                                              must); no file of the clone changed. It
+                                                              ends with exit status 2 on its last
+                                                              step, the variant's view check:
+                                                              ``llr_ready`` hold at SS 8.3 ps
+                                                              pessimistic against 8 ps, as listed
+                                                              (``runs/compact_wide.rst``)
+===================================================  =======  ==========================================
+
+The release runs of the trial are recorded below as they end.
+
+These runs were made on the way, each from a clean clone with an empty
+home folder:
 
 =====================================================  =======  ==========================================
 step                                                   time     result
