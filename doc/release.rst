@@ -1,6 +1,110 @@
 Releases
 ========
 
+Release 1.6
+-----------
+
+Release 1.6 adds the compact derivative with the wide channel store
+(``demap-compact-wide``): the compact derivative at lower power's function,
+slot, pins and bumps, with its channel store on two 256x64 macros
+(``fakeram_256x64``, 16 kbit each) in place of four 256x32, under the
+define ``DEMAP_CHAN_STORE_WIDE`` and its own locked limits
+(``signoff/demap_compact_wide.toml``, power at most 78.0 mW over the
+workload's data symbols). Twelve macros stand in the slot; the floorplan
+keeps the banks and pair macros and puts the two channel macros in one
+column in the channel store's place (the choice and the other floorplan
+judged are in ``runs/compact_wide.rst``). The base revision, revisions B,
+C and D, the spare-cell speed grade, the compact derivative and the compact
+derivative at lower power stand as released: their layouts rebuild byte
+for byte and keep signing off.
+
+Release 1.6 is commit beebe54; the commits after it change records only.
+A clean clone of it with an empty home folder rebuilt all eight layouts
+with ``make signoff`` at 8 threads (102 minutes): their GDS, netlists and
+SPEFs matched all 24 committed manifest files, so the seven released
+layouts came out byte for byte, and all eight ended SIGNOFF PASS. Its last
+step, the variant's view check, fails on one arc (open, below); every other
+own check passed. The ``--release`` runs of all eight on that clone ended
+SIGNOFF PASS with nothing open and every planted fault caught (12, 13, 15,
+14, 16, 16, 18 and 19), each comparing its record (``runs/release.rst``).
+Figures that rest on the macros' typical-only views are estimates.
+
+The compact derivative with the wide channel store against its targets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=============================================  ======================  ==============================
+target (limit)                                 wide channel store      run
+=============================================  ======================  ==============================
+power over the data symbols (goal at most      75.34 mW (at lower      sign-off ``power``, ``goals``
+78.0 mW; 352.489 to 2787.459 ns)               power 81.89 mW)
+power over the whole run (stated)              64.75 mW (70.25 mW)     ``make compact-wide-power-whole-run``
+die area, outline, keep-out (the slot;         13,982.8 um2, as the    sign-off ``goals``,
+at most 14,000 um2)                            compact derivative      ``make check-layout-compact-wide``
+pins at the compact derivative's places,       206 pins, 12 macros,    ``make check-layout-compact-wide``
+macros at the specification's, none under a    none under a pin
+pin
+setup, all modes and corners (>= 0)            +38.4 ps                sign-off ``slack``
+hold, all modes and corners (>= 0)             +8.2 ps                 sign-off ``slack``
+clock-gate enables, setup SS / hold FF (>= 0)  +247.9 / +95.4 ps       sign-off ``slack`` (endpoints)
+channel read, setup SS / hold FF               +596.9 / +150.0 ps      sign-off endpoint tables
+tone inputs, SS setup (budget 445 ps)          +241.7 ps               sign-off, per port
+``tone_ready``, SS setup (budget 356 ps)       +315.8 ps               sign-off, per port
+LLR outputs, SS setup (budget 520 ps)          +230.3 ps               sign-off, per port
+``llr_ready``, SS setup (budget 400 ps)        +278.9 ps               sign-off, per port
+static drop, VDD / VSS (3%)                    1.22% / 1.08% (window;  sign-off ``ir``;
+                                               under burst 1.72% /     ``make compact-wide-burst-run``
+                                               1.53%)
+tone rate (goal 4,400 Mtones/s)                4,487                   bench ``workload``
+latency (13 demap cycles)                      12                      the variant's latency probe
+macro clock transition (clock slew 60 ps, TT)  40.3 to 41.7 ps at SS   ``make compact-wide-macro-clocks``
+SLVT share (28%)                               12.61%                  own checks
+clock skew SS (80 ps)                          57.7 / 15.7 ps          own checks
+global route overflow                          0                       the route stage
+DRC, LVS, routing (clean)                      pass                    sign-off
+=============================================  ======================  ==============================
+
+Skews are ``demap_clk`` then ``dec_clk``. Each figure is that of the
+release runs of commit beebe54, which equal the recorded run of the layout
+of commit 3bd76e3 (the layout is the same byte for byte).
+
+Closed in 1.6
+~~~~~~~~~~~~~
+
+- The compact derivative with the wide channel store: its RTL under
+  ``DEMAP_CHAN_STORE_WIDE`` (tone ``k`` in macro ``(k mod 4) div 2`` at
+  address ``k div 4``, lane half ``k mod 2``), the project's own 256x64
+  model outside the bench, the simulation scripts taking a models folder,
+  its file list and design file, its constraints with the doubled derate on
+  its own three typical-only masters and their check, the floorplan with
+  one channel column and its layout check, the route stage's scan-enable
+  repair in its settings, its sign-off configuration with 19 planted faults
+  (the lane-half swap and the channel gate on the 256x64 wrapper among
+  them), own checks, burst run, power breakdown, macro clock report, views
+  in ``handoff/compact_wide``, scan table, spare map, integration note and
+  run record. CI runs its lock, design and bench checks, its flow through
+  detailed placement and its layout check, in two lanes.
+- The design review's K1 to K5 each have their run; R7.1 (the gates one
+  level higher) was tried and is answered in the run record.
+
+Open in 1.6
+~~~~~~~~~~~
+
+Releases 1.0 to 1.5's open items hold. Release 1.6 adds these:
+
+- The power goal is met on the views' clock energy for a 256x64 macro,
+  which is the 256x32's; a real 256x64 draws more a cycle than a 256x32 and
+  less than two. At 3.87 pJ a cycle (1.44 times a 256x32's) the variant
+  reaches 78.0 mW; at twice a 256x32's (5.38 pJ) it draws 81.39 mW.
+- The variant's view check fails on one arc: ``llr_ready``'s hold at SS is
+  8.3 ps pessimistic against the check's 8 ps (implied 39.9 ps, signed off
+  48.2 ps). The layout tool's model writer puts about 8.7 ps more into that
+  arc's falling hold table than OpenSTA finds; why was not found. The view
+  errs on the safe side. ``make signoff`` ends on it, as its last step.
+- A new surviving mutant, bank 0's read gate with its enable stuck at 1,
+  changes no output; the gates' checker that fails on it is bound into the
+  memory wrappers, which the mutation analysis's flattened netlist lacks.
+- Hold buffers rose to 1,061 (943 in the compact derivative at lower power).
+
 Release 1.5
 -----------
 

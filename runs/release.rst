@@ -1,8 +1,8 @@
 Releases
 ========
 
-Toward release 1.6
-------------------
+Release 1.6
+-----------
 
 Release 1.6 adds the compact derivative with the wide channel store. Its
 trial is a clean clone of commit beebe54 with the locked limits beside it
@@ -31,9 +31,29 @@ step                                                 time     result
                                                               ``llr_ready`` hold at SS 8.3 ps
                                                               pessimistic against 8 ps, as listed
                                                               (``runs/compact_wide.rst``)
+``signoff run signoff/demap.toml --release``         24 min   SIGNOFF PASS demap-base, 31 passed, 12 of
+                                                              12 faults
+the same with ``-D variant=revb``                    25 min   SIGNOFF PASS demap-revb, 32 passed, 13 of
+                                                              13 faults
+the same with ``-D variant=revc``                    25 min   SIGNOFF PASS demap-revc, 32 passed, 15 of
+                                                              15 faults
+``signoff run signoff/demap_1250.toml --release``    20 min   SIGNOFF PASS demap-1250, 31 passed, 14 of
+                                                              14 faults
+``signoff run signoff/demap_1250d.toml --release``   21 min   SIGNOFF PASS demap-1250d, 32 passed, 16
+                                                              of 16 faults
+the same with ``signoff/demap_compact.toml``         20 min   SIGNOFF PASS demap-compact, 31 passed, 16
+                                                              of 16 faults
+the same with ``signoff/demap_compact_lp.toml``      20 min   SIGNOFF PASS demap-compact-lp, 31 passed,
+                                                              18 of 18 faults
+the same with ``signoff/demap_compact_wide.toml``    25 min   SIGNOFF PASS demap-compact-wide, 31
+                                                              passed, 19 of 19 faults
 ===================================================  =======  ==========================================
 
-The release runs of the trial are recorded below as they end.
+Each release run ended with nothing open and compared its record. The
+variant's figures from the trial (power 75.342 mW over the window, 64.747
+mW over the whole run, 94.303 mW under burst, setup +38.4 ps, hold +8.2 ps)
+equal those of its recorded run; the seven released layouts' equal their
+release records. The release runs' times are at 4 threads, four at a time.
 
 These runs were made on the way, each from a clean clone with an empty
 home folder:
