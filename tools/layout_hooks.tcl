@@ -13,6 +13,15 @@ proc timing_extraction_options {} {
   return {-for_timing}
 }
 
+# TIMING VIEWS
+# The layout tool times the inputs of a gate that carry one signal as switching together, and that
+# hastened an early arc through another input of such a gate (an AO33 with A1 and B1 on one net)
+# by 8 ps against the sign-off, which times every input alone. The timing views' sessions time them
+# alone too.
+proc time_inputs_alone {} {
+  set_joint_inputs 0
+}
+
 # WIRING CHECK
 # The layout tool's own check for opens, dead ends, rings and joints by metal alone.
 proc wiring_faults {} {
