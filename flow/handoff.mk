@@ -45,6 +45,8 @@ HANDOFF_LARGE := $(addprefix $(HANDOFF_DIR)/$(DESIGN),.gds .v .spef)
 HANDOFF_VIEWS := $(HANDOFF_LARGE) $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_COMMITTED))
 HANDOFF_CHECKS := $(addprefix $(HANDOFF_WORK)/check_,abstract.pass liberty.pass netlist_func.pass netlist_shift.pass)
 HANDOFF_COMMON := flow/handoff.tcl flow/settings.tcl flow/handoff.mk $(HANDOFF_DB)
+# The timing views' sessions also read the layout tool's hook file.
+HANDOFF_HOOKS := tools/layout_hooks.tcl
 HANDOFF_RELEASE := handoff/$(HANDOFF_REVISION)
 
 .PHONY: handoff handoff-commit handoff-manifest-check
@@ -113,7 +115,8 @@ $(HANDOFF_WORK)/view_sdc/%.sdc: constraints/%.sdc
 
 HANDOFF_VIEW_SDC := $(addprefix $(HANDOFF_WORK)/view_sdc/,$(notdir $(HANDOFF_FUNC_SDC) $(SDC_COMMON)))
 
-$(HANDOFF_DIR)/$(DESIGN)_%.lib: $(HANDOFF_SPEF) $(HANDOFF_VIEW_SDC) $(HANDOFF_COMMON) $(SIGNOFF_SDC_HELPER)
+$(HANDOFF_DIR)/$(DESIGN)_%.lib: $(HANDOFF_SPEF) $(HANDOFF_VIEW_SDC) $(HANDOFF_COMMON) $(SIGNOFF_SDC_HELPER) \
+        $(HANDOFF_HOOKS)
 	$(call handoff_view,liberty,$(HANDOFF_WORK)/liberty_$*/liberty.log, \
 	    HANDOFF_CORNER=$* HANDOFF_SPEF=$< HANDOFF_ARRIVALS=$(HANDOFF_WORK)/liberty_$*/clock_arrivals.tsv \
 	    HANDOFF_PORT_ENDS=$(HANDOFF_WORK)/liberty_$*/port_ends.tsv \

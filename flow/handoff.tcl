@@ -206,6 +206,10 @@ switch $view {
     set ::clock_tree_built 1
     read_constraints
 
+    # Inputs of one gate that carry one signal are timed one at a time, as the sign-off times them
+    # (the hook file says why).
+    time_inputs_alone
+
     # The derated clock arrival at every register, in the view's time unit, beside the view. The
     # integrator's check takes from it the early and late arrival of the register that the
     # sign-off counts the port budgets from.
