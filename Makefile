@@ -132,7 +132,7 @@ CI_LAYOUT_STEPS := place equiv early check-layout speed-place-global compact-pla
 CI_CHECK_STEPS := bench model-tests cases-check unit-verilator revc-source revc-model-tests revc-cases-check \
     revc-unit-verilator revc-bench revc-bench-unpatched bench-1250 speed-latency revd-source revd-model-tests \
     revd-cases-check revd-unit-verilator revd-bench revd-bench-unpatched bench-1250d bench-compact \
-    bench-compact-lp bench-compact-wide
+    bench-compact-lp bench-compact-wide signoff-steps-bad
 CI_STEPS := $(CI_LAYOUT_STEPS) $(CI_CHECK_STEPS)
 CI_MARKS := $(BUILD)/ci
 
@@ -179,64 +179,107 @@ runs-picture: $(BUILD)/6_final.png $(REVB)/6_final.png $(REVC)/6_final.png
 # faults read, the sign-off command on all eight, the power runs of the compact derivatives over
 # the other's window and of the wide channel store over its whole run and under burst, then the
 # project's own checks, the power breakdowns, revision C's equivalence, the views as an integrator
-# reads them, the manifests and the worst paths. Outside CI. The wide channel store's view check
-# comes last: it fails on one arc (runs/compact_wide.rst), and everything else is made first.
+# reads them, the manifests and the worst paths. Outside CI.
+# Every step runs to the end, and the target then fails naming each step that failed, so that one
+# miss does not hide the checks after it. The first three layouts are prerequisites, since no step
+# runs without them.
+SIGNOFF_FAILED := build/signoff_failed_steps.txt
+signoff_step = ( $(2) ) || { echo "$(1)" >> $(SIGNOFF_FAILED); echo "make signoff: step failed: $(1)"; }
+signoff_verdict = if [ -s $(1) ]; then echo "make signoff: $$(wc -l < $(1)) steps failed:"; sed 's/^/  /' $(1); \
+    exit 1; fi; echo "make signoff: every step passed"
+SIGNOFF_REVISIONS := base revb revc 1250 1250d compact compact_lp
 
 signoff: $(BUILD)/6_final.def $(BUILD)/6_final.gds $(BUILD)/6_final.v revb revc revc-synth $(OWN_CHECKS)/2_floorplan.def
-	$(MAKE) --no-print-directory handoff HANDOFF_REVISION=base
-	$(MAKE) --no-print-directory handoff HANDOFF_REVISION=revb
-	$(MAKE) --no-print-directory handoff HANDOFF_REVISION=revc
-	$(MAKE) --no-print-directory speed-gds speed-final speed-floorplan-def
-	$(MAKE) --no-print-directory handoff HANDOFF_REVISION=1250
-	$(MAKE) --no-print-directory revd revd-synth
-	$(MAKE) --no-print-directory handoff HANDOFF_REVISION=1250d
-	$(MAKE) --no-print-directory compact-gds compact-final compact-floorplan-def
-	$(MAKE) --no-print-directory handoff HANDOFF_REVISION=compact
-	$(MAKE) --no-print-directory compact-lp-gds compact-lp-final compact-lp-floorplan-def
-	$(MAKE) --no-print-directory handoff HANDOFF_REVISION=compact_lp
-	$(MAKE) --no-print-directory compact-wide-gds compact-wide-final compact-wide-floorplan-def
-	$(MAKE) --no-print-directory compact-wide-handoff-handoff
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS)
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D variant=revb -j $(THREADS)
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -D variant=revc -j $(THREADS)
-	$(SIGNOFF) run signoff/demap_1250.toml -j $(THREADS)
-	$(SIGNOFF) run signoff/demap_1250d.toml -j $(THREADS)
-	$(SIGNOFF) run signoff/demap_compact.toml -j $(THREADS)
-	$(SIGNOFF) run signoff/demap_compact_lp.toml -j $(THREADS)
-	$(SIGNOFF) run signoff/demap_compact_wide.toml -j $(THREADS)
-	$(MAKE) --no-print-directory compact-power-window-run compact-lp-power-whole-run
-	$(MAKE) --no-print-directory compact-wide-power-whole-run compact-wide-burst-run
-	$(MAKE) --no-print-directory own-checks-final utilization latency \
-	    SCAN_TABLE=doc/scan_chains_base.rst SCAN_REVISION="base revision"
-	$(MAKE) --no-print-directory scan-shift xcheck slvt-share clock-tree OWN_CHECKS=build/own_checks/revb \
-	    CHECK_NETLIST=$(REVB)/6_final.v CHECK_DB=$(REVB)/6_final.odb \
-	    SCAN_TABLE=doc/scan_chains_revb.rst SCAN_REVISION="revision B"
-	$(MAKE) --no-print-directory scan-shift xcheck slvt-share clock-tree OWN_CHECKS=build/own_checks/revc \
-	    CHECK_NETLIST=$(REVC)/6_final.v CHECK_DB=$(REVC)/6_final.odb \
-	    SCAN_TABLE=doc/scan_chains_revc.rst SCAN_REVISION="revision C"
-	$(MAKE) --no-print-directory speed-own-checks-final speed-utilization speed-latency speed-xcheck-rtl \
-	    SCAN_TABLE=doc/scan_chains_1250.rst SCAN_REVISION="1.25 GHz speed grade"
-	$(MAKE) --no-print-directory check-layout-1250 check-spares-1250
-	$(MAKE) --no-print-directory revd-own-checks revd-latency revd-xcheck-rtl revd-check-layout revd-compare-routing \
-	    check-spares-1250d SCAN_TABLE=doc/scan_chains_1250d.rst SCAN_REVISION="revision D"
-	$(MAKE) --no-print-directory compact-own-checks
-	$(MAKE) --no-print-directory compact-lp-own-checks compact-lp-macro-clocks compact-macro-clocks
-	$(MAKE) --no-print-directory compact-wide-own-checks compact-wide-macro-clocks
-	$(MAKE) --no-print-directory check-layout-compact-wide-bad constraints-wide-check constraints-wide-check-bad
-	$(MAKE) --no-print-directory compact-power-breakdown compact-lp-power-breakdown compact-wide-power-breakdown \
-	    power-breakdown-bad
-	$(MAKE) --no-print-directory revc-equiv revd-equiv spare-map compact-spare-map compact-lp-spare-map \
-	    compact-wide-spare-map
-	$(MAKE) --no-print-directory handoff-views-signoff handoff-views-check handoff-manifest-check HANDOFF_REVISION=base
-	$(MAKE) --no-print-directory handoff-views-signoff handoff-views-check handoff-manifest-check HANDOFF_REVISION=revb
-	$(MAKE) --no-print-directory handoff-views-signoff handoff-views-check handoff-manifest-check HANDOFF_REVISION=revc
-	$(MAKE) --no-print-directory handoff-views-signoff handoff-views-check handoff-manifest-check HANDOFF_REVISION=1250
-	$(MAKE) --no-print-directory handoff-views-signoff handoff-views-check handoff-manifest-check HANDOFF_REVISION=1250d
-	$(MAKE) --no-print-directory handoff-views-signoff handoff-views-check handoff-manifest-check HANDOFF_REVISION=compact
-	$(MAKE) --no-print-directory handoff-views-signoff handoff-views-check handoff-manifest-check HANDOFF_REVISION=compact_lp
-	$(MAKE) --no-print-directory compact-wide-handoff-handoff-manifest-check
-	$(MAKE) --no-print-directory worst-paths
-	$(MAKE) --no-print-directory compact-wide-handoff-handoff-views-signoff compact-wide-handoff-handoff-views-check
+	@mkdir -p $(dir $(SIGNOFF_FAILED)) && rm -f $(SIGNOFF_FAILED)
+	@$(call signoff_step,views base,$(MAKE) --no-print-directory handoff HANDOFF_REVISION=base)
+	@$(call signoff_step,views revb,$(MAKE) --no-print-directory handoff HANDOFF_REVISION=revb)
+	@$(call signoff_step,views revc,$(MAKE) --no-print-directory handoff HANDOFF_REVISION=revc)
+	@$(call signoff_step,layout 1250,$(MAKE) --no-print-directory speed-gds speed-final speed-floorplan-def)
+	@$(call signoff_step,views 1250,$(MAKE) --no-print-directory handoff HANDOFF_REVISION=1250)
+	@$(call signoff_step,layout 1250d,$(MAKE) --no-print-directory revd revd-synth)
+	@$(call signoff_step,views 1250d,$(MAKE) --no-print-directory handoff HANDOFF_REVISION=1250d)
+	@$(call signoff_step,layout compact,$(MAKE) --no-print-directory compact-gds compact-final compact-floorplan-def)
+	@$(call signoff_step,views compact,$(MAKE) --no-print-directory handoff HANDOFF_REVISION=compact)
+	@$(call signoff_step,layout compact_lp,$(MAKE) --no-print-directory compact-lp-gds compact-lp-final \
+	    compact-lp-floorplan-def)
+	@$(call signoff_step,views compact_lp,$(MAKE) --no-print-directory handoff HANDOFF_REVISION=compact_lp)
+	@$(call signoff_step,layout compact_wide,$(MAKE) --no-print-directory compact-wide-gds compact-wide-final \
+	    compact-wide-floorplan-def)
+	@$(call signoff_step,views compact_wide,$(MAKE) --no-print-directory compact-wide-handoff-handoff)
+	@$(call signoff_step,sign-off base,$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS))
+	@$(call signoff_step,sign-off revb,$(SIGNOFF) run $(SIGNOFF_CONFIG) -D variant=revb -j $(THREADS))
+	@$(call signoff_step,sign-off revc,$(SIGNOFF) run $(SIGNOFF_CONFIG) -D variant=revc -j $(THREADS))
+	@$(call signoff_step,sign-off 1250,$(SIGNOFF) run signoff/demap_1250.toml -j $(THREADS))
+	@$(call signoff_step,sign-off 1250d,$(SIGNOFF) run signoff/demap_1250d.toml -j $(THREADS))
+	@$(call signoff_step,sign-off compact,$(SIGNOFF) run signoff/demap_compact.toml -j $(THREADS))
+	@$(call signoff_step,sign-off compact_lp,$(SIGNOFF) run signoff/demap_compact_lp.toml -j $(THREADS))
+	@$(call signoff_step,sign-off compact_wide,$(SIGNOFF) run signoff/demap_compact_wide.toml -j $(THREADS))
+	@$(call signoff_step,power runs compact and compact_lp,$(MAKE) --no-print-directory compact-power-window-run \
+	    compact-lp-power-whole-run)
+	@$(call signoff_step,power runs compact_wide,$(MAKE) --no-print-directory compact-wide-power-whole-run \
+	    compact-wide-burst-run)
+	@$(call signoff_step,own checks base,$(MAKE) --no-print-directory own-checks-final utilization latency \
+	    SCAN_TABLE=doc/scan_chains_base.rst SCAN_REVISION="base revision")
+	@$(call signoff_step,own checks revb,$(MAKE) --no-print-directory scan-shift xcheck slvt-share clock-tree \
+	    OWN_CHECKS=build/own_checks/revb CHECK_NETLIST=$(REVB)/6_final.v CHECK_DB=$(REVB)/6_final.odb \
+	    SCAN_TABLE=doc/scan_chains_revb.rst SCAN_REVISION="revision B")
+	@$(call signoff_step,own checks revc,$(MAKE) --no-print-directory scan-shift xcheck slvt-share clock-tree \
+	    OWN_CHECKS=build/own_checks/revc CHECK_NETLIST=$(REVC)/6_final.v CHECK_DB=$(REVC)/6_final.odb \
+	    SCAN_TABLE=doc/scan_chains_revc.rst SCAN_REVISION="revision C")
+	@$(call signoff_step,own checks 1250,$(MAKE) --no-print-directory speed-own-checks-final speed-utilization \
+	    speed-latency speed-xcheck-rtl SCAN_TABLE=doc/scan_chains_1250.rst SCAN_REVISION="1.25 GHz speed grade")
+	@$(call signoff_step,layout check 1250,$(MAKE) --no-print-directory check-layout-1250 check-spares-1250)
+	@$(call signoff_step,own checks 1250d,$(MAKE) --no-print-directory revd-own-checks revd-latency revd-xcheck-rtl \
+	    revd-check-layout revd-compare-routing check-spares-1250d SCAN_TABLE=doc/scan_chains_1250d.rst \
+	    SCAN_REVISION="revision D")
+	@$(call signoff_step,own checks compact,$(MAKE) --no-print-directory compact-own-checks)
+	@$(call signoff_step,own checks compact_lp,$(MAKE) --no-print-directory compact-lp-own-checks \
+	    compact-lp-macro-clocks compact-macro-clocks)
+	@$(call signoff_step,own checks compact_wide,$(MAKE) --no-print-directory compact-wide-own-checks \
+	    compact-wide-macro-clocks)
+	@$(call signoff_step,bad inputs compact_wide,$(MAKE) --no-print-directory check-layout-compact-wide-bad \
+	    constraints-wide-check constraints-wide-check-bad)
+	@$(call signoff_step,power breakdowns,$(MAKE) --no-print-directory compact-power-breakdown \
+	    compact-lp-power-breakdown compact-wide-power-breakdown power-breakdown-bad)
+	@$(call signoff_step,equivalence and spare maps,$(MAKE) --no-print-directory revc-equiv revd-equiv spare-map \
+	    compact-spare-map compact-lp-spare-map compact-wide-spare-map)
+	@$(foreach revision,$(SIGNOFF_REVISIONS),$(call signoff_step,view check $(revision),$(MAKE) --no-print-directory \
+	    handoff-views-signoff handoff-views-check HANDOFF_REVISION=$(revision)); \
+	    $(call signoff_step,manifest $(revision),$(MAKE) --no-print-directory handoff-manifest-check \
+	    HANDOFF_REVISION=$(revision));)
+	@$(call signoff_step,view check compact_wide,$(MAKE) --no-print-directory compact-wide-handoff-handoff-views-signoff \
+	    compact-wide-handoff-handoff-views-check)
+	@$(call signoff_step,manifest compact_wide,$(MAKE) --no-print-directory compact-wide-handoff-handoff-manifest-check)
+	@$(call signoff_step,worst paths,$(MAKE) --no-print-directory worst-paths)
+	@$(call signoff_verdict,$(SIGNOFF_FAILED))
+
+# A failing step between two others: the verdict must fail and name it alone, and the steps after it
+# must still run.
+SIGNOFF_STEPS_BAD := build/own_checks/signoff_steps_bad
+
+.PHONY: signoff-steps-bad
+signoff-steps-bad:
+	@rm -rf $(SIGNOFF_STEPS_BAD) && mkdir -p $(SIGNOFF_STEPS_BAD)
+	@$(MAKE) --no-print-directory signoff-steps-planted SIGNOFF_FAILED=$(SIGNOFF_STEPS_BAD)/failed.txt \
+	    > $(SIGNOFF_STEPS_BAD)/steps.log 2>&1 && { cat $(SIGNOFF_STEPS_BAD)/steps.log; \
+	    echo "the verdict passed with a failed step"; exit 1; } || true
+	@test -e $(SIGNOFF_STEPS_BAD)/after || { cat $(SIGNOFF_STEPS_BAD)/steps.log; \
+	    echo "the step after the failure did not run"; exit 1; }
+	@grep -qx "make signoff: 1 steps failed:" $(SIGNOFF_STEPS_BAD)/steps.log \
+	    && grep -qx "  planted failure" $(SIGNOFF_STEPS_BAD)/steps.log \
+	    || { cat $(SIGNOFF_STEPS_BAD)/steps.log; echo "the verdict did not name the failed step alone"; exit 1; }
+	@$(MAKE) --no-print-directory signoff-steps-planted SIGNOFF_FAILED=$(SIGNOFF_STEPS_BAD)/clean.txt \
+	    SIGNOFF_PLANTED=true > $(SIGNOFF_STEPS_BAD)/clean.log 2>&1 || { cat $(SIGNOFF_STEPS_BAD)/clean.log; \
+	    echo "the verdict failed with every step passing"; exit 1; }
+	@echo "signoff-steps-bad: the failed step is named, the steps after it ran, and with none failed it passes"
+
+SIGNOFF_PLANTED ?= false
+signoff-steps-planted:
+	@rm -f $(SIGNOFF_FAILED)
+	@$(call signoff_step,passing step,true)
+	@$(call signoff_step,planted failure,$(SIGNOFF_PLANTED))
+	@$(call signoff_step,step after it,touch $(SIGNOFF_STEPS_BAD)/after)
+	@$(call signoff_verdict,$(SIGNOFF_FAILED))
 
 # WORST PATHS
 # Excerpts of the last sign-off runs' timing reports, for the run records, and the flow's setup and
