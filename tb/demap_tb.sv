@@ -360,6 +360,11 @@ module demap_tb;
     tone_valid = 1'b0;
     if (since_second_half <= 6)
       resets_in_flight++;
+
+    // The first reset meets a stalled decoder, so that only the reset can clear llr_valid.
+    if (resets_done == 0)
+      stall_left = 8;
+
     if (stim[line][84])
       dec_rst_n = 1'b0;
     else

@@ -32,4 +32,19 @@ module fakeram7_256x32 (
     end
   end
 
+  // GATED CLOCK CHECK
+  // With +macro_clock_check, a clock edge while ce_in is low ends the run, since the pin's clock
+  // gate must open only for an access. The check needs no arming. A working gate's latch follows
+  // the same enable while the clock is low, so it passes an edge only with ce_in high, from any
+  // start and in resets, and an unknown enable before the first reset decides nothing.
+  bit clock_check_on;
+
+  initial clock_check_on = $test$plusargs("macro_clock_check");
+
+  always @(posedge clk)
+    if (clock_check_on && ce_in === 1'b0) begin
+      $error("BENCH FAIL: %m clock edge with ce_in low");
+      $finish;
+    end
+
 endmodule

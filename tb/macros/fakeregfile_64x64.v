@@ -39,4 +39,26 @@ module fakeregfile_64x64 (
       rdata_out <= 64'bx;
   end
 
+  // GATED CLOCK CHECK
+  // With +macro_clock_check, a clock edge at a port whose enable is low ends the run, since each
+  // port's clock gate must open only for an access to that port. The check needs no arming. A
+  // working gate's latch follows the same enable while the clock is low, so it passes an edge only
+  // with the enable high, from any start and in resets, and an unknown enable before the first
+  // reset decides nothing.
+  bit clock_check_on;
+
+  initial clock_check_on = $test$plusargs("macro_clock_check");
+
+  always @(posedge wclk)
+    if (clock_check_on && wen_in === 1'b0) begin
+      $error("BENCH FAIL: %m write clock edge with wen_in low");
+      $finish;
+    end
+
+  always @(posedge rclk)
+    if (clock_check_on && ren_in === 1'b0) begin
+      $error("BENCH FAIL: %m read clock edge with ren_in low");
+      $finish;
+    end
+
 endmodule
