@@ -615,3 +615,82 @@ again on the 256x64 wrapper (``macro_gate_drops_reads_wide``); the power
 grid straps the new macro over its M4 supply pins in its orientation, as it
 does the others; a 256x64 holds 16 kbit and its LEF footprint is
 702.24 um2.
+
+Clean hand-off
+--------------
+
+The plan for release 1.7 (the cause of the wide channel store's excess in
+``llr_ready``'s falling hold table found and fixed in the view generation, a
+bench check of the gating rule for the mutants that the bound checker cannot
+reach, every survivor written down, and ``make signoff`` running every step)
+was read once against the project as released in 1.6. The plan was fixed
+before the work; no requirement was eased.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - A proof that bank 6's ``wen_in`` stuck at 1 is equivalent could only
+       fail: the equivalence checker reads the macros as black boxes, so
+       ``wen_in`` is a compare point where the mutant drives 1 and the
+       design 0. The mutant is harmless only because the gated macro sees
+       no edge, and deciding equivalence is the sign-off's mutation
+       analysis's job.
+     - serious
+     - No proof is written. The mutant is listed as argued equivalent and
+       labelled so.
+     - the survivor list of ``tb/README.rst``
+   * - L2
+     - Timing revision D's ``tone_valid`` and ``tone_kind[0]`` arcs in
+       OpenSTA on the sign-off's extraction, constraints and derates would
+       rebuild the sign-off's timing session and audit it.
+     - serious
+     - The three arcs stay listed as not compared with the sign-off, with
+       the reason (the sign-off reports each end point's worst start point
+       only).
+     - none; the README's open list
+   * - L3
+     - The manifests hold only the GDS, netlist and SPEF, which do not
+       change, so reissuing them shows nothing; a reason typed into a
+       manifest fails its rebuild check; and the hand-off note heads the
+       SPEF and the LEF that two floorplans read, so changing it would
+       change the SPEF and rerun two layouts.
+     - serious
+     - The note and the manifests stay as they are. The reason for the
+       reissued timing views is in the release notes and the integration
+       notes.
+     - the manifest checks of all eight in ``make signoff``
+   * - L4
+     - A rule against any script that rewrites a Liberty file would bar the
+       generator's scaling of the clock-to-output and insertion tables by
+       the session's derate ratios, and fail all eight view checks.
+     - serious
+     - No table value is set by hand. A step after the model writer may
+       change a table only where every value comes from the session's own
+       timing, named in the tool notes as a workaround with its cause. The
+       fix found needs no such step: it is a setting of the views' timing
+       session.
+     - every revision's view check (``runs/views.rst``)
+   * - L5
+     - ``make signoff`` ran the view and manifest checks one revision after
+       another and stopped at the first failure, so a miss at one revision
+       hid the checks after it.
+     - serious
+     - Every step runs to the end, and the target then fails naming each
+       step that failed (``make signoff-steps-bad`` plants a failed step
+       between two others, in CI). An own check's miss would stand in
+       ``signoff/pending`` under a key without a colon.
+     - a clean clone's ``make signoff`` (``runs/release.rst``)
+
+Minor cases, each fixed: the ECO patches of revisions C and D patch the
+bench and its notes with no fuzz, so the bench's edits keep their lines or
+the patches are rebased with their RTL hunks unchanged; the wide channel
+store's macro model joins the bench when it is locked again; the model
+writer's fault is shown on the design's own arc, with no reduced design
+committed; the write side's address comparison survivor is worked through.
