@@ -40,8 +40,8 @@ fault                                       bench with the fault (``--only bench
 With the release 1.6 models put back, the same patched copies pass their
 bench runs, so nothing else catches these faults. The design with no fault
 passes bench, coverage and mutants in both variants, and gate-level runs in
-the wide channel store (20 of 20, synthesized and final netlists, random
-starts and all ones). The release runs plant the four faults again
+both (``--only gatesim``: 20 of 20 each, synthesized and final netlists,
+random starts and all ones). The release runs plant the four faults again
 (``runs/release.rst``).
 
 Gated variants, before and after
@@ -85,8 +85,6 @@ runs together take 0.15 to 0.24 s of simulation (the limit is 40 s).
 Not run
 -------
 
-- The lower-power variant's gate-level runs with the check were not part of
-  these runs; its release run makes them (``runs/release.rst``).
 - Scan shift opens every gate, so a run that raises ``scan_en`` must not pass
   ``+macro_clock_check``. No bench run does, and the sign-off's gate-level
   runs hold ``scan_en`` low.
