@@ -296,8 +296,11 @@ falling hold table, close to the 8 ps hold uncertainty. The same comparison
 on ``tone_valid``, ``tone_last`` and ``tone_data[0]`` finds their rising and
 falling tables apart by what OpenSTA finds between their rising and falling
 hold slacks (12.8, 2.5 and 8.7 ps), so the excess is this arc's alone; why
-was not found. The view errs on the safe
-side, and the miss is listed.
+was not found here. The view errs on the safe
+side, and the miss was listed. Release 1.7 found the cause, the layout
+tool's timing of a gate's inputs that carry one signal as switching
+together, and its reissued views pass the check within 1.2 ps
+(``runs/views.rst``).
 
 Mutants
 -------
@@ -317,7 +320,9 @@ bound into each memory wrapper, fails on such a gate in every bench run
 (the planted fault ``macro_gate_held_open``, which holds every bank's read
 gate open), but the mutation
 analysis runs a flattened netlist without the wrappers, where the binds do
-not apply, so the checker does not run there. It stays a listed survivor.
+not apply, so the checker does not run there. It stayed a listed survivor
+until release 1.7, whose bench checks the gating rule in the macro models
+and catches it (``runs/mutants.rst``).
 
 Still open
 ----------
@@ -326,7 +331,8 @@ Still open
   than a 256x32's; at 3.87 pJ a cycle the variant reaches 78.0 mW, at twice
   a 256x32's it draws 81.39 mW (above).
 - The view check's miss on ``llr_ready``'s hold arc at SS, 8.3 ps
-  pessimistic against 8 ps (above).
-- The surviving mutant of a bank read gate held open (above).
+  pessimistic against 8 ps (above; closed in release 1.7).
+- The surviving mutant of a bank read gate held open (above; caught from
+  release 1.7).
 - Hold buffers rose to 1,061 (943 in the compact derivative at lower
   power); the ``demap_clk`` tree's skew is 57.7 ps at SS against 80 ps.
