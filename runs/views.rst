@@ -46,6 +46,27 @@ point): its worst path runs through an OA332x1 whose A1, B1 and C1 share a
 net. On the other revisions the same setting moved ``llr_ready``'s setup at
 SS by 3 to 4 ps toward the sign-off (below).
 
+Point by point along the tables' diagonal (clock and data transition
+equal), the hold constraint of the worst path of each edge, in ps: OpenSTA,
+the view's session with the tool's default and with inputs timed alone, and
+the tables of release 1.6 and 1.7:
+
+=======  ==========  =======  ================  =============  =========  =========
+edge     clock/data  OpenSTA  session, default  session, alone 1.6 table  1.7 table
+=======  ==========  =======  ================  =============  =========  =========
+rising   0 / 0       113.24   113.95            113.49         113.95     113.49
+rising   10 / 10     113.98   114.69            114.22         114.69     114.22
+rising   40 / 40     118.45   119.13            118.66         119.13     118.66
+falling  0 / 0       113.24   121.99            113.49         121.99     113.49
+falling  10 / 10     114.07   122.82            114.32         122.82     114.32
+falling  40 / 40     116.44   125.15            116.65         125.15     116.65
+=======  ==========  =======  ================  =============  =========  =========
+
+The points at 5 and 20 ps agree the same way. The writer's tables equal its
+session's timing at every point (within 0.01 ps). What is left against
+OpenSTA, 0.2 to 0.25 ps, is the same on both edges. The rising worst path
+ends at ``llr_valid`` and the falling one at ``skid_valid[0]`` in all three.
+
 Fix
 ---
 
