@@ -1,6 +1,104 @@
 Releases
 ========
 
+Release 1.7
+-----------
+
+Release 1.7 changes no layout. It reissues the timing views of all eight
+revisions and strengthens the bench of the gated variants, so that the
+compact derivative with the wide channel store passes every own check and
+``make signoff`` ends with exit status 0. The base revision, revisions B, C
+and D, the spare-cell speed grade and the three compact derivatives stand as
+released: their layouts rebuild byte for byte and keep signing off.
+
+Release 1.7 is commit 33c6b25; the commits after it change records only.
+A clean clone of it with an empty home folder ran ``make signoff`` at
+8 threads (105 minutes): every step passed and it ended with exit status 0.
+The GDS, netlists and SPEFs of all eight layouts matched the 24 committed
+manifest files, all eight ended SIGNOFF PASS, and all eight view checks
+passed. The ``--release`` runs of all eight, on a second clean clone,
+ended SIGNOFF PASS with nothing open and every planted fault caught (12,
+13, 15, 14, 16, 16, 20 and 21), each comparing its record and holding the
+reissued views to those it built (``runs/release.rst``). The power runs gave release
+1.6's figures again (104.56, 81.89 and 75.34 mW over the window, 70.25 and
+64.75 mW over the whole run), and each release run held its main figures
+within 2% of the recorded ones, so the targets tables of release 1.6 stand.
+Only the views' agreement with the sign-off moved (below).
+
+Reissued views
+~~~~~~~~~~~~~~
+
+The timing views (``demap_ss.lib``, ``demap_tt.lib``, ``demap_ff.lib``) of
+all eight revisions are written again, and a top must reload them. The
+layout tool had timed the inputs of a gate that carry one signal as
+switching together, which the sign-off does not, and that took up to 8.6 ps
+off early arcs through such a gate. The views' sessions now time those
+inputs one at a time (``runs/views.rst``). The abstract, netlist, SPEF,
+GDS, constraints, pin order, manifests and the note that heads them are
+unchanged, byte for byte.
+
+==============================  =================================  ===============================
+revision                        release 1.6 views, worst arcs      release 1.7 views, worst arcs
+==============================  =================================  ===============================
+base, revisions B and C         -4.5 ps (``llr_ready`` setup SS)   -1.1 / +1.3 ps
+                                / +1.2 ps
+1.25 GHz, revision D            -5.4 ps (``llr_ready`` setup SS)   -1.2 / +1.2 ps
+                                / +1.2 ps
+compact                         -2.2 / +1.4 ps                     -1.1 / +1.4 ps
+compact at lower power          -1.2 / +1.3 ps                     -1.2 / +1.3 ps
+wide channel store              -8.3 ps (``llr_ready`` hold SS,    -1.2 / +1.2 ps
+                                fails) / +1.2 ps
+==============================  =================================  ===============================
+
+Implied minus signed-off slack, limits -8 and +5 ps. Revision D's three
+uncompared input arcs stay uncompared (open, as before).
+
+Test changes
+~~~~~~~~~~~~
+
+- The bench's macro models check the gating rule themselves under
+  ``+macro_clock_check``, which only the gated variants' design files pass,
+  so it runs in the sign-off's gate-level and mutant runs too. Four planted
+  faults hold the banks' read or write gates open with the bound checker
+  taken out; only this check catches them.
+- The first mid-run reset of each run meets a stalled decoder, which
+  catches the speed grade's and revision D's surviving reset mutant.
+- Mutants at the default seed: 28 of 30 and 19 of 20 in every ungated
+  configuration (the speed grade and revision D were at 18 of 20 in
+  control), 27 of 30 and 19 of 20 in both gated variants (the wide channel
+  store was at 26 of 30; bank 0's read gate held open is now caught). Every
+  survivor is listed with its reason in ``tb/README.rst``
+  (``runs/mutants.rst``).
+- The ECO patches of revisions C and D are rebased on the bench's line
+  shift, their RTL hunks unchanged; both copies build and pass.
+- ``make signoff`` runs every step to the end and then fails naming each
+  failed step; ``make signoff-steps-bad`` in CI plants a failed step.
+
+Closed in 1.7
+~~~~~~~~~~~~~
+
+- The wide channel store's view check (the cause found and fixed).
+- The surviving read-gate mutant of the wide channel store, and the speed
+  grade's and revision D's reset mutant.
+- The write side's address comparison survivor, worked through: no input
+  can show it (``tb/README.rst``).
+- The design review's L1 to L5 each have their run.
+
+Open in 1.7
+~~~~~~~~~~~
+
+Releases 1.0 to 1.6's open items hold, but for those closed above. Release
+1.7 adds these:
+
+- The gated clock check is never disarmed, and a bench that raises
+  ``scan_en`` must not pass its plus argument, since scan shift opens every
+  gate.
+- The four-state bench target reads only the last line of a run, and
+  ``$error`` does not end a four-state run, so an error of the gates' bound
+  checker alone would leave ``BENCH PASS`` there.
+- Bank 6's ``wen_in`` stuck at 1 in the gated variants is argued
+  equivalent, not proved; the mutation analysis leaves it a survivor.
+
 Release 1.6
 -----------
 

@@ -1,6 +1,59 @@
 Releases
 ========
 
+Release 1.7
+-----------
+
+Release 1.7 changes no layout; it reissues the timing views and changes the
+bench. Its trial is two clean clones of commit 33c6b25 with the locked
+limits beside them and empty home folders, run side by side: one ran ``make
+signoff THREADS=8``, the other built the eight layouts and their views with
+the same make targets (19 minutes) and then the sign-off's release bars for
+each of the eight, each with its own ``--out``, at 4 threads, two at a time.
+
+===================================================  =======  ==========================================
+step                                                 time     result
+===================================================  =======  ==========================================
+``make signoff THREADS=8`` (33c6b25)                 105 min  every step passed, exit status 0; all eight
+                                                              SIGNOFF PASS (base 31 passed, revb 32,
+                                                              revc 32, 1250 31, 1250d 32, compact 31,
+                                                              compact-lp 31, compact-wide 31; planted
+                                                              faults 11, 12, 14, 13, 15, 15, 19 and 20
+                                                              of as many caught); all 24 manifest files
+                                                              match, so all eight layouts rebuilt byte
+                                                              for byte; all eight view checks pass;
+                                                              own checks, layout and spare checks,
+                                                              power runs and breakdowns, macro clock
+                                                              reports and the equivalence of revisions
+                                                              C and D pass (the bad-input runs fail as
+                                                              they must); no file of the clone changed
+``signoff run signoff/demap.toml --release``         14 min   SIGNOFF PASS demap-base, 31 passed, 12 of
+                                                              12 faults
+the same with ``-D variant=revb``                    15 min   SIGNOFF PASS demap-revb, 32 passed, 13 of
+                                                              13 faults
+the same with ``-D variant=revc``                    15 min   SIGNOFF PASS demap-revc, 32 passed, 15 of
+                                                              15 faults
+``signoff run signoff/demap_1250.toml --release``    15 min   SIGNOFF PASS demap-1250, 31 passed, 14 of
+                                                              14 faults
+``signoff run signoff/demap_1250d.toml --release``   17 min   SIGNOFF PASS demap-1250d, 32 passed, 16
+                                                              of 16 faults
+the same with ``signoff/demap_compact.toml``         16 min   SIGNOFF PASS demap-compact, 31 passed, 16
+                                                              of 16 faults
+the same with ``signoff/demap_compact_lp.toml``      14 min   SIGNOFF PASS demap-compact-lp, 31 passed,
+                                                              20 of 20 faults
+the same with ``signoff/demap_compact_wide.toml``    14 min   SIGNOFF PASS demap-compact-wide, 31
+                                                              passed, 21 of 21 faults
+===================================================  =======  ==========================================
+
+Each release run ended with nothing open, compared its record and held the
+committed views, reissued timing views included, to those it had just built
+(``rebuilt``). The two gated variants' four new faults (a bank read or write
+gate held open with the bound checker taken out) are among their 20 and 21.
+The release runs' times are at 4 threads, two at a time beside the ``make
+signoff``. CI from a clean clone of the same commit, empty home folder, 8
+threads, beside the ``make signoff`` for its first minutes: 37 passed, 0
+failed, 8 minutes.
+
 Release 1.6
 -----------
 
