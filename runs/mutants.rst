@@ -37,8 +37,10 @@ fault                                       bench with the fault (``--only bench
 ``bank_write_gate_held_open_wide``          10 of 10 fail, write
 ==========================================  ===========================================================
 
-With the release 1.6 models put back, the same patched copies pass their
-bench runs, so nothing else catches these faults. The design with no fault
+With the release 1.6 models put back, two of the patched copies (the read
+gates of the lower-power variant, the write gates of the wide channel store)
+pass all 14 bench items, so nothing else in the bench catches these faults;
+the other two were not run that way. The design with no fault
 passes bench, coverage and mutants in both variants, and gate-level runs in
 both (``--only gatesim``: 20 of 20 each, synthesized and final netlists,
 random starts and all ones). The release runs plant the four faults again
