@@ -78,7 +78,7 @@ views are rebuilt from its own layout.
 
 The first line of every text view is a comment that names the make target,
 the script and the routed database that wrote it. The views are never edited
-by hand. We take them as follows:
+by hand. They are made as follows:
 
 - ``make handoff-commit`` (with ``HANDOFF_REVISION`` as above)
   rebuilds the views and copies the text views and the manifest into

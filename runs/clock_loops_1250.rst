@@ -54,8 +54,8 @@ markers between a stub and its blockage and 91 shorts of tie wires against
 a blockage. The router then reports that the layout does not close and
 lists the four loops as not counted.
 
-We routed copies of ``6_1_route_global.odb`` at 4 threads (9 to 12 s each)
-and counted the markers that OpenROAD's rule check (``drt::check_drc``)
+Copies of ``6_1_route_global.odb`` were routed at 4 threads (9 to 12 s each),
+counting the markers that OpenROAD's rule check (``drt::check_drc``)
 finds at the stub ends once the blockages are gone:
 
 ================================  =============  ============  =====  ==================

@@ -31,10 +31,10 @@ across the bank channel, and column C backs onto B and faces the strip over
 the keep-out. The specification's Compact derivative section derives each
 place and channel.
 
-We judged each floorplan at placement and global route:
+Each floorplan was judged at placement and global route:
 
 =====================================  ============  =================  ======================================
-floorplan                              placed WNS    global route       what we read
+floorplan                              placed WNS    global route       what was read
                                        (demap_clk)   overflow (first /
                                                      after repair)
 =====================================  ============  =================  ======================================
@@ -62,7 +62,7 @@ recorded layout +21.5 ps and +9.0 ps. In both the tightest area was 95% of
 what detailed routing can fill (GRT-9011), and no part of the die was above
 100%. The recorded layout's detailed route started with 15 edges over the
 adjusted capacity (the 25% of each layer held back), which the other
-floorplans did not do, and we did not route it again without them.
+floorplans did not do, and it was not routed again without them.
 
 What failed on the way
 ----------------------

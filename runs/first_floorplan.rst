@@ -71,7 +71,7 @@ scratch copy of the placed database or constraints (commit 0f33894):
 =====================================  ==========================================================
 fault                                  the flow stopped with
 =====================================  ==========================================================
-``llr_ready``'s input delay removed     ``constraints: check_setup finds gaps`` (1 input port
+``llr_ready``'s input delay removed    ``constraints: check_setup finds gaps`` (1 input port
                                        missing set_input_delay), in scan stitching
 a pair macro's VDD pin disconnected    ``supplies: u_pair_buf.u_sram_west.u_macro/VDD is not
                                        connected``, in detailed placement

@@ -28,7 +28,7 @@ The voltage map showed two parts. Over the whole block the drop was 20 to
 40 mV, because each bump fed one 1.6 um box on one strap and each rail's
 bumps stood 100 um apart. Over the banks it was 15 to 25 mV more, because
 the core's M5 straps (5.4 um pitch) gave a 8.36 um wide bank only one strap
-of each net to reach its eighteen M4 supply pins. We changed three things:
+of each net to reach its eighteen M4 supply pins. Three things changed:
 
 - Feed points model the chip's bumps as the plan intends: each rail on its
   own 50 um grid, offset by 25 um from the other, and each 16 um pad as
@@ -38,7 +38,7 @@ of each net to reach its eighteen M4 supply pins. We changed three things:
   take, at the same 10.8 um pitch.
 - A macro grid of M5 straps at 1.08 um pitch over every macro.
 
-We judged each step by running the sign-off's own drop script on a copy of
+Each step was judged by running the sign-off's own drop script on a copy of
 the layout with the new feed points, before routing the new grid in full.
 
 ==============================================  ========  ========

@@ -8,7 +8,7 @@ delays a reference pin), so insertion delay does not enter the port paths.
 What remains is clock-to-output, buffers and wire within the budget, and the
 spread of the port registers around the mean.
 
-We timed the placed base design (floorplan C, ideal clocks, SS, OCV) with
+The placed base design (floorplan C, ideal clocks, SS, OCV) was timed with
 the base budgets and with revision B's, at the base pins, by ``make
 time-ports``.
 

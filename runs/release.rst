@@ -129,10 +129,11 @@ its ``make signoff`` did not yet build the variant)             manifest files m
 ``--release``, ``signoff/demap_compact.toml``          -        SIGNOFF PASS, 16 of 16 faults
 ``--release``, ``signoff/demap_compact_lp.toml``       -        SIGNOFF PASS, 18 of 18 faults
 compact derivative with the wide channel store,        7 min,   the layout and views rebuilt with all 3
-commit a9f70aa: ``make compact-wide-gds                25 min   manifest files matching the committed
-compact-wide-final compact-wide-floorplan-def                   ones; SIGNOFF PASS demap-compact-wide,
-compact-wide-handoff-handoff``, then ``signoff run              31 passed, 19 of 19 faults
-signoff/demap_compact_wide.toml --release -j 6``
+commit a9f70aa: ``make compact-wide-gds``              25 min   manifest files matching the committed
+``compact-wide-final compact-wide-floorplan-def``               ones; SIGNOFF PASS demap-compact-wide,
+``compact-wide-handoff-handoff``, then                          31 passed, 19 of 19 faults
+``signoff run signoff/demap_compact_wide.toml``
+``--release -j 6``
 =====================================================  =======  ==========================================
 
 The release runs on the trial's clone ran at 3 or 4 threads, two or three

@@ -21,7 +21,7 @@ the joint demapper's last stage, which holds the block's worst setup path
 macro inputs carry most of the hold buffers. After the banks, on
 ``dec_clk``, it joins the paths from the skid entries and the read register
 into the LLR output register, which run register to register in a 1000 ps
-period. We put it there, at the D input of
+period. It stands there, at the D input of
 ``u_deint.u_output.llr_data``, so the skid entries and the read register
 keep revision B's values.
 

@@ -10,7 +10,7 @@ revisions too, on setup at SS (4.4 to 5.4 ps).
 Cause
 -----
 
-We timed the arc in the view's own session (``flow/handoff.tcl``, liberty
+The arc was timed in the view's own session (``flow/handoff.tcl``, liberty
 view at SS, the view's constraints without driving cells, the hand-off
 SPEF) with ``dec_clk`` and ``llr_ready`` at 10 ps transitions, a point of
 the falling hold table, and the same netlist, SPEF and constraints in
@@ -51,16 +51,16 @@ equal), the hold constraint of the worst path of each edge, in ps: OpenSTA,
 the view's session with the tool's default and with inputs timed alone, and
 the tables of release 1.6 and 1.7:
 
-=======  ==========  =======  ================  =============  =========  =========
-edge     clock/data  OpenSTA  session, default  session, alone 1.6 table  1.7 table
-=======  ==========  =======  ================  =============  =========  =========
-rising   0 / 0       113.24   113.95            113.49         113.95     113.49
-rising   10 / 10     113.98   114.69            114.22         114.69     114.22
-rising   40 / 40     118.45   119.13            118.66         119.13     118.66
-falling  0 / 0       113.24   121.99            113.49         121.99     113.49
-falling  10 / 10     114.07   122.82            114.32         122.82     114.32
-falling  40 / 40     116.44   125.15            116.65         125.15     116.65
-=======  ==========  =======  ================  =============  =========  =========
+=======  ==========  =======  ================  ===============  =========  =========
+edge     clock/data  OpenSTA  session, default  session, alone   1.6 table  1.7 table
+=======  ==========  =======  ================  ===============  =========  =========
+rising   0 / 0       113.24   113.95            113.49           113.95     113.49
+rising   10 / 10     113.98   114.69            114.22           114.69     114.22
+rising   40 / 40     118.45   119.13            118.66           119.13     118.66
+falling  0 / 0       113.24   121.99            113.49           121.99     113.49
+falling  10 / 10     114.07   122.82            114.32           122.82     114.32
+falling  40 / 40     116.44   125.15            116.65           125.15     116.65
+=======  ==========  =======  ================  ===============  =========  =========
 
 The points at 5 and 20 ps agree the same way. The writer's tables equal its
 session's timing at every point (within 0.01 ps). What is left against

@@ -31,7 +31,7 @@ The worst ``demap_clk`` path is the E9 stage of a joint demapper
 (``demap_joint``) in both revisions: the 18 x 9 bit product of an LLR and its
 scale, the rounding add and the saturation to 6 bits, all in one cycle,
 26 cells deep with a full-adder chain. With the clock raised by 10%
-(808 ps) it would miss by about 42 ps. We would first split that stage and
+(808 ps) it would miss by about 42 ps. The first change would split that stage and
 register the rounded products ahead of the saturation. That adds one cycle,
 and the latency of 12 demap cycles would reach the bound of 13.
 
@@ -42,8 +42,8 @@ the block. With the clock raised by 10% the first keeps about 150 ps, and the
 output budgets, being shares of the period, shrink with it, so the second
 keeps about 160 ps. In revision C it is the path from the skid stage
 through the new negation cells into the sign bit of LLR 5, +189.8 ps, which
-at 10% more clock would keep about 100 ps. None needs a change first. If one were needed, we
-would move the LLR output registers towards the south pins in revision B.
+at 10% more clock would keep about 100 ps. None needs a change first. If one were needed, the
+LLR output registers would move towards the south pins in revision B.
 
 The shift mode runs at 10 ns and keeps over 5.6 ns on every path. Its worst
 path is from ``llr_ready``, whose input delay in that mode is 40% of the

@@ -59,7 +59,7 @@ patch with ``patch -p1 --forward --batch --fuzz=0``, writes
 ``rtl/files.f`` with paths from the project's root and writes
 ``design.json`` with ``design_json.py``. Only then is the folder moved to
 ``build/revc``. The old copy is removed first, so a patch that fails leaves
-no copy behind. We apply with no fuzz, so a hunk whose context has changed
+no copy behind. The patch is applied with no fuzz, so a hunk whose context has changed
 fails instead of landing in a changed file. A hunk may still move by an
 offset, which the target prints.
 
