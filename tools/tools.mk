@@ -79,14 +79,68 @@ unit:
 	FOUR_STATE="$(FOUR_STATE)" tests/unit/front/run.sh both 1
 	FOUR_STATE="$(FOUR_STATE)" $(PYTHON) tests/unit/lane/run.py --seeds 1,7
 
-bench-four-state:
-	@mkdir -p build/bench_four_state
-	@status=0; for run in $(BENCH_RUNS); do \
-	    $(FOUR_STATE) -f rtl/files.f $(MACRO_MODELS) $(ICG_MODEL) tb/demap_tb.sv --top demap_tb --seed 1 \
-	        $$(echo $$run | tr ',' ' ') +period_ns=0.8889 > build/bench_four_state/$$run.log 2>&1; \
-	    if tail -n 1 build/bench_four_state/$$run.log | grep -q "^BENCH PASS"; then echo "PASS $$run"; \
-	    else echo "FAIL $$run, see build/bench_four_state/$$run.log"; status=1; fi; \
-	done; exit $$status
+# Each configuration's top-level bench, from its own design file, with its macro models and plus
+# arguments: base (whose design file revision B and the compact derivative share), the speed grade,
+# the two gated variants (whose design files bind the gates' checker and whose runs pass
+# +macro_clock_check), and the patched copies of revisions C and D. A run passes only on exit
+# status 0, a log that ends with BENCH PASS and no error line in it (tools/four_state/bench.py).
+FOUR_STATE_BENCH = FOUR_STATE="$(FOUR_STATE)" $(PYTHON) tools/four_state/bench.py
+FOUR_STATE_OUT := build/bench_four_state
+four_state_run = $(FOUR_STATE_BENCH) $(1) --name $(2) --models $(3) $(ICG_MODEL) --out $(FOUR_STATE_OUT)/$(2)
+
+bench-four-state: revc-source revd-source
+	@rm -rf $(FOUR_STATE_OUT)
+	@status=0; \
+	$(call four_state_run,design.json,base,$(MACRO_MODELS)) || status=1; \
+	$(call four_state_run,design_1250.json,1250,$(MACRO_MODELS)) || status=1; \
+	$(call four_state_run,design_lp.json,compact_lp,$(MACRO_MODELS)) || status=1; \
+	$(call four_state_run,design_wide.json,compact_wide,$(COMPACT_WIDE_MODELS)) || status=1; \
+	$(call four_state_run,$(REVC_SRC)/design.json,revc,$(REVC_SRC)/tb/macros/*.v) || status=1; \
+	$(call four_state_run,$(REVD_SRC)/design.json,1250d,$(REVD_SRC)/tb/macros/*.v) || status=1; \
+	exit $$status
+
+# BAD INPUTS OF THE FOUR-STATE BENCH
+# Each must fail, for the reason given:
+# - the lower-power variant with a bank's read clock gate held open and its checker bound, run
+#   without +macro_clock_check (the models' own check off): the checker's assertion fails, the run
+#   goes on and its last line is BENCH PASS, with exit status 1;
+# - the base bench with an error line printed before BENCH PASS and nothing else changed: exit
+#   status 0 and BENCH PASS last, so only the error line fails it;
+# - the base bench with every $$finish taken out: the run does not end, and is stopped;
+# - the base bench printing a byte that is not text: the log cannot be read.
+FOUR_STATE_BAD := build/bench_four_state_bad
+
+.PHONY: bench-four-state-bad
+bench-four-state-bad:
+	@rm -rf $(FOUR_STATE_BAD) && mkdir -p $(FOUR_STATE_BAD)/gate_open
+	@tar -cf - rtl tb tests/cases design_lp.json | tar -xf - -C $(FOUR_STATE_BAD)/gate_open
+	@patch -s -p1 -d $(FOUR_STATE_BAD)/gate_open < tests/faults/macro_gate_held_open.patch
+	$(call must_fail,$(FOUR_STATE_BENCH) design_lp.json --root $(FOUR_STATE_BAD)/gate_open --name gate_open \
+	    --run +test=cb1 --models $(FOUR_STATE_BAD)/gate_open/tb/macros/*.v $(ICG_MODEL) \
+	    --out $(FOUR_STATE_BAD)/gate_open/out,a read clock gate held open with the checker bound,\
+	    $(FOUR_STATE_BAD)/gate_open.log,^FAIL gate_open +test=cb1 .*: exit status 1; [0-9]* error lines$$)
+	@grep -q "error line .*gate_check.sv:.*ProcAssertFail" $(FOUR_STATE_BAD)/gate_open.log \
+	    && grep -q "^  last line [0-9]*: BENCH PASS$$" $(FOUR_STATE_BAD)/gate_open.log \
+	    || { echo "not the checker's error followed by BENCH PASS"; exit 1; }
+	@sed 's/\$$display("BENCH PASS");/begin $$display("%0.3f ns ERROR planted before the verdict", $$realtime); & end/' \
+	    tb/demap_tb.sv > $(FOUR_STATE_BAD)/error_line_tb.sv
+	@grep -c "planted before the verdict" $(FOUR_STATE_BAD)/error_line_tb.sv | grep -qx 1
+	$(call must_fail,$(FOUR_STATE_BENCH) design.json --name error_line --run +test=cb1 \
+	    --bench $(FOUR_STATE_BAD)/error_line_tb.sv --models $(MACRO_MODELS) $(ICG_MODEL) \
+	    --out $(FOUR_STATE_BAD)/error_line,an error line before BENCH PASS,\
+	    $(FOUR_STATE_BAD)/error_line.log,^FAIL error_line +test=cb1 .*: 1 error lines$$)
+	@sed 's/\$$finish;//' tb/demap_tb.sv > $(FOUR_STATE_BAD)/no_finish_tb.sv
+	@! grep -q 'finish' $(FOUR_STATE_BAD)/no_finish_tb.sv
+	$(call must_fail,$(FOUR_STATE_BENCH) design.json --name no_finish --run +test=cb1 --seconds 10 \
+	    --bench $(FOUR_STATE_BAD)/no_finish_tb.sv --models $(MACRO_MODELS) $(ICG_MODEL) \
+	    --out $(FOUR_STATE_BAD)/no_finish,a run that does not end,\
+	    $(FOUR_STATE_BAD)/no_finish.log,^FAIL no_finish +test=cb1 .*: did not end within 10.0 s)
+	@sed 's/\$$display("BENCH PASS");/begin $$display("%c", 8'"'"'hff); & end/' \
+	    tb/demap_tb.sv > $(FOUR_STATE_BAD)/not_text_tb.sv
+	$(call must_fail,$(FOUR_STATE_BENCH) design.json --name not_text --run +test=cb1 \
+	    --bench $(FOUR_STATE_BAD)/not_text_tb.sv --models $(MACRO_MODELS) $(ICG_MODEL) \
+	    --out $(FOUR_STATE_BAD)/not_text,a log that is not text,\
+	    $(FOUR_STATE_BAD)/not_text.log,^FAIL not_text +test=cb1 .*: log not readable as UTF-8)
 
 # OWN CHECKS
 # The scripts append the top module and the sources.
