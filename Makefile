@@ -132,7 +132,7 @@ CI_LAYOUT_STEPS := place equiv early check-layout speed-place-global compact-pla
 CI_CHECK_STEPS := bench model-tests cases-check unit-verilator revc-source revc-model-tests revc-cases-check \
     revc-unit-verilator revc-bench revc-bench-unpatched bench-1250 speed-latency revd-source revd-model-tests \
     revd-cases-check revd-unit-verilator revd-bench revd-bench-unpatched bench-1250d bench-compact \
-    bench-compact-lp bench-compact-wide signoff-steps-bad
+    bench-compact-lp bench-compact-wide signoff-steps-bad bench-four-state bench-four-state-bad
 CI_STEPS := $(CI_LAYOUT_STEPS) $(CI_CHECK_STEPS)
 CI_MARKS := $(BUILD)/ci
 
