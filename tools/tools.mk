@@ -101,9 +101,9 @@ bench-four-state: revc-source revd-source
 
 # BAD INPUTS OF THE FOUR-STATE BENCH
 # Each must fail, for the reason given:
-# - the lower-power variant with a bank's read clock gate held open and its checker bound, run
-#   without +macro_clock_check (the models' own check off): the checker's assertion fails, the run
-#   goes on and its last line is BENCH PASS, with exit status 1;
+# - the lower-power variant with every bank's read clock gate held open and its checker bound,
+#   run without +macro_clock_check (the models' own check off): the checker's assertion fails,
+#   the run goes on and its last line is BENCH PASS, with exit status 1;
 # - the base bench with an error line printed before BENCH PASS and nothing else changed: exit
 #   status 0 and BENCH PASS last, so only the error line fails it;
 # - the base bench with every $$finish taken out: the run does not end, and is stopped;
