@@ -1,6 +1,81 @@
 Releases
 ========
 
+After release 1.7
+-----------------
+
+No release: these commits change no layout, view, constraint, limit copy or
+sign-off configuration, so release 1.7's layouts and hand-off stand.
+
+- The four-state bench target runs every configuration's bench from its own
+  design file, macro models and plus arguments (base, speed grade, both
+  gated variants with the gates' checker and ``+macro_clock_check``, and
+  the patched copies of revisions C and D), and passes a run only on exit
+  status 0, a readable log ending in ``BENCH PASS`` with no error line, and
+  an end within the bench time. It fails on four bad inputs, among them a
+  gated run with every bank's read gate held open and the checker bound,
+  which the earlier last-line rule passed (``runs/four_state.rst``). Both
+  targets are CI steps. This closes release 1.7's open item on the target.
+- The records speak of what was run, read or changed, not in the first
+  person, with no figure changed; three tables that the reST reader
+  rejected are realigned.
+- The README opens with a table of the eight layouts; the release history
+  it held is the summary above.
+
+Summary
+-------
+
+This summary stood at the head of the README up to release 1.7; each
+release's section below gives its figures and runs.
+
+Four revisions, one speed grade and three compact derivatives are signed
+off. The base revision, revision B, the I/O ECO that moves the LLR bus to
+the south edge, revision C, the functional ECO on revision B that sends
+every LLR negated for a decoder of the opposite sign convention, the 1.25
+GHz speed grade, revision B's function at an 800 ps demap clock laid out
+afresh in revision B's outline and pins and, from release 1.3, with spare
+cells, and revision D, the speed grade with idle beats (``tone_kind`` 3)
+ignored, made as a metal-only ECO on the speed grade's spare cells, and the
+compact derivative, revision B's function laid out afresh with spare cells
+in the top's 139.968 x 99.900 um slot (15% smaller), and the compact
+derivative at lower power, the same in the same slot with each macro clock
+pin gated on its accesses (81.89 mW under sustained traffic against 104.56
+mW, goal at most 85.0 mW), and the compact derivative with the wide channel
+store, the latter with its channel store on two 256x64 macros in place of
+four 256x32 (75.34 mW under sustained traffic, goal at most 78.0 mW, on the
+views' figure for the 256x64's clock), each end the whole sign-off run with
+SIGNOFF PASS under their locked limits. The compact derivative starts at 57%
+utilization against the 48% that sizes the block: it departs from 48% by the
+slot's design, while the released revisions keep theirs. From the same work,
+every revision's hand-off SPEF comes from the sign-off's extraction. Release
+1.7 is commit 33c6b25 (``runs/release.rst``). It changes no layout. It
+reissues the timing views of all eight revisions, now within 1.2 ps
+pessimistic and 1.4 ps optimistic of the sign-off (``runs/views.rst``), and
+the gated variants' bench checks the gating rule in its macro models
+(``runs/mutants.rst``). A clean clone of it rebuilt all eight layouts byte
+for byte, and its ``make signoff`` passed every step, own checks and view
+checks included, with exit status 0; the release runs of all eight ended
+SIGNOFF PASS with every planted fault caught. Release 1.6 is commit beebe54.
+It adds the compact derivative with the wide channel store
+(``runs/compact_wide.rst``); the seven released layouts are unchanged, byte
+for byte. Its ``make signoff`` ended on the variant's view check, which
+missed its 8 ps limit on ``llr_ready``'s hold at SS by 0.3 ps, the miss that
+release 1.7 closes. Release 1.5 is commit 9f7b544 (``runs/release.rst``). It
+adds the compact derivative at lower power (``runs/power_compact_lp.rst``);
+the six released layouts are unchanged, byte for byte. Release 1.4 is commit
+e64783f (``runs/release.rst``). It adds the compact derivative and reissues
+every revision's SPEF, with the constraints views and manifests that follow
+from it; the five released layouts are unchanged, byte for byte. Release 1.3
+is commit 691e17b. It lays the speed grade out again with spare cells, adds
+revision D, and reissues every revision's timing views from the sign-off's
+extraction and derates; the 1.125 GHz revisions have no spare cells and
+their layouts are unchanged, byte for byte. Release 1.2 (commit d02ffba)
+added the speed grade, release 1.1 (commit 5c8f527) revision C, and release
+1.0 (commit 9c2bcf0) holds the base revision and revision B. The RTL is
+frozen at commit 37f6863 for the 1.125 GHz revisions; the speed grade's
+split of E9 stands under a define (commit 4b341a7), and the changes of
+revisions C and D are patches in ``eco/revc`` and ``eco/revd``.
+
 Release 1.7
 -----------
 

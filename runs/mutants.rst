@@ -90,8 +90,12 @@ Not run
 - Scan shift opens every gate, so a run that raises ``scan_en`` must not pass
   ``+macro_clock_check``. No bench run does, and the sign-off's gate-level
   runs hold ``scan_en`` low.
-- The project's four-state bench target reads only the last line of a run.
+- The project's four-state bench target read only the last line of a run.
   In the four-state simulator ``$error`` does not end the run, so an error
   of the bound checker alone would leave ``BENCH PASS`` as the last line
-  there. The models' check ends the run with ``$finish`` and so is seen; the
-  target itself is unchanged.
+  there. The models' check ends the run with ``$finish`` and so is seen.
+  Closed after release 1.7: the target now runs every configuration, the
+  gated variants with their checker and ``+macro_clock_check``, and fails a
+  run on its exit status or on any error line; a run with every bank's read
+  gate held open, the checker bound and the models' check off fails it,
+  where the old rule passed it (``runs/four_state.rst``).
