@@ -22,6 +22,11 @@ sign-off configuration, so release 1.7's layouts and hand-off stand.
 - The README opens with a table of the eight layouts; the release history
   it held is the summary above.
 
+Open after these commits, besides release 1.7's other items: the four-state
+target's error-line rule is a word match (``error``, ``fatal``, ``fail``,
+``assert`` in any case), so a bench line holding one of these words without
+being an error would fail a run; none of the 61 runs holds one.
+
 Summary
 -------
 
