@@ -62,7 +62,8 @@
       "+test=reset_demap",
       "+test=reset_dec",
       "+test=malformed",
-      "+test=abandon"
+      "+test=abandon",
+      "+test=pairing"
     ]
   },
   "spec": "doc/plan.rst",

@@ -62,14 +62,20 @@ quantity      bits    definition
 QPSK with static tone pairing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each pair carries four bits ``b0 b1 b2 b3``. The I axis carries ``b0 b1`` and
+Each pair carries four bits ``b0 b1 b2 b3``, the coded bits ``c(4k)`` to
+``c(4k+3)`` of pair ``k`` in that order. The I axis carries ``b0 b1`` and
 the Q axis ``b2 b3``, each axis alike. With ``x0 = 2 b0 - 1`` and
 ``x1 = 2 b1 - 1`` (for the Q axis, ``b2`` and ``b3``), the pairing matrix is
-the one of the DCM reference ("FPGA Based Dual Carrier Modulation Soft Mapper
-and Demapper for the MB-OFDM UWB Platform", Table 2)::
+the standard's (IEEE Std 802.11ad-2012, 21.5.3.2.4.3, QPSK modulation:
+``[d(k); d(P(k))] = (1 / sqrt 5) [1 2; -2 1] [x(2k); x(2k+1)]``)::
 
-    s1 = 2 x0 + x1        on tone k
-    s2 = x0 - 2 x1        on tone k + P
+    s1 = x0 + 2 x1        on tone k
+    s2 = -2 x0 + x1       on tone k + P
+
+The DCM reference ("FPGA Based Dual Carrier Modulation Soft Mapper and
+Demapper for the MB-OFDM UWB Platform", Table 2) uses the same matrix with
+``x0`` and ``x1`` exchanged, so its demapper applies here with the two LLRs
+of each axis in the opposite order.
 
 A tone's axis value is ``s / 4`` of its gain, so ``s`` in {-3, -1, 1, 3}.
 For one axis, with ``z1, g1`` from tone ``k`` and ``z2, g2`` from tone
@@ -83,7 +89,7 @@ It is 17 bits wide. The LLR of a bit is
 negated, for a decoder in which a positive LLR favours a zero (see
 Revision C). When ``g1 = g2`` the squared
 terms are equal for all four hypotheses (``s1^2 + s2^2 = 10``), and the
-LLRs reduce to ``L(b0) = 16 (2 z1 + z2)`` and ``L(b1) = 16 (z1 - 2 z2)``,
+LLRs reduce to ``L(b0) = 16 (z1 - 2 z2)`` and ``L(b1) = 16 (2 z1 + z2)``,
 which is the weighted linear combination of the reference's section IV. The
 reference model checks this identity.
 

@@ -81,7 +81,7 @@ HYPOTHESES = [(x0, x1) for x0 in (-1, 1) for x1 in (-1, 1)]
 
 
 def pair_symbols(x0, x1):
-    return 2 * x0 + x1, x0 - 2 * x1
+    return x0 + 2 * x1, -2 * x0 + x1
 
 
 def metric(z1, g1, z2, g2, x0, x1):

@@ -86,11 +86,12 @@ module demap_joint (
 `endif
 
   // E7 METRICS
-  // M = g1 s1^2 + g2 s2^2 - 8 (z1 s1 + z2 s2) with s1 = 2 x0 + x1, s2 = x0 - 2 x1.
+  // M = g1 s1^2 + g2 s2^2 - 8 (z1 s1 + z2 s2) with s1 = x0 + 2 x1, s2 = -2 x0 + x1, the
+  // standard's pairing matrix; x0 is the axis's first bit (b0 or b2), x1 its second (b1 or b3).
   // Each metric is one sum of shifted terms, so it builds as a single carry-save tree.
   // Suffixes give the signs of x0 and x1 (m for -1, p for +1).
   //   M(-1,-1) = 9 g1 + g2 + 24 z1 - 8 z2     M(+1,+1) = 9 g1 + g2 - 24 z1 + 8 z2
-  //   M(-1,+1) = g1 + 9 g2 + 8 z1 + 24 z2     M(+1,-1) = g1 + 9 g2 - 8 z1 - 24 z2
+  //   M(-1,+1) = g1 + 9 g2 - 8 z1 - 24 z2     M(+1,-1) = g1 + 9 g2 + 8 z1 + 24 z2
   wire signed [10:0] z1_i = in_z1[10:0];
   wire signed [10:0] z1_q = in_z1[21:11];
   wire signed [10:0] z2_i = in_z2[10:0];
@@ -112,12 +113,12 @@ module demap_joint (
 
   wire signed [16:0] metric_mm_i = g1_x8 + g1_x1 + g2_x1 + z1_i_x16 + z1_i_x8 - z2_i_x8;
   wire signed [16:0] metric_pp_i = g1_x8 + g1_x1 + g2_x1 - z1_i_x16 - z1_i_x8 + z2_i_x8;
-  wire signed [16:0] metric_mp_i = g1_x1 + g2_x8 + g2_x1 + z1_i_x8 + z2_i_x16 + z2_i_x8;
-  wire signed [16:0] metric_pm_i = g1_x1 + g2_x8 + g2_x1 - z1_i_x8 - z2_i_x16 - z2_i_x8;
+  wire signed [16:0] metric_mp_i = g1_x1 + g2_x8 + g2_x1 - z1_i_x8 - z2_i_x16 - z2_i_x8;
+  wire signed [16:0] metric_pm_i = g1_x1 + g2_x8 + g2_x1 + z1_i_x8 + z2_i_x16 + z2_i_x8;
   wire signed [16:0] metric_mm_q = g1_x8 + g1_x1 + g2_x1 + z1_q_x16 + z1_q_x8 - z2_q_x8;
   wire signed [16:0] metric_pp_q = g1_x8 + g1_x1 + g2_x1 - z1_q_x16 - z1_q_x8 + z2_q_x8;
-  wire signed [16:0] metric_mp_q = g1_x1 + g2_x8 + g2_x1 + z1_q_x8 + z2_q_x16 + z2_q_x8;
-  wire signed [16:0] metric_pm_q = g1_x1 + g2_x8 + g2_x1 - z1_q_x8 - z2_q_x16 - z2_q_x8;
+  wire signed [16:0] metric_mp_q = g1_x1 + g2_x8 + g2_x1 - z1_q_x8 - z2_q_x16 - z2_q_x8;
+  wire signed [16:0] metric_pm_q = g1_x1 + g2_x8 + g2_x1 + z1_q_x8 + z2_q_x16 + z2_q_x8;
 
   // Spread QPSK combines the pair by maximum ratio on each axis.
   wire signed [11:0] spread_i = z1_i + z2_i;

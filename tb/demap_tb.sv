@@ -63,6 +63,7 @@ module demap_tb;
 
   logic [111:0] stim [0:STIM_DEPTH-1];
   logic [95:0] expected [0:EXPECTED_DEPTH-1];
+  logic [31:0] sign_bits [0:EXPECTED_DEPTH-1];   // mask of LLRs in 31:16, the bits they carry in 15:0
   real delivered_time [0:MAX_CODEWORDS-1];
 
   int total_codewords;
@@ -70,6 +71,7 @@ module demap_tb;
   int gap_mode;
   bit expect_backpressure;
   bit print_figure;
+  bit check_signs;
   int stall_at [2];
   int stall_cycles;
   real watchdog_ns = 0.0;
@@ -88,6 +90,7 @@ module demap_tb;
   int beat_index = 0;
   int beats_checked = 0;
   int codewords_checked = 0;
+  int signs_checked = 0;
   bit flush_pending = 1'b0;
   int flush_end;
 
@@ -239,6 +242,19 @@ module demap_tb;
       fail($sformatf("codeword %0d beat %0d: llr_first %b", expected_codeword, beat_index, llr_first));
     if (llr_last !== (beat_index == 41))
       fail($sformatf("codeword %0d beat %0d: llr_last %b", expected_codeword, beat_index, llr_last));
+    // Each marked LLR gives back by its sign the bit the stimulus mapped: a positive LLR favours a one.
+    if (check_signs) begin
+      for (int j = 0; j < 16; j++) begin
+        if (sign_bits[line][16 + j]) begin
+          logic signed [5:0] llr;
+          llr = llr_data[6 * j +: 6];
+          signs_checked++;
+          if (llr == 0 || (llr > 0) !== sign_bits[line][j])
+            fail($sformatf("codeword %0d beat %0d: LLR %0d is %0d, the bit sent is %0d",
+                           expected_codeword, beat_index, j, llr, sign_bits[line][j]));
+        end
+      end
+    end
     beats_checked++;
     if (beat_index == 41) begin
       delivered_time[expected_codeword] = $realtime;
@@ -419,6 +435,7 @@ module demap_tb;
     logic [79:0] header;
     string stim_file;
     string expected_file;
+    string bits_file;
     bit interrupted;
     real rate;
 
@@ -447,10 +464,17 @@ module demap_tb;
     gap_mode = int'(header[39:36]);
     expect_backpressure = header[41];
     print_figure = header[42];
+    check_signs = header[43];
     stall_at[0] = int'(header[55:48]);
     stall_at[1] = int'(header[63:56]);
     watchdog_ns = real'(header[79:64]) * 100.0;
     stall_cycles = int'(stim[0][107:84]);
+    if (check_signs) begin
+      for (int line = 0; line < EXPECTED_DEPTH; line++)
+        sign_bits[line] = '0;
+      bits_file = $sformatf("tests/cases/%s.bits.hex", test_name);
+      $readmemh(bits_file, sign_bits);
+    end
     $display("test %s seed %0d: %0d codewords expected, demap_clk %0.4f ns", test_name, seed,
              total_codewords, period_ns);
 
@@ -514,6 +538,11 @@ module demap_tb;
     end
     if (beats_checked == 0 || expected_codeword != total_codewords)
       fail("not every expected codeword was checked");
+    if (check_signs) begin
+      $display("checked the signs of %0d LLRs against the bits sent", signs_checked);
+      if (signs_checked == 0)
+        fail("no LLR sign was checked");
+    end
     if (cuts != resets_done)
       fail($sformatf("%0d resets cut %0d codewords", resets_done, cuts));
     if (resets_in_flight != resets_done)

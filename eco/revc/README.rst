@@ -22,7 +22,10 @@ What the patch changes
    * - ``model/demap_model.py``
      - ``decoder_llr``, the scaled LLR negated, forms every unit
    * - ``tb/demap_tb.sv``
-     - the case paths point into ``build/revc/tests/cases``
+     - the case paths point into ``build/revc/tests/cases``, and the sign
+       check takes a negative LLR for a one
+   * - ``tests/cases/generate.py``
+     - the generator's own sign check takes a negative LLR for a one
    * - ``tests/cases/*.exp.hex``
      - generated from the patched model
    * - ``tests/model/test_model.py``
@@ -31,16 +34,17 @@ What the patch changes
    * - ``tests/unit/deint/tb_demap_deint.sv``
      - the expected beat is negated LLR by LLR
 
-The bench's checks compare ``llr_data`` with the expected beats only, so
-nothing but its case paths depends on the sign. The bench runs from the
+The bench compares ``llr_data`` with the expected beats, and in the
+``pairing`` case holds each LLR's sign to the bit sent; its case paths and
+that sign check are all of it that depends on the sign. The bench runs from the
 project's root, so the copy's folder is fixed at ``build/revc``. The
 deinterleaver unit bench writes random 12-bit units, among them -32, which
 the negation wraps to itself.
 
 The ``.exp.hex`` hunks are generated files. They are written by the copy's
 ``tests/cases/generate.py`` with the patched model, and ``make
-revc-cases-check`` holds them to a fresh regeneration. The stimulus files do
-not depend on the sign and are not in the patch.
+revc-cases-check`` holds them to a fresh regeneration. The stimulus and bits
+files do not depend on the sign and are not in the patch.
 
 ``DecoderSign`` checks ``decoder_llr`` against ``scale_llr`` on 20,000
 random LLRs and scales, which must reach every value from -31 to 31. It
@@ -86,7 +90,8 @@ target                     checks
 ``revc-cases-check``       the copy's cases equal a regeneration by the copy's
                            generator byte for byte, and every LLR of them is
                            the negation of the committed cases' with the
-                           stimulus unchanged (``compare_sign.py``)
+                           stimulus and bits files unchanged
+                           (``compare_sign.py``)
 ``revc-unit-verilator``    the copy's deinterleaver unit bench in Verilator
 ``revc-bench``             the copy's bench on the copy's RTL in Verilator,
                            every run of the copy's ``design.json``

@@ -50,9 +50,9 @@ def main():
     problems += [f"{name}: only in revision C" for name in sorted(new.keys() - old.keys())]
     beats = 0
     for name in sorted(old.keys() & new.keys()):
-        if name.endswith(".stim.hex"):
+        if name.endswith(".stim.hex") or name.endswith(".bits.hex"):
             if old[name].read_bytes() != new[name].read_bytes():
-                problems.append(f"{name}: stimulus differs")
+                problems.append(f"{name}: {'stimulus differs' if name.endswith('.stim.hex') else 'bits sent differ'}")
             continue
         found, count = compare_expected(name, old[name].read_text().splitlines(),
                                         new[name].read_text().splitlines())
@@ -65,7 +65,7 @@ def main():
         print(f"sign: {len(problems)} problems in {len(old.keys() | new.keys())} files")
         return 1
     cases = sum(1 for name in old if name.endswith(".exp.hex"))
-    print(f"sign: {beats} beats of {cases} cases negated LLR by LLR, stimulus unchanged")
+    print(f"sign: {beats} beats of {cases} cases negated LLR by LLR, stimulus and bits sent unchanged")
     return 0
 
 

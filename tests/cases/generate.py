@@ -69,8 +69,8 @@ def qpsk_symbol(rng, width):
     p = dm.pairs(width)
     bits = rng.integers(0, 2, size=(p, 4))
     x = 2 * bits - 1
-    s1_i, s2_i = 2 * x[:, 0] + x[:, 1], x[:, 0] - 2 * x[:, 1]
-    s1_q, s2_q = 2 * x[:, 2] + x[:, 3], x[:, 2] - 2 * x[:, 3]
+    s1_i, s2_i = x[:, 0] + 2 * x[:, 1], -2 * x[:, 0] + x[:, 1]
+    s1_q, s2_q = x[:, 2] + 2 * x[:, 3], -2 * x[:, 2] + x[:, 3]
     values = np.concatenate([s1_i + 1j * s1_q, s2_i + 1j * s2_q]) / 4.0
     return values, bits
 
@@ -95,6 +95,41 @@ def received(rng, width, response, values, sigma, impulses=0.005):
     return list(zip(quantize(r.real).tolist(), quantize(r.imag).tolist()))
 
 
+# SIGN CHECK
+# A case of sign packets also writes NAME.bits.hex: for each codeword beat, in the order the beats
+# leave the block, a mask of the 16 LLRs whose sign must give a bit back (bits 31:16) and those bits
+# (15:0), LLR j in bit j; a positive LLR favours a one. The units are put in codeword order by the
+# specification's interleaver (unit n = 21 c + r at position m = 16 r + c, position 8 b + i in beat
+# b as LLRs 2 i and 2 i + 1), written out here rather than taken from the model.
+UNITS = 336
+BEATS_PER_CODEWORD = 42
+
+
+def sign_beats(units):
+    beats = []
+    for start in range(0, len(units), UNITS):
+        codeword = [[0, 0] for _ in range(BEATS_PER_CODEWORD)]
+        for n in range(UNITS):
+            c, r = divmod(n, 21)
+            m = 16 * r + c
+            b, i = divmod(m, 8)
+            for half, (mask, bit) in enumerate(units[start + n]):
+                codeword[b][0] |= mask << (2 * i + half)
+                codeword[b][1] |= (bit & mask) << (2 * i + half)
+        beats += [tuple(beat) for beat in codeword]
+    return beats
+
+
+def check_signs(name, signs, codewords):
+    beats = [beat for codeword in codewords for beat in codeword]
+    for number, ((mask, bits), beat) in enumerate(zip(signs, beats)):
+        for j in range(16):
+            if mask >> j & 1:
+                llr = dm.signed(beat >> (6 * j), 6)
+                if llr == 0 or (llr > 0) != bool(bits >> j & 1):
+                    raise ValueError(f"{name}: beat {number} LLR {j} is {llr}, the bit sent is {bits >> j & 1}")
+
+
 # CASE BUILDER
 
 class Case:
@@ -110,6 +145,7 @@ class Case:
         self.stall_cycles = stall_cycles
         self.watchdog_us = watchdog_us
         self.ops = []
+        self.sign_units = []
 
     def filler(self):
         return int(self.rng.integers(0, 1 << 20))
@@ -200,7 +236,7 @@ class Case:
         header = (len(codewords) | (len(model.segments[0]) << 16) | (self.ready_mode << 32)
                   | (self.gap << 36) | (int(self.backpressure) << 41)
                   | (int(self.figure) << 42) | (self.stall_at[0] << 48) | (self.stall_at[1] << 56)
-                  | ((self.watchdog_us * 10) << 64))
+                  | ((self.watchdog_us * 10) << 64) | (int(bool(self.sign_units)) << 43))
         lines.insert(0, [OP_HEADER, self.stall_cycles, 0, 0, header])
         return lines, codewords, model
 
@@ -215,8 +251,47 @@ class Case:
             for codeword in codewords:
                 for beat in codeword:
                     expected.write(f"{beat:024x}\n")
+        if self.sign_units:
+            signs = sign_beats(self.sign_units)
+            if len(signs) != BEATS_PER_CODEWORD * len(codewords):
+                raise ValueError(f"{self.name}: {len(signs)} sign beats for {len(codewords)} codewords")
+            check_signs(self.name, signs, codewords)
+            with open(folder / f"{self.name}.bits.hex", "w") as bits:
+                bits.write(BANNER.replace(" from model/demap_model.py", "") + "\n")
+                for mask, values in signs:
+                    bits.write(f"{mask:04x}{values:04x}\n")
         beats = sum(1 for line in lines if line[0] == OP_BEAT)
         return f"{self.name}: {beats} beats, {len(codewords)} codewords in {len(model.segments)} segments"
+
+    # QPSK packets whose bits the bench reads back from the LLR signs
+
+    def sign_packet(self, width, scale, codewords, gains, weights, symbol_bits, reserved=0):
+        """A QPSK packet of noise-free symbols mapped from symbol_bits (one array of shape
+        (pairs, 4) a symbol, -1 where a pair is silent) with the standard's matrix, over the
+        channel given by gains and weights. Each pair's four bits join the sign list."""
+        self.ops.append(("beat", dm.config_beat(width, dm.QPSK, scale, codewords, reserved)))
+        self.beats(dm.channel_beats(width, gains, weights))
+        count = 4 * dm.groups(width)
+        response = np.array([complex(i, q) for i, q in gains])
+        units = []
+        for bits in symbol_bits:
+            values = np.zeros(count, dtype=complex)
+            p = dm.pairs(width)
+            for k in range(p):
+                if bits[k][0] < 0:
+                    units += [((0, 0), (0, 0))] * 2
+                    continue
+                x = [2 * b - 1 for b in bits[k]]
+                values[k] = complex(x[0] + 2 * x[1], x[2] + 2 * x[3]) / 4.0
+                values[k + p] = complex(-2 * x[0] + x[1], -2 * x[2] + x[3]) / 4.0
+                units.append(((1, bits[k][0]), (1, bits[k][1])))
+                units.append(((1, bits[k][2]), (1, bits[k][3])))
+            r = response * values
+            tones = list(zip(quantize(r.real).tolist(), quantize(r.imag).tolist()))
+            self.beats(dm.symbol_beats(width, tones))
+        if len(units) < UNITS * codewords:
+            raise ValueError(f"{self.name}: {len(units)} units for {codewords} codewords")
+        self.sign_units += units[:UNITS * codewords]
 
 
 # CASES
@@ -399,6 +474,38 @@ def abandon():
     return case
 
 
+def pairing():
+    case = Case("pairing", 110, watchdog_us=8)
+    rng = case.rng
+
+    # One pair of known bits, c(0..3) = 1, 0, 0, 0, on a flat channel (h = 256, w = 2048, so z = r
+    # and g = 256), every other tone silent: tone 0 holds (-64, -192) and tone 168 (-192, 64).
+    flat = [(256, 0)] * (4 * dm.groups(dm.CB1))
+    bits = np.full((dm.pairs(dm.CB1), 4), -1)
+    bits[0] = (1, 0, 0, 0)
+    case.sign_packet(dm.CB1, 96, 1, flat, [2048] * len(flat), [bits])
+
+    # Random bits on the flat channel, bonded width.
+    flat = [(256, 0)] * (4 * dm.groups(dm.CB2))
+    count = dm.symbols(dm.CB2, dm.QPSK, 4)
+    case.sign_packet(dm.CB2, 96, 4, flat, [2048] * len(flat),
+                     [rng.integers(0, 2, size=(dm.pairs(dm.CB2), 4)) for _ in range(count)])
+
+    # Random bits on a channel of random phase, gains of 160 to 360 and weights of 1536 to 4095,
+    # so the two tones of a pair differ in gain.
+    for width, scale, codewords in ((dm.CB1, 255, 2), (dm.CB2, 64, 2)):
+        tones = 4 * dm.groups(width)
+        magnitude = rng.uniform(160, 360, tones)
+        phase = np.exp(2j * np.pi * rng.uniform(size=tones))
+        h = magnitude * phase
+        gains = list(zip(quantize(h.real).tolist(), quantize(h.imag).tolist()))
+        weights = rng.integers(1536, 4096, tones).tolist()
+        count = dm.symbols(width, dm.QPSK, codewords)
+        case.sign_packet(width, scale, codewords, gains, weights,
+                         [rng.integers(0, 2, size=(dm.pairs(width), 4)) for _ in range(count)])
+    return case
+
+
 CASES = {
     "workload": workload,
     "sqpsk": sqpsk,
@@ -409,6 +516,7 @@ CASES = {
     "reset_dec": lambda: reset("reset_dec", 108, PIN_DEC),
     "malformed": malformed,
     "abandon": abandon,
+    "pairing": pairing,
 }
 
 

@@ -40,10 +40,10 @@ class Arithmetic(unittest.TestCase):
     def test_unequal_gain_metrics(self):
         z1, g1, z2, g2 = 10, 4, -6, 8
         self.assertEqual(dm.metric(z1, g1, z2, g2, 1, 1), -244)
-        self.assertEqual(dm.metric(z1, g1, z2, g2, 1, -1), 140)
-        self.assertEqual(dm.metric(z1, g1, z2, g2, -1, 1), 12)
+        self.assertEqual(dm.metric(z1, g1, z2, g2, 1, -1), 12)
+        self.assertEqual(dm.metric(z1, g1, z2, g2, -1, 1), 140)
         self.assertEqual(dm.metric(z1, g1, z2, g2, -1, -1), 332)
-        self.assertEqual(dm.qpsk_llrs(z1, g1, z2, g2), (256, 384))
+        self.assertEqual(dm.qpsk_llrs(z1, g1, z2, g2), (384, 256))
 
     def test_equal_gain_identity(self):
         rng = random.Random(7)
@@ -51,7 +51,7 @@ class Arithmetic(unittest.TestCase):
             z1 = rng.randint(-1023, 1023)
             z2 = rng.randint(-1023, 1023)
             g = rng.randint(0, 1023)
-            self.assertEqual(dm.qpsk_llrs(z1, g, z2, g), (16 * (2 * z1 + z2), 16 * (z1 - 2 * z2)))
+            self.assertEqual(dm.qpsk_llrs(z1, g, z2, g), (16 * (z1 - 2 * z2), 16 * (2 * z1 + z2)))
 
     def test_spread_qpsk(self):
         self.assertEqual(dm.sqpsk_llrs(100, -40, 30, 25), (2080, -1040))
@@ -131,11 +131,25 @@ class Block(unittest.TestCase):
         model = dm.run(beats)
         self.assertEqual(len(model.segments[0]), 1)
         codeword = model.segments[0][0]
-        # unit 22 is (10, 10) at position 17, unit 23 is (-10, 10) at position 33
+        # unit 22 is (10, 10) at position 17, unit 23 is (10, -10) at position 33
         expected = [0] * 42
         expected[2] = 0x28A << 12
-        expected[4] = 0x2B6 << 12
+        expected[4] = 0xD8A << 12
         self.assertEqual(codeword, expected)
+
+    def test_standard_pairing_order(self):
+        # pair 0 carries c(0..3) = 1, 0, 0, 0 as IEEE Std 802.11ad-2012, 21.5.3.2.4.3 maps them:
+        # tone 0 holds (x0 + 2 x1) / 4 and tone 168 holds (-2 x0 + x1) / 4 of the gain 256 on each
+        # axis, so unit 0 is (+15, -15) and unit 1 is (-15, -15) at scale 96
+        self.assertEqual(dm.config_beat(dm.CB1, dm.QPSK, 96, 1, 0), (dm.KIND_CONFIG, 1, 0x582))
+        tones = silent_symbol(dm.CB1)
+        tones[0] = (-64, -192)
+        tones[168] = (-192, 64)
+        beats = [dm.config_beat(dm.CB1, dm.QPSK, 96, 1, 0)] + flat_channel(dm.CB1)
+        beats += dm.symbol_beats(dm.CB1, tones)
+        codeword = dm.run(beats).segments[0][0]
+        self.assertEqual(codeword[0] & 0xFFF, 0xC4F)
+        self.assertEqual(codeword[2] & 0xFFF, 0xC71)
 
     def test_spread_pair_through_the_block(self):
         tones = silent_symbol(dm.CB1)

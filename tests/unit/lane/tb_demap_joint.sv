@@ -53,8 +53,8 @@ module tb_demap_joint;
     best_one = 64'sh3fffffffffffffff;
     for (x0 = -1; x0 <= 1; x0 = x0 + 2) begin
       for (x1 = -1; x1 <= 1; x1 = x1 + 2) begin
-        s1 = 2 * x0 + x1;
-        s2 = x0 - 2 * x1;
+        s1 = x0 + 2 * x1;
+        s2 = -2 * x0 + x1;
         metric = g1 * s1 * s1 + g2 * s2 * s2 - 8 * (z1 * s1 + z2 * s2);
         if (metric < -65536 || metric > 65535)
           $fatal(1, "metric %0d outside 17 bits", metric);
@@ -127,10 +127,10 @@ module tb_demap_joint;
     z1_q = signed_field(z1, 11, 11);
     z2_i = signed_field(z2, 0, 11);
     z2_q = signed_field(z2, 11, 11);
-    llr[0] = 16 * (2 * z1_i + z2_i);
-    llr[1] = 16 * (z1_i - 2 * z2_i);
-    llr[2] = 16 * (2 * z1_q + z2_q);
-    llr[3] = 16 * (z1_q - 2 * z2_q);
+    llr[0] = 16 * (z1_i - 2 * z2_i);
+    llr[1] = 16 * (2 * z1_i + z2_i);
+    llr[2] = 16 * (z1_q - 2 * z2_q);
+    llr[3] = 16 * (2 * z1_q + z2_q);
     for (k = 0; k < 4; k = k + 1)
       packed_llrs[18 * k +: 18] = llr[k][17:0];
     return packed_llrs;
@@ -167,7 +167,7 @@ module tb_demap_joint;
           checked_equal = checked_equal + 1;
           if (llrs !== equal_gain_llrs(in_z1, in_z2)) begin
             errors = errors + 1;
-            $display("ERROR cycle %0d: max-log LLRs differ from 16 (2 z1 + z2), 16 (z1 - 2 z2) at equal gains", cycle);
+            $display("ERROR cycle %0d: max-log LLRs differ from 16 (z1 - 2 z2), 16 (2 z1 + z2) at equal gains", cycle);
           end
         end
         expected_llrs.push_back(llrs);
