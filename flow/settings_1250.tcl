@@ -22,6 +22,12 @@ dict set pdn_straps M5 {0.12 0.072 2.7 0.3}
 dict set pdn_straps M7 {0.544 0.544 5.4 2.7}
 set pdn_macro_halo 1.0
 
+# ROUTING
+# The route takes the router's closing step once the stub-end blockages are gone, and stops on a
+# loop on a clock net (record "Clock loops in the 1.25 GHz speed grade").
+set spare_close_route 1
+set stop_on_clock_loops 1
+
 # SPARE CELLS
 # Groups on a grid of at most 20 um, so that no cell is more than about 14 um from one. Each group
 # holds the gates that a change of control logic takes (an enable gated or decoded, a select, a

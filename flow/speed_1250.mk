@@ -12,6 +12,9 @@ SPEED_VARS := BUILD=$(SPEED) RTL_LIST=rtl/files_1250.f SDC_FUNC=constraints/dema
 # SPEED_MAKE_ARGS reaches the inner make, which takes no -o from the outer one.
 SPEED_MAKE_ARGS ?=
 
+# The clock-loop stop of the speed grade's detailed route reads its own file.
+$(SPEED)/stamps/route_detail.sha: flow/clock_net_loops.tcl
+
 speed-%:
 	$(MAKE) --no-print-directory $* $(SPEED_VARS) $(SPEED_MAKE_ARGS)
 
