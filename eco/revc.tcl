@@ -22,6 +22,10 @@ set llr_width 6
 set or_master OR2x2_ASAP7_75t_R
 set xor_master XOR2x1_ASAP7_75t_R
 set change_limit_pct 1.0            ;# cells added or moved, of the placed cells
+# The output registers stand in a column a few um wide along the east edge, under revision B's 100
+# LLR nets on their way to the south edge, where the router found too few free M2 tracks to reach
+# new cells beside the registers. The negation cells start this far west of their registers.
+set negation_offset_um 5.0
 
 # FILL
 # The fillers go, so that the new cells can be legalized. The finish stage fills again.
@@ -103,7 +107,7 @@ for {set llr 0} {$llr < $llr_count} {incr llr} {
     incr sum_x $x
     incr sum_y $y
   }
-  set x [expr {$sum_x / $llr_width}]
+  set x [expr {$sum_x / $llr_width - round($negation_offset_um * $dbu)}]
   set y [expr {$sum_y / $llr_width}]
 
   set below [lindex $inputs 0]
