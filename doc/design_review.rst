@@ -34,8 +34,10 @@ First review
        pointers disagree
      - serious
      - Each reset pin is synchronized into both domains. A domain in reset
-       clears its part and closes its port. A minimum pulse of 5 ns is
-       stated, and data is dropped until the next configuration.
+       clears its part and closes its port. A minimum pulse of five
+       cycles of the slower clock with both clocks running (5 ns at the
+       rated clocks) is stated, and data is dropped until the next
+       configuration.
      - ``test=reset_demap``, ``test=reset_dec`` (long and short pulses, a
        transfer in the first cycle after each reset)
    * - R3

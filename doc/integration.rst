@@ -145,9 +145,11 @@ Port budgets count from the mean clock arrival at the port registers, so the
 top's own budget to and from the block does not include this insertion.
 
 ``demap_rst_n`` and ``dec_rst_n`` are asynchronous, active low, and each
-resets the whole block. The minimum pulse is 5 ns. In scan shift both clocks
-run at 10 ns with ``scan_en`` at 1; chains 0 to 6 are on ``demap_clk`` and
-chain 7 on ``dec_clk``.
+resets the whole block. The minimum pulse is five cycles of the slower
+clock with both clocks running (5 ns at the rated clocks). The block does
+not reset while a clock is stopped, so in scan shift, where both clocks run
+at 10 ns with ``scan_en`` at 1, a pulse is five 10 ns cycles. Chains 0 to 6
+are on ``demap_clk`` and chain 7 on ``dec_clk``.
 
 Budgets
 -------
@@ -193,7 +195,7 @@ For a top that takes the 1.25 GHz speed grade in place of revision B:
   138 ps of setup slack on the tone inputs, 168 ps on ``tone_ready``, 255 ps
   on the LLR outputs and 291 ps on ``llr_ready``.
 - Latency from a tone's accepting edge to its bank write is 13 demap cycles
-  (10.4 ns), against 12 (10.7 ns) in revision B; the deinterleaver's read
+  (9.6 ns), against 12 (9.78 ns) in revision B; the deinterleaver's read
   side and the LLR output timing on ``dec_clk`` do not change.
 - The workload draws about 111 mW, 92 mW of it in the macros as the
   sign-off counts them with the macro power scaled by the clock ratio, and

@@ -4,8 +4,10 @@ vattern-demap interface
 The block has two buses, each a plain valid/ready handshake: a beat moves on
 a rising edge of its clock where valid and ready are both high, and the
 sender holds the beat's fields stable while valid is high and ready low. The
-tone bus is on ``demap_clk`` and the LLR bus on ``dec_clk``. Every port is
-registered except ``llr_ready``, which acts in the cycle it is seen.
+tone sender may withdraw a beat that has not been taken. ``llr_valid`` falls
+without a transfer only in a reset. The tone bus is on ``demap_clk`` and the
+LLR bus on ``dec_clk``. Every port is registered except ``llr_ready``, which
+acts in the cycle it is seen.
 
 Ports
 -----
@@ -32,7 +34,8 @@ port               dir  width  edge   clock       meaning
 ``demap_rst_n``    in   1      north  async       low resets the block (see Resets)
 ``dec_rst_n``      in   1      north  async       low resets the block (see Resets)
 ``scan_en``        in   1      north              scan shift enable, 0 in function
-``scan_in``        in   8      north              chains 0 to 6 on demap_clk, 7 on dec_clk
+``scan_in``        in   8      north              chains 0 to 6 on demap_clk, 7 on dec_clk;
+                                                  ignored while ``scan_en`` is 0
 ``scan_out``       out  8      north              chain outputs, 0 in the RTL
 =================  ===  =====  =====  ==========  ==============================================
 
@@ -96,9 +99,15 @@ A codeword is 42 beats, ``llr_first`` on the first and ``llr_last`` on the
 last. Beat ``b`` carries codeword positions ``8b`` to ``8b + 7``. With
 ``llr_ready`` high throughout, the 42 beats come on consecutive cycles.
 After ``llr_ready`` has been low, up to three empty cycles can appear inside
-a codeword, within the first six cycles after it rises again.
-``llr_ready`` may fall at any cycle, and the beat shown is then held.
-``llr_valid`` does not wait for ``llr_ready``.
+a codeword, within the first six cycles after it rises again, and no more
+than three cycles with ``llr_ready`` high pass in a row without a beat,
+counted across the low cycles between them. A codeword that is whole when
+the one before it ends follows it under the same rules, on the next cycle
+while ``llr_ready`` stays high. ``llr_ready`` may fall at any cycle, and the
+beat shown is then held. ``llr_valid`` does not wait for ``llr_ready``. A
+codeword's first beat is shown within 12 demap cycles and 8 decoder cycles
+of the edge that accepted its last tone (13 and 8 in the speed grade),
+unless the codeword before it is still on the bus.
 
 The sign of an LLR depends on the revision, because the decoder of
 revision C reads the opposite convention. With ``v`` the scaled and
@@ -159,7 +168,9 @@ Resets
 into both domains. Either one low empties the whole block: ``tone_ready``
 and ``llr_valid`` are low while a domain sees it, all data in flight and in
 the banks is dropped, and the configuration is cleared. The minimum pulse is
-5 ns low. A codeword cut by a reset ends without ``llr_last``. After the
+five cycles of the slower clock with both clocks running (5 ns at the rated
+clocks). The block does not reset while a clock is stopped. A codeword cut
+by a reset ends without ``llr_last``. After the
 reset the block waits for a configuration beat.
 
 =================  ===========================================================

@@ -261,9 +261,10 @@ later edge moves by one.
      - 13
      - stages from accept to bank write (E0 to the bank write edge,
        inclusive), bound 13
-   * - 10.7 ns
-     - 10.4 ns
-     - the same in time (12 x 888.88 ps, 13 x 800 ps)
+   * - 9.78 ns
+     - 9.6 ns
+     - the same in time, from the accepting edge to the bank write edge
+       (11 x 888.88 ps, 12 x 800 ps)
 
 A second tone accepted at E0 is in its bank at E11: 12 stages counted as
 the plan counts them (E0 to E11 inclusive), against the bound of 13. No
@@ -376,8 +377,10 @@ reset while it sees either reset. Then:
   pipeline and the output stage, and holds ``llr_valid`` low.
 
 A reset of either pin alone therefore empties the whole block. The minimum
-reset pulse is 5 ns low, which both synchronizers see for at least three
-cycles, so both pointers are zero before either domain leaves reset. A
+reset pulse is five cycles of the slower clock with both clocks running (5
+ns at the rated clocks), which both synchronizers see for at least three
+cycles, so both pointers are zero before either domain leaves reset. The
+block does not reset while a clock is stopped. A
 codeword that a reset cuts ends without ``llr_last``, and the decoder drops
 it. After a reset the demap side drops data until a configuration. A beat
 offered in the first cycle that ``tone_ready`` is high is accepted.

@@ -633,7 +633,7 @@ DRC, LVS, routing (clean)                      pass; DRC also on       sign-off 
                                                two further draws       with ``--seed 1``, ``2``)
 die area (goal 16,500 um2)                     16,499.2 um2            sign-off ``goals``
 tone rate at 0.8 ns (goal 4,890 Mtones/s)      4,986                   bench ``workload``
-latency (13 demap cycles)                      13 (10.4 ns)            ``make speed-latency``
+latency (13 demap cycles)                      13 (9.6 ns)             ``make speed-latency``
 outline, pins and keep-out as revision B       pass, no macro moved    ``make check-layout-1250``
 start utilization in the fixed outline         49.12% (stated)         ``make speed-utilization``
 SLVT share (28%)                               17.82%                  own checks (below)

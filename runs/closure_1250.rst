@@ -133,7 +133,7 @@ insertion SS demap_clk (mean)         234.7 ps              221.5 ps
 start utilization in the outline      49.12%                48.01%
 tone rate (bench, workload)           4,986 Mtones/s        4,487 Mtones/s
 latency (probe)                       13 demap cycles       12
-                                      (10.4 ns)             (10.7 ns)
+                                      (9.6 ns)              (9.78 ns)
 ====================================  ====================  ====================
 
 The tone inputs lose what the period loses: their 445 ps budget is 56% of
