@@ -89,6 +89,11 @@ set site_width 0.054
 set m4_pitch 0.048                  ;# macro pins on M4 land on tracks at this step
 set start_utilization 0.48
 set aspect_ratio 1.4
+# The block keeps the outline of its first layout, which that netlist filled to 48.01% at 1.4:1 and
+# which every later revision, view and pin order holds: the netlist of the mended pairing fills
+# 47.97% of it, within the specification's half point, where the rule above would give a core one
+# site narrower. A variant's settings give their own outline.
+set fixed_core {152.01 108.54}
 set channel_min 14.0                ;# narrower rows beside a macro get no tap
 set macro_gap 0.08                  ;# abutting macros break M4's 0.072 um wide-metal spacing
 set keepout_size 15.0               ;# process monitor, southeast corner
