@@ -103,8 +103,12 @@ constraints and:
 - for each of the 16 LLRs, reconnects the D inputs of bits 1 to 5 of the
   output register (``u_deint.u_output.llr_data``) to five new XOR2x1 cells,
   fed by revision B's bit and by a chain of four new OR2x2 cells that forms
-  the OR of the lower bits. Bit 0 keeps its net. The nine cells start at the
-  mean place of the LLR's six registers;
+  the OR of the lower bits. Bit 0 keeps its net. The nine cells start at
+  the x of the LLR's six registers and 3 um above the top register of the
+  column that the 96 registers form along the east edge, in rows that hold
+  no cell: beside or west of the registers, among the output stage's logic
+  and clock leaves, the router found no free M2 track to some new pins and
+  shorted a new net with a held clock net;
 - marks the clock nets, their drivers and every register as dont_touch for
   the session;
 - legalizes only the new cells, with every other cell locked and a free site

@@ -22,10 +22,11 @@ set llr_width 6
 set or_master OR2x2_ASAP7_75t_R
 set xor_master XOR2x1_ASAP7_75t_R
 set change_limit_pct 1.0            ;# cells added or moved, of the placed cells
-# The output registers stand in a column a few um wide along the east edge, under revision B's 100
-# LLR nets on their way to the south edge, where the router found too few free M2 tracks to reach
-# new cells beside the registers. The negation cells start this far west of their registers.
-set negation_offset_um 5.0
+# The output registers stand in a column a few um wide along the east edge, among the output
+# stage's logic and its clock leaves, where the router found no free M2 track to some pins of new
+# cells legalized beside or west of the registers. North of the column the rows are empty, so the
+# negation cells start this far above its top register, at their own registers' mean x.
+set negation_rise_um 3.0
 
 # FILL
 # The fillers go, so that the new cells can be legalized. The finish stage fills again.
@@ -74,9 +75,9 @@ puts [format "revc: before, output register data pins: setup %.1f ps, hold %.1f 
 
 # NEGATION
 # Each LLR is negated in two's complement on its way into the output register: bit 0 passes, and
-# bit k is inverted when any lower bit is set. The lower bits' OR runs as a chain beside the six
-# registers, whose paths from the skid stage and the read register have most of the decoder
-# clock's period to spare.
+# bit k is inverted when any lower bit is set. The lower bits' OR runs as a chain in the rows north
+# of the register column, since the registers' paths from the skid stage and the read register have
+# most of the decoder clock's period to spare.
 proc new_net {name} {
   set net [odb::dbNet_create $::block $name]
   if {$net eq "NULL"} { error "revc: net $name exists" }
@@ -93,22 +94,25 @@ proc new_cell {master name x y inputs output} {
   return $inst
 }
 
+set column_top 0
+for {set bit 0} {$bit < $llr_count * $llr_width} {incr bit} {
+  lassign [[output_register $bit] getLocation] x y
+  set column_top [expr {max($column_top, $y)}]
+}
+
 set added_names {}
 for {set llr 0} {$llr < $llr_count} {incr llr} {
   set registers {}
   set inputs {}
   set sum_x 0
-  set sum_y 0
   for {set k 0} {$k < $llr_width} {incr k} {
     set register [output_register [expr {$llr * $llr_width + $k}]]
     lappend registers $register
     lappend inputs [[$register findITerm D] getNet]
-    lassign [$register getLocation] x y
-    incr sum_x $x
-    incr sum_y $y
+    incr sum_x [lindex [$register getLocation] 0]
   }
-  set x [expr {$sum_x / $llr_width - round($negation_offset_um * $dbu)}]
-  set y [expr {$sum_y / $llr_width}]
+  set x [expr {$sum_x / $llr_width}]
+  set y [expr {$column_top + round($negation_rise_um * $dbu)}]
 
   set below [lindex $inputs 0]
   for {set k 1} {$k < $llr_width} {incr k} {
