@@ -399,7 +399,10 @@ and macros. Macros take 3,999 um2 (four 351 um2 channel macros, two 361 um2
 pair macros, eight 234 um2 banks). The outline is
 ``W = sqrt(1.4 A)``, ``H = W / 1.4`` with ``A = (cells + 3999) / 0.48``.
 The first synthesis gave 3,921 um2 of cells, so ``A`` is 16,500 um2 and the
-core is 152.01 x 108.54 um. The die equals the core.
+core is 152.01 x 108.54 um. The die equals the core. The block keeps this
+outline, which its revisions, views and pin orders hold: the netlist of the
+current RTL has 3,915 um2 of cells and fills 47.97% of it at start, where
+the formula would give a core one site narrower.
 
 The first synthesis also gave 27,733 instances, against about 50,000 in the
 first estimate of the plan, which had counted on 7,000 um2 of cells. The
@@ -462,11 +465,16 @@ Power grid
 ----------
 
 Rails on M1 and M2 follow the rows. Straps on M5 (0.12 um, 5.4 um pitch) and
-M6 (0.288 um) cross the core, M7 straps (0.544 um, 10.8 um pitch) join them to
-an M8/M9 mesh of 2.0 um straps at 10.8 um pitch, and the M9 straps are the
-block's supply pins. Over each macro, M5 straps at 1.08 um pitch cross its M4
-supply pins, because the core's 5.4 um pitch gave a bank only one strap of
-each net, and the macros draw the most current. The M6 to M7 and M8 to M9
+M6 (0.288 um, 5.4 um pitch) cross the core, M7 straps (0.544 um, 5.4 um
+pitch) join them to an M8/M9 mesh of 2.0 um straps at 10.8 um pitch, and the
+M9 straps are the block's supply pins. The core straps stop 1 um from each
+macro. Over each macro, M5 straps at 1.08 um pitch cross its M4 supply pins,
+because the core's 5.4 um pitch gave a bank only one strap of each net, and
+the macros draw the most current. M7 at 5.4 um and the 1 um clearance at
+the macros came in when the layout of the mended pairing took the ground
+drop to 3.07% with M7 at 10.8 um and 2 um; M5 keeps 5.4 um, since
+revision B's LLR pins stand on M5 tracks clear of the straps that reach the
+south edge. The M6 to M7 and M8 to M9
 vias use widened cut pitches, since the generator's default arrays break the
 via spacing rules there.
 
@@ -635,15 +643,16 @@ edge. The macros stand where revision B has them, and revision B's band
 along the south edge stays, since it keeps the LLR registers and logic off
 the rows furthest from the ground bumps.
 
-Power grid. With revision B's grid the speed grade's ground drop was 3.8%
-against 3%: a clock buffer on the top row of the pocket between the west
-pair macro and the southwest channel macro sat 5 um along the rails from
-the nearest M5 strap, and the MRC rows of lane 2 west of that macro read 19
-to 21 mV. The speed grade's M5 and M7 straps stand at half revision B's
-pitch (2.7 and 5.4 um), and the macros' grids keep the core straps 1 um from
-each macro instead of 2. M6 keeps its pitch, because its straps end at the
-west and east edges as supply pin shapes, which must stay revision B's. M8
-is at its largest width, and the M9 straps are the supply pins.
+Power grid. With M5 at 5.4 um, M7 at 10.8 um and the core straps 2 um from
+each macro, as the block first had them, the speed grade's ground drop was
+3.8% against 3%: a clock buffer on the top row of the pocket between the
+west pair macro and the southwest channel macro sat 5 um along the rails
+from the nearest M5 strap, and the MRC rows of lane 2 west of that macro
+read 19 to 21 mV. The speed grade's M5 and M7 straps stand at half that
+pitch (2.7 and 5.4 um), and the core straps 1 um from each macro, as the
+block's M7 and clearance now do. M6 keeps its pitch, because its straps end at the west and east edges as
+supply pin shapes, which must stay revision B's. M8 is at its largest width,
+and the M9 straps are the supply pins.
 
 Spare cells
 -----------

@@ -104,15 +104,20 @@ set tap_distance 25
 
 # POWER GRID
 # Core straps a layer: width, spacing, pitch and offset in um. The M9 straps are the block's supply
-# pins. The macros' own grid keeps the core straps this far from each macro.
+# pins. The macros' own grid keeps the core straps this far from each macro. M7 is at half the
+# pitch of M6, M8 and M9, and the core straps stand 1 um from each macro: with M7 at 10.8 um and the
+# straps 2 um from the macros the ground drop of the base reached 3.07% (sign-off, against 3%) at a
+# logic cell at (26.8, 40.5) um once the mended pairing was laid out again. M5 keeps its pitch,
+# since revision B places its LLR pins on M5 tracks clear of the M5 straps that reach the south
+# edge: with M5 at half the pitch, 94 of those pins moved off their released places.
 set pdn_straps {
   M5 {0.12 0.072 5.4 0.3}
   M6 {0.288 0.096 5.4 0.513}
-  M7 {0.544 0.544 10.8 2.7}
+  M7 {0.544 0.544 5.4 2.7}
   M8 {2.0 1.2 10.8 2.7}
   M9 {2.0 1.2 10.8 2.7}
 }
-set pdn_macro_halo 2.0
+set pdn_macro_halo 1.0
 
 # PINS
 set pin_layer_horizontal M4

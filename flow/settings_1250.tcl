@@ -7,7 +7,8 @@ set fixed_core {152.01 108.54}
 set pin_view handoff/revb/demap.lef
 
 # POWER GRID
-# At 800 ps the ground drop of revision B's grid reached 3.8% (sign-off, against 3%): 26.5 mV at a
+# At 800 ps the ground drop of the block's first grid (M5 at 5.4 um, M7 at 10.8 um, the core straps
+# 2 um from each macro) reached 3.8% (sign-off, against 3%): 26.5 mV at a
 # clock buffer on the top row of the pocket between the west pair macro and the south-west
 # channel-store macro, 5 um along the M1 and M2 rails from the nearest M5 strap, and 19 to 21 mV
 # over the MRC rows of lane 2 west of that macro. M5 straps at half the pitch put a strap and its
@@ -17,7 +18,7 @@ set pin_view handoff/revb/demap.lef
 # generator's warnings), though not the worst point, whose row ends against a macro's grid 2.7 um
 # from the nearest core strap. M6 keeps its pitch: its straps end at the west and east
 # edges as supply pin shapes, which stay revision B's, as do the M9 straps. M8 is at its largest
-# width already.
+# width already. The block's grid now has the same M7 straps and clearance, and keeps M5 at 5.4 um.
 dict set pdn_straps M5 {0.12 0.072 2.7 0.3}
 dict set pdn_straps M7 {0.544 0.544 5.4 2.7}
 set pdn_macro_halo 1.0
