@@ -28,6 +28,12 @@ set pdn_macro_halo 1.0
 # loop on a clock net (record "Clock loops in the 1.25 GHz speed grade").
 set spare_close_route 1
 set stop_on_clock_loops 1
+# The global route's repair also repairs the scan-enable tree, with the case analysis lifted as at
+# placement, and keeps 10% of each slew limit in hand, as the wide channel store's does: without
+# them the sign-off found 33 scan-enable pins of the output stage's skid entries at 0.3265 ns
+# against 0.32 ns at SS.
+set route_scan_enable_repair 1
+set route_slew_margin 10
 
 # SPARE CELLS
 # Groups on a grid of at most 20 um, so that no cell is more than about 14 um from one. Each group

@@ -39,10 +39,18 @@ set place_density 0.70
 # loop on a clock net (record "Clock loops in the 1.25 GHz speed grade").
 set spare_close_route 1
 set stop_on_clock_loops 1
+# The global route's repair also repairs the scan-enable tree, with the case analysis lifted as at
+# placement, and keeps 10% of each slew limit in hand, as the wide channel store's does: without
+# them the sign-off found 9 inverters of the scan-enable tree at 0.3234 ns against 0.32 ns at SS,
+# behind one INVx1 of the tree built at placement.
+set route_scan_enable_repair 1
+set route_slew_margin 10
 
 # SPARE CELLS
-# The speed grade's groups on a grid of at most 18 um, 8 columns by 6 rows in this outline.
-set spare_pitch 18.0
+# The speed grade's groups on a grid of at most 17 um, 9 columns by 6 rows in this outline. On a
+# grid of 18 um (8 by 6) the layout of the mended pairing left five points on the banks out, and a
+# cell between the bank columns and column 7 stood 15.04 um from the nearest group, against 15 um.
+set spare_pitch 17.0
 set spare_macro_margin 0.5
 set spare_default_clock demap_clk
 set spare_lower_row {{nand2 NAND2x1} {nor2 NOR2x1} {and2 AND2x2} {or2 OR2x2} {inv0 INVx1} {inv1 INVx1}
