@@ -49,6 +49,39 @@ set_wire_rc -clock -layer $clock_wire_layer
 clock_tree_synthesis -buf_list $clock_buffer -root_buf $clock_buffer {*}[tree_skew_options $clock_max_skew]
 report_cts
 
+# SINKS ON THE ROOT NET
+# The tree builder may hang clock gates or registers on the net behind the tree's root buffer,
+# beside the tree's first branches, as it hung the output stage's three clock gates on dec_clk's in
+# one compact layout; the clock tree check takes that for a clock without a tree. Such sinks get a
+# tree buffer of their own on that net, at their centre.
+proc is_repeater {inst} {
+  set master [[$inst getMaster] getName]
+  expr {[string match BUF* $master] || [string match *INV* $master]}
+}
+foreach port {demap_clk dec_clk} {
+  set net [[$block findBTerm $port] getNet]
+  while {[llength [$net getITerms]] == 1 && [is_repeater [[lindex [$net getITerms] 0] getInst]]} {
+    set net [[[[lindex [$net getITerms] 0] getInst] findITerm Y] getNet]
+  }
+  set sinks [lmap iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [is_repeater [$iterm getInst]]} continue
+    set iterm
+  }]
+  if {$sinks eq {}} continue
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $sinks {
+    set box [[$iterm getInst] getBBox]
+    incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  set count [llength $sinks]
+  insert_buffer -buffer_cell $clock_buffer -load_pins [get_pins [lmap iterm $sinks { $iterm getName }]] \
+    -location [list [expr {double($sum_x) / $count / $dbu}] [expr {double($sum_y) / $count / $dbu}]] \
+    -buffer_name root_clkbuf -net_name root_clknet
+  puts "cts: $count sinks on the root net of $port moved behind a tree buffer of their own"
+}
+
 # MACROS ON THE REGISTER TREE
 # Each macro clock pin gets a tree buffer of its own at the pin, so that its load stays off the
 # shared tree. The buffer hangs on the net one level above the nearest leaf buffer that clocks
