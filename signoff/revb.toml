@@ -19,11 +19,13 @@ start = "build/demap/6_final.def"
 keep = ["clock_tree", "outline", "logic", "pins", "placement"]
 except = [
   "llr_valid", "llr_ready", "llr_first", "llr_last", "llr_data*",
-  "output19*", "output2000", "output2001", "output2002", "output2003", "input1811",
-  "_31555_", "_31574_", "_31576_", "_31619_", "_31620_",
+  "output173*", "output174*", "output175*", "output176*", "output177*", "output178*", "output179*",
+  "output180*", "output181*", "output1820", "output1821", "output1822", "output1823", "output1824",
+  "output1825", "output1826", "output1827", "output1828", "input1636",
+  "_31500_", "_31509_", "_31525_", "_31527_", "_31531_",
 ]
 reason = """revision B moves the LLR bus from the east edge to the east half of the south edge, \
-and with it the bus's 100 port buffers (output1905 to output2003, input1811); five inverters \
+and with it the bus's 100 port buffers (output1730 to output1828, input1636); five inverters \
 beside the LLR output registers are resized and move by a site or two in legalization"""
 
 # PORT BUDGETS

@@ -18,8 +18,8 @@ sdc = ["constraints/demap_shift.sdc"]
 [frozen]
 start = "build/demap_revb/6_final.def"
 keep = ["clock_tree", "outline", "pins", "placement"]
-reason = """revision C adds 144 negation cells beside the LLR output registers of revision B's \
-routed layout and moves no cell; the logic changes by design, and the equivalence of the ECO \
+reason = """revision C adds 144 negation cells in the empty rows north of the LLR output register \
+column of revision B's routed layout and moves no cell; the logic changes by design, and the equivalence of the ECO \
 netlist with the patched RTL stands in for the logic check"""
 
 # PORT BUDGETS
