@@ -63,7 +63,8 @@
       "+test=reset_dec",
       "+test=malformed",
       "+test=abandon",
-      "+test=pairing"
+      "+test=pairing",
+      "+test=rounding"
     ]
   },
   "spec": "doc/plan.rst",

@@ -506,6 +506,35 @@ def pairing():
     return case
 
 
+def boundary_gains(rng, count, low=120, high=250, margin=8):
+    """Channel gains whose m = hI^2 + hQ^2 lies within margin of a rounding step of
+    mr = (m + 128) >> 8, so that an error in a low bit of a square moves mr."""
+    candidates = [(i, q) for i in range(-high, high + 1) for q in range(-high, high + 1)
+                  if low * low <= i * i + q * q <= high * high
+                  and ((i * i + q * q + 128) % 256 < margin or (i * i + q * q + 128) % 256 >= 256 - margin)]
+    picks = rng.integers(0, len(candidates), count)
+    return [candidates[k] for k in picks]
+
+
+def rounding():
+    case = Case("rounding", 111, watchdog_us=8)
+    # QPSK over channels whose every gain sits at a rounding step of the MRC's energy term, with
+    # weight 2048 (g = mr) on seven tones in eight, at scales that leave most LLRs unsaturated.
+    for width, scale, codewords in ((dm.CB1, 128, 3), (dm.CB2, 96, 2)):
+        count = 4 * dm.groups(width)
+        gains = boundary_gains(case.rng, count)
+        weights = [2048 if case.rng.random() < 0.875 else int(case.rng.integers(1024, 4096)) for _ in range(count)]
+        case.config(width, dm.QPSK, scale, codewords)
+        case.beats(dm.channel_beats(width, gains, weights, case.filler))
+        response = np.array([complex(i, q) for i, q in gains])
+        beats = []
+        for _ in range(dm.symbols(width, dm.QPSK, codewords)):
+            values, _ = qpsk_symbol(case.rng, width)
+            beats += dm.symbol_beats(width, received(case.rng, width, response, values, 40.0, impulses=0.0))
+        case.beats(beats)
+    return case
+
+
 CASES = {
     "workload": workload,
     "sqpsk": sqpsk,
@@ -517,6 +546,7 @@ CASES = {
     "malformed": malformed,
     "abandon": abandon,
     "pairing": pairing,
+    "rounding": rounding,
 }
 
 
