@@ -22,10 +22,10 @@ except = [
   "output173*", "output174*", "output175*", "output176*", "output177*", "output178*", "output179*",
   "output180*", "output181*", "output1820", "output1821", "output1822", "output1823", "output1824",
   "output1825", "output1826", "output1827", "output1828", "input1636",
-  "_31500_", "_31509_", "_31525_", "_31527_", "_31531_",
+  "_31524_", "_31531_",
 ]
 reason = """revision B moves the LLR bus from the east edge to the east half of the south edge, \
-and with it the bus's 100 port buffers (output1730 to output1828, input1636); five inverters \
+and with it the bus's 100 port buffers (output1730 to output1828, input1636); two inverters \
 beside the LLR output registers are resized and move by a site or two in legalization"""
 
 # PORT BUDGETS
