@@ -99,7 +99,9 @@ command = "make -o build/handoff/revc/demap.gds -o build/handoff/revc/demap.v -o
 says = "demap.v differs"
 needs = ["build/handoff/revc/demap.gds", "build/handoff/revc/demap.v", "build/handoff/revc/demap.spef", "build/handoff/revb/demap.v"]
 
+# The copy's generator holds the pairing case's LLR signs to the bits sent, a negative LLR for a
+# one, so it stops on the unnegated model before the cases are compared.
 [[fault]]
 patch = "tests/faults/revc_model_unnegated.patch"
 command = "make revc-cases-check"
-says = "differs"
+says = "the bit sent is"
