@@ -74,19 +74,31 @@ def tcl_list(text, what):
         items.append(word)
 
 
-def read_plan(path):
-    text = open(path).read()
+def read_plan(paths):
+    """The plan's settings from the settings files in the order the layout reads them: each file
+    sets a name at most once, a later file's value replaces an earlier one's, and some file must
+    set every name."""
+    if isinstance(paths, str):
+        paths = [paths]
     values = {}
+    for path in paths:
+        text = open(path).read()
+        for name in PLAN_SETTINGS:
+            found = list(re.finditer(rf"^set {name}[ \t]+", text, re.M))
+            if len(found) > 1:
+                raise InputError(f"{path} sets {name} {len(found)} times, not once")
+            if not found:
+                continue
+            value, end = tcl_word(text, found[0].end(), f"{name} of {path}")
+            line_end = text.find("\n", end)
+            rest = text[end:] if line_end < 0 else text[end:line_end]
+            if not re.fullmatch(r"\s*(;#.*)?", rest):
+                raise InputError(f"{name} of {path} is followed by '{rest.strip()}'")
+            values[name] = value
+    path = ", ".join(paths)
     for name in PLAN_SETTINGS:
-        found = list(re.finditer(rf"^set {name}[ \t]+", text, re.M))
-        if len(found) != 1:
-            raise InputError(f"{path} sets {name} {len(found)} times, not once")
-        value, end = tcl_word(text, found[0].end(), f"{name} of {path}")
-        line_end = text.find("\n", end)
-        rest = text[end:] if line_end < 0 else text[end:line_end]
-        if not re.fullmatch(r"\s*(;#.*)?", rest):
-            raise InputError(f"{name} of {path} is followed by '{rest.strip()}'")
-        values[name] = value
+        if name not in values:
+            raise InputError(f"{path} sets {name} 0 times, not once")
 
     try:
         pitch = float(values["spare_pitch"])
@@ -676,14 +688,15 @@ def main():
     parser.add_argument("def_file", help="the final DEF")
     parser.add_argument("netlist", help="the final netlist")
     parser.add_argument("spare_map", help="the insertion map of the spare stage")
-    parser.add_argument("--settings", default="flow/settings_1250.tcl", help="the layout settings that plan the spares")
+    parser.add_argument("--settings", nargs="+", default=["flow/settings_1250.tcl"],
+                        help="the layout settings that plan the spares, in the order the layout reads them")
     parser.add_argument("--lef-dir", default=os.path.join(netlist.PLATFORM, "lef"))
     parser.add_argument("--used", help="the spares that an ECO rewired, one a line (name first)")
     args = parser.parse_args()
 
     report = Report()
     try:
-        for path in (args.def_file, args.netlist, args.spare_map, args.settings) + ((args.used,) if args.used else ()):
+        for path in (args.def_file, args.netlist, args.spare_map, *args.settings) + ((args.used,) if args.used else ()):
             if not os.path.isfile(path):
                 raise InputError(f"no file {path}")
         used = set()

@@ -115,7 +115,7 @@ compact-wide-fault-netlist-def:
 # SPARE CELLS
 .PHONY: check-spares-compact-wide compact-wide-spare-map
 check-spares-compact-wide:
-	$(call spares_check,$(COMPACT_WIDE)) --settings flow/settings_compact.tcl
+	$(call spares_check,$(COMPACT_WIDE)) --settings flow/settings_compact.tcl flow/settings_compact_wide.tcl
 
 compact-wide-spare-map:
 	$(PYTHON) scripts/spare_map.py $(COMPACT_WIDE)/3_3_spares.txt doc/spare_map_compact_wide.rst \

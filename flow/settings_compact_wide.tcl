@@ -30,6 +30,12 @@ set chan_pin_clearance [expr {1.0 + 0.084}]
 set route_scan_enable_repair 1
 set route_slew_margin 10
 
+# SPARE CELLS
+# Groups on a grid of at most 18 um, 8 columns by 6 rows, as the compact derivative first had them:
+# on its grid of 17 um (9 by 6) the point of group c3r1 falls on the channel column, and the group
+# lands 20.39 um from it, more than a grid step (make check-spares-compact-wide).
+set spare_pitch 18.0
+
 # CLOCK TREE
 # Each macro's gate hangs where the compact derivative at lower power hangs it, or higher
 # (macro_gate_levels), as the run record weighs.
