@@ -167,16 +167,16 @@ Results
 figure                                             revision C
 =================================================  ===============================
 cells added, moved, resized, removed               144, 0, 0, 0
-added or moved, of 30,515 placed                   0.47% (goal 1%)
-nets routed again                                  262
+added or moved, of 30,042 placed                   0.48% (goal 1%)
+nets routed again                                  240
 changed clock nets, changed nets outside the list  0, 0
 pins identical to revision B                       208 of 208
-setup slack at the output register inputs, worst   +177.4 ps (+397.9 ps in revision B)
-hold slack at the output register inputs, worst    +41.9 ps (+34.4 ps in revision B)
+setup slack at the output register inputs, worst   +288.1 ps (+573.9 ps in revision B)
+hold slack at the output register inputs, worst    +47.4 ps (+33.3 ps in revision B)
 =================================================  ===============================
 
-The 262 nets are the 96 register inputs, the 144 new nets and 22 held nets
-released in the detailed route. The slack figures come from ``make
+The 240 nets are the 96 register inputs and the 144 new nets; no held net
+was released in the detailed route. The slack figures come from ``make
 revc-path-margin``. The sign-off figures are in the run record of revision C
 and in the README.
 

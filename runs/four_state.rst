@@ -96,11 +96,21 @@ last column applies the earlier target's rule to the same logs. The lines
 themselves, with the simulator's report forms, are in the tool log excerpt
 (``tools/logs/four_state_bad_inputs.log``).
 
+With the pairing and rounding cases
+-----------------------------------
+
+The ``pairing`` and ``rounding`` cases add two runs to each design file
+(``runs/pairing.rst``). ``make bench-four-state`` on the sources of
+commit 5690b30: 12 of 12 runs passed for base, 1250, compact_lp,
+compact_wide and revc, and 13 of 13 for 1250d, 73 in all, 2.5 to 3.0 s of
+wall time a configuration; ``make bench-four-state-bad`` failed all four bad
+inputs for their own reasons, as above.
+
 Not covered
 -----------
 
 - The error-line rule is a word match: a future bench line that holds one of
-  the four words without being an error would fail a run (none of the 61
+  the four words without being an error would fail a run (none of the 73
   does).
 - The simulator's own seed is 1 in every run, as in the earlier target; the
   bench's stimulus seeds are those of the design files' plus arguments.
