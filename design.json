@@ -63,8 +63,7 @@
       "+test=reset_dec",
       "+test=malformed",
       "+test=abandon",
-      "+test=pairing",
-      "+test=rounding"
+      "+test=pairing"
     ]
   },
   "spec": "doc/plan.rst",

@@ -335,12 +335,37 @@ rest on the macros' typical-only views are estimates.
      - 0 router violations after the closing step; drc pass; no clock-net
        loop
      - 4,557.7
+   * - mended pairing, first layouts and sign-off runs
+     - work tree
+     - sign-off, SIGNOFF FAIL (base ``ir``: VSS 3.07%; revision D and the
+       compact derivative ``electrical``: scan-enable slew; revision B
+       ``frozen``; speed grade ``faults``)
+     - +40.6 / not read (base, sign-off)
+     - 0
+     - +7.6 ps at FF (base, sign-off)
+     - 1 first, 1 after repair (base); 0 in the compact layouts
+     - drc pass; 1 clock-net loop in the speed grade (wiring check)
+     - 4,488.2 (base)
+   * - mended pairing, final layouts, recorded (``runs/pairing.rst``)
+     - 2420d92
+     - sign-off, SIGNOFF PASS (base, revision D, the three compact
+       layouts); revisions B and C and the speed grade failed only planted
+       faults on views not yet committed and on two fault expectations
+       since mended
+     - +32.6 / not read (base, sign-off)
+     - 0
+     - +4.8 ps at FF (base, sign-off)
+     - 0 first, 0 after repair (every layout)
+     - 0 router violations; drc pass; no clock-net loop
+     - 4,488.2 (base)
 
 Records
 -------
 
 - ``first_floorplan.rst``: floorplans A to C, the placed timing and the
   check at global route.
+- ``pairing.rst``: the pairing order's failing test and mend, and the eight
+  layouts made again from the mended RTL, with every finding on the way.
 - ``port_budgets_revb.rst``: the placed ports timed with revision B's
   budgets.
 - ``first_signoff.rst``: the routed block through the whole sign-off run,

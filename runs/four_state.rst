@@ -96,13 +96,14 @@ last column applies the earlier target's rule to the same logs. The lines
 themselves, with the simulator's report forms, are in the tool log excerpt
 (``tools/logs/four_state_bad_inputs.log``).
 
-With the pairing and rounding cases
------------------------------------
+With the pairing case
+---------------------
 
-The ``pairing`` and ``rounding`` cases add two runs to each design file
-(``runs/pairing.rst``). ``make bench-four-state`` on the sources of
-commit 5690b30: 12 of 12 runs passed for base, 1250, compact_lp,
-compact_wide and revc, and 13 of 13 for 1250d, 73 in all, 2.5 to 3.0 s of
+The ``pairing`` case adds one run to each design file (``runs/pairing.rst``),
+its last packets the channel gains at the MRC's rounding steps.
+``make bench-four-state`` on the sources of the commit that merged them
+into one run: 11 of 11 runs passed for base, 1250, compact_lp,
+compact_wide and revc, and 12 of 12 for 1250d, 67 in all, 2.7 to 3.3 s of
 wall time a configuration; ``make bench-four-state-bad`` failed all four bad
 inputs for their own reasons, as above.
 
@@ -110,7 +111,7 @@ Not covered
 -----------
 
 - The error-line rule is a word match: a future bench line that holds one of
-  the four words without being an error would fail a run (none of the 73
+  the four words without being an error would fail a run (none of the 67
   does).
 - The simulator's own seed is 1 in every run, as in the earlier target; the
   bench's stimulus seeds are those of the design files' plus arguments.

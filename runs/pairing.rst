@@ -99,8 +99,10 @@ sign-off ``faults`` (speed grade): the      the fault expects the check's failur
 clock-pin-on-trunk fault lands on the root  ``FAIL clock_tree``
 net of the new tree, where the check fails
 before it measures skew
-mutant check: lane 2's ``square_i[2]``      the bench case ``rounding`` (tests/cases/README.rst), which
-inverted survived in every draw             catches it
+mutant check: lane 2's ``square_i[2]``      two packets at the MRC's rounding steps at the end of the
+inverted survived in every draw             pairing case (tests/cases/README.rst), which catch it; a
+                                            run of their own gave revision D a thirteenth run, and
+                                            the sign-off's design check allows twelve
 ==========================================  ==========================================================
 
 The base and revision B

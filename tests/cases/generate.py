@@ -475,7 +475,7 @@ def abandon():
 
 
 def pairing():
-    case = Case("pairing", 110, watchdog_us=8)
+    case = Case("pairing", 110, watchdog_us=12)
     rng = case.rng
 
     # One pair of known bits, c(0..3) = 1, 0, 0, 0, on a flat channel (h = 256, w = 2048, so z = r
@@ -503,6 +503,10 @@ def pairing():
         count = dm.symbols(width, dm.QPSK, codewords)
         case.sign_packet(width, scale, codewords, gains, weights,
                          [rng.integers(0, 2, size=(dm.pairs(width), 4)) for _ in range(count)])
+
+    # Gains at the rounding steps of the MRC's energy term, where an error in a low bit of a square
+    # moves g and so the LLRs.
+    rounding_packets(case)
     return case
 
 
@@ -516,23 +520,26 @@ def boundary_gains(rng, count, low=120, high=250, margin=8):
     return [candidates[k] for k in picks]
 
 
-def rounding():
-    case = Case("rounding", 111, watchdog_us=8)
-    # QPSK over channels whose every gain sits at a rounding step of the MRC's energy term, with
-    # weight 2048 (g = mr) on seven tones in eight, at scales that leave most LLRs unsaturated.
+def rounding_packets(case):
+    """QPSK over channels whose every gain sits at a rounding step of the MRC's energy term, with
+    weight 2048 (g = mr) on seven tones in eight, at scales that leave most LLRs unsaturated. The
+    packets are drawn from a generator of their own (seed 111) and carry noise, so their LLRs are
+    compared with the model's alone, not held to the bits."""
+    part = Case("rounding", 111)
     for width, scale, codewords in ((dm.CB1, 128, 3), (dm.CB2, 96, 2)):
         count = 4 * dm.groups(width)
-        gains = boundary_gains(case.rng, count)
-        weights = [2048 if case.rng.random() < 0.875 else int(case.rng.integers(1024, 4096)) for _ in range(count)]
-        case.config(width, dm.QPSK, scale, codewords)
-        case.beats(dm.channel_beats(width, gains, weights, case.filler))
+        gains = boundary_gains(part.rng, count)
+        weights = [2048 if part.rng.random() < 0.875 else int(part.rng.integers(1024, 4096)) for _ in range(count)]
+        part.config(width, dm.QPSK, scale, codewords)
+        part.beats(dm.channel_beats(width, gains, weights, part.filler))
         response = np.array([complex(i, q) for i, q in gains])
         beats = []
         for _ in range(dm.symbols(width, dm.QPSK, codewords)):
-            values, _ = qpsk_symbol(case.rng, width)
-            beats += dm.symbol_beats(width, received(case.rng, width, response, values, 40.0, impulses=0.0))
-        case.beats(beats)
-    return case
+            values, _ = qpsk_symbol(part.rng, width)
+            beats += dm.symbol_beats(width, received(part.rng, width, response, values, 40.0, impulses=0.0))
+        part.beats(beats)
+        case.sign_units += [((0, 0), (0, 0))] * (UNITS * codewords)
+    case.ops += part.ops
 
 
 CASES = {
@@ -546,7 +553,6 @@ CASES = {
     "malformed": malformed,
     "abandon": abandon,
     "pairing": pairing,
-    "rounding": rounding,
 }
 
 
