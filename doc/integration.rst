@@ -126,8 +126,10 @@ switching together, which the sign-off does not, and that made some early
 arcs faster than the sign-off finds them. On the compact derivative with the
 wide channel store ``llr_ready``'s hold at SS read 8.3 ps pessimistic, and on
 the other revisions ``llr_ready``'s setup at SS up to 5.4 ps. The views'
-sessions now time such inputs one at a time. Every view check then lies
-within 1.2 ps pessimistic and 1.4 ps optimistic (``runs/views.rst``). The
+sessions now time such inputs one at a time (``runs/views.rst``). The
+views of release 1.8, written from its layouts, lie within 2.7 ps
+pessimistic and 2.9 ps optimistic of the sign-off (the speed grade and
+revision D), and within 1.8 and 1.7 ps in the other six. The
 abstract, netlist, SPEF, GDS, constraints, pin order and manifests are
 unchanged, byte for byte, and so is the note that heads them.
 
@@ -139,8 +141,9 @@ Clocks and resets
 -----------------
 
 ``demap_clk`` (1.125 GHz) and ``dec_clk`` (1.0 GHz) are asynchronous. Both
-enter on the north edge. Insertion delay at SS is 212 to 232 ps for
-``demap_clk`` and 179 to 198 ps for ``dec_clk``, with 21 and 19 ps of skew.
+enter on the north edge. Insertion delay at SS is 207.8 to 240.7 ps for
+``demap_clk`` and 180.7 to 199.1 ps for ``dec_clk`` in the base and
+revisions B and C, with at most 32.9 and 17.9 ps of skew.
 Port budgets count from the mean clock arrival at the port registers, so the
 top's own budget to and from the block does not include this insertion.
 
@@ -188,20 +191,20 @@ For a top that takes the 1.25 GHz speed grade in place of revision B:
   revision B's, so the floorplan of revision B's top holds. Function, LLR
   sign (revision B's), order and handshake are revision B's.
 - ``demap_clk`` runs at 1.25 GHz (800 ps) and ``dec_clk`` stays at 1.0 GHz;
-  scan shift stays at 10 ns. Insertion at SS is 216.5 to 251.4 ps for
-  ``demap_clk`` (mean 225.5 ps) and 179.9 to 195.8 ps for ``dec_clk``, with 34.9
-  and 15.9 ps of skew.
+  scan shift stays at 10 ns. Insertion at SS is 191.8 to 232.0 ps for
+  ``demap_clk`` (mean 211.6 ps) and 179.0 to 198.8 ps for ``dec_clk``, with 40.1
+  and 19.8 ps of skew.
 - The budgets are revision B's in ps (table above). At SS the block leaves
-  138 ps of setup slack on the tone inputs, 168 ps on ``tone_ready``, 255 ps
-  on the LLR outputs and 291 ps on ``llr_ready``.
+  142 ps of setup slack on the tone inputs, 166 ps on ``tone_ready``, 249 ps
+  on the LLR outputs and 306 ps on ``llr_ready``.
 - Latency from a tone's accepting edge to its bank write is 13 demap cycles
   (9.6 ns), against 12 (9.78 ns) in revision B; the deinterleaver's read
   side and the LLR output timing on ``dec_clk`` do not change.
 - The workload draws about 111 mW, 92 mW of it in the macros as the
   sign-off counts them with the macro power scaled by the clock ratio, and
-  the static drop is 2.09% on VDD and 2.67% on VSS with the same bumps as
-  below. The speed grade's grid has M5 and M7 straps at half revision B's
-  pitch inside the block; its supply pins are revision B's.
+  the static drop is 2.09% on VDD and 2.62% on VSS with the same bumps as
+  below. The speed grade's grid has M5 straps at half the block's pitch
+  (M7 at the block's 5.4 um); its supply pins are revision B's.
 - From release 1.3 the speed grade's layout carries 46 groups of spare
   cells (below), and its views in ``handoff/1250`` are that layout's.
   Release 1.2's layout of the speed grade, which has none, rebuilds from
@@ -234,10 +237,10 @@ For a top that takes revision D in place of the speed grade:
 - The change is made in M2, V2, M3, V3 and M4 alone. The base layers, M1
   and V1 are the speed grade's, shape for shape, so the speed grade's base
   masks serve revision D.
-- The ECO used the NAND2 and AND2 of group ``spare_c1r3``. 642 spares are
+- The ECO used the NAND2 and AND2 of group ``spare_c1r5``. 642 spares are
   left for a later change, every group whole but that one.
-- The tone inputs keep 80 ps of setup slack at SS against their 445 ps
-  budget (138 ps in the speed grade); every other figure is the speed
+- The tone inputs keep 87 ps of setup slack at SS against their 445 ps
+  budget (142 ps in the speed grade); every other figure is the speed
   grade's.
 
 Compact derivative
@@ -265,14 +268,14 @@ by 370 rows) in place of revision B's 152.01 x 108.54 um:
   x = 6.875 um and VDD from x = 10 um. Each bump's pad lands on two or three
   straps of its net. The workload draws about 101 mW, 85 mW of it in the
   macros as the sign-off counts them, and the static drop is 1.97% on VDD
-  and 1.74% on VSS.
-- At SS the block leaves 224.6 ps of setup slack on the tone inputs,
-  329.7 ps on ``tone_ready``, 253.3 ps on the LLR outputs and 290.1 ps on
-  ``llr_ready`` against revision B's budgets. Insertion at SS is 228.9 to
-  261.8 ps for ``demap_clk`` (mean 244.4 ps) and 184.5 to 194.6 ps for
-  ``dec_clk``, with 32.9 and 10.1 ps of skew.
-- The layout carries 45 groups of spare cells, as the speed grade's, for a
-  later change in the metal and via layers.
+  and 1.73% on VSS.
+- At SS the block leaves 223.8 ps of setup slack on the tone inputs,
+  307.2 ps on ``tone_ready``, 184.0 ps on the LLR outputs and 292.0 ps on
+  ``llr_ready`` against revision B's budgets. Insertion at SS is 200.5 to
+  230.1 ps for ``demap_clk`` (mean 211.2 ps) and 168.8 to 223.0 ps for
+  ``dec_clk``, with 29.5 and 54.2 ps of skew.
+- The layout carries 49 groups of spare cells on a 17 um grid, for a later
+  change in the metal and via layers.
 
 .. include:: spare_map_compact.rst
 
@@ -299,17 +302,17 @@ For the same top and slot, at lower power under the same workload:
   In the second half of a symbol, when every bank writes, the drop is the
   ungated design's: the compact derivative's 1.97% and 1.74% are the bound
   under burst.
-- At SS the block leaves 235.1 ps of setup slack on the tone inputs,
-  307.1 ps on ``tone_ready``, 255.8 ps on the LLR outputs and 258.9 ps on
-  ``llr_ready``. Insertion at SS is 215.1 to 262.4 ps for ``demap_clk``
-  (mean 227.9 ps) and 206.3 to 227.2 ps for ``dec_clk``, with 47.3 and
-  20.8 ps of skew (late arrival with derates, from the own clock-tree
+- At SS the block leaves 219.5 ps of setup slack on the tone inputs,
+  276.0 ps on ``tone_ready``, 261.8 ps on the LLR outputs and 295.5 ps on
+  ``llr_ready``. Insertion at SS is 213.0 to 269.4 ps for ``demap_clk``
+  (mean 234.1 ps) and 196.7 to 232.7 ps for ``dec_clk``, with 56.5 and
+  36.0 ps of skew (late arrival with derates, from the own clock-tree
   check); the timing views carry the arrivals that the top balances against.
 - In scan shift ``scan_en`` opens every macro clock gate, so the macros are
   clocked as in the compact derivative; their contents are not kept through
   a shift.
-- The layout carries the compact derivative's 45 groups of spare cells, at
-  their own places in this layout.
+- The layout carries 48 groups of spare cells on the compact derivative's
+  grid, at their own places in this layout.
 
 .. include:: spare_map_compact_lp.rst
 
@@ -341,18 +344,17 @@ For the same top and slot, with other memories:
   Over the bank writes of a symbol's second half, when every bank writes,
   this layout's own run gives 1.72% and 1.53% at 94.30 mW: the bound under
   burst.
-- At SS the block leaves 241.7 ps of setup slack on the tone inputs,
-  315.8 ps on ``tone_ready``, 230.3 ps on the LLR outputs and 278.9 ps on
-  ``llr_ready``. Insertion at SS is 213.9 to 271.6 ps for ``demap_clk``
-  (mean 231.1 ps) and 203.1 to 218.8 ps for ``dec_clk``, with 57.7 and
-  15.7 ps of skew (late arrival with derates, from the own clock-tree
-  check). From release 1.7 every arc of the timing views is within 1.2 ps
-  of the sign-off (``runs/views.rst``); release 1.6's view of
-  ``llr_ready``'s hold at SS was 8.3 ps pessimistic.
+- At SS the block leaves 228.7 ps of setup slack on the tone inputs,
+  309.7 ps on ``tone_ready``, 289.7 ps on the LLR outputs and 289.5 ps on
+  ``llr_ready``. Insertion at SS is 213.2 to 277.1 ps for ``demap_clk``
+  (mean 226.5 ps) and 201.5 to 238.5 ps for ``dec_clk``, with 63.9 and
+  37.0 ps of skew (late arrival with derates, from the own clock-tree
+  check). Every arc of the timing views is within 1.0 ps pessimistic and
+  1.3 ps optimistic of the sign-off.
 - In scan shift ``scan_en`` opens every macro clock gate, as in the compact
   derivative at lower power.
-- The layout carries 38 groups of spare cells, re-spread around the new
-  macros.
+- The layout carries 39 groups of spare cells on an 18 um grid, re-spread
+  around the new macros.
 
 .. include:: spare_map_compact_wide.rst
 

@@ -1,6 +1,121 @@
 Releases
 ========
 
+Release 1.8
+-----------
+
+Release 1.8 mends the order of the two LLRs of each axis in QPSK with
+static tone pairing and makes all eight layouts again from the mended RTL.
+The demappers had taken the DCM reference's pairing matrix, which is the
+standard's (IEEE Std 802.11ad-2012, 21.5.3.2.4.3) with ``x0`` and ``x1``
+exchanged, so every QPSK unit left with its two LLRs exchanged, and with
+the wrong signs wherever an axis's two bits differ; the specification, the
+model and the cases carried the same matrix, so the bench passed. The run
+record ``runs/pairing.rst`` gives the failing test, the mend and every
+finding on the way to the eight layouts.
+
+Release 1.8 is commit e07d76b. A clean clone of commit 21bfa91 with an empty home
+folder built all eight layouts and views from an empty build (18 minutes),
+byte for byte the committed manifests and the working tree's routed DEFs;
+updated to e07d76b, which merges the rounding packets into the pairing run
+and changes no layout, its ``--release`` runs of all eight, at 4 threads
+two at a time, ended SIGNOFF PASS with nothing open, each comparing its
+record and holding the committed views to those it built
+(``runs/release.rst``). ``make signoff`` was not run whole on e07d76b: its
+own checks, power runs, breakdowns, view checks, manifests and worst paths
+ran as make targets on the same layouts in the working tree. CI from a
+clean clone of e07d76b: 39 passed, 0 failed, 8 minutes.
+
+Changes
+~~~~~~~
+
+- RTL: ``rtl/demap_joint.v`` forms the metrics with the standard's
+  matrix, so ``llr_b0`` to ``llr_b3`` are the LLRs of ``c(4k)`` to
+  ``c(4k+3)``; every configuration uses the file. The specification's
+  pairing section and its equal-gain identity, the model, the lane unit
+  bench, the model tests and the case generator follow, and every case is
+  regenerated.
+- Bench: the ``pairing`` case holds each LLR's sign to the bit that the
+  standard's matrix mapped, from a bits file that the generator writes
+  with the interleaver's formula written out (5,380 signs); it failed on
+  the RTL before the mend. The ``rounding`` case sets every channel gain at
+  a rounding step of the MRC's energy term and catches the mutant that the
+  new draw left (lane 2's ``square_i[2]`` inverted). Both are runs of all
+  four design files, and revisions C's and D's patches carry their cases.
+- Layout flow: the base keeps its released outline (47.97% at start, one
+  site wider than the outline rule now gives), so revision B's pins and
+  every view's abstract are unchanged; the block's M7 straps stand at
+  5.4 um and the core straps 1 um from each macro (ground drop 3.07% before,
+  2.88% after); the speed grade takes the router's closing step and stops
+  on a clock-net loop; the speed grade and the compact derivatives repair
+  the scan-enable tree at global route with 10% of each slew limit in hand;
+  the compact derivative's spares stand on a 17 um grid, and the wide
+  channel store keeps 18 um; the tree stage puts sinks on a clock's root net
+  behind a buffer of their own; revision C's negation cells start in the
+  empty rows north of the output register column.
+- Checks and configurations: the spare check reads the settings files in
+  the layout's order; revision B's frozen exceptions name the new netlist's
+  cells; the planted utilization fault widens the fixed outline; the speed
+  grade's trunk fault and revision C's unnegated-model fault expect the
+  failure lines that their checks now print first.
+- Documents: the interface and integration notes state the minimum reset
+  pulse in cycles of both clocks, the LLR bus between codewords and under a
+  toggling ``llr_ready``, the first beat's latency, withdrawn tone beats and
+  ``scan_in`` in function, and the latency from a tone's accepting edge to
+  its bank write as 9.78 ns (9.6 ns in the speed grade).
+
+No ECO script or patch became unused: revision B's, C's and D's scripts run
+on the new layouts, and revision C's and D's patches are made again on the
+new sources.
+
+Figures
+~~~~~~~
+
+=============  ===========  =========  ========  ===========  =============  ============
+layout         setup (SS)   hold (FF)  power     drop VDD /   faults         mutants
+                                                 VSS
+=============  ===========  =========  ========  ===========  =============  ============
+base           +32.6 ps     +4.9 ps    100.9 mW  1.96 / 2.88  12 of 12       28/30, 19/20
+revb           +32.6 ps     +4.8 ps    101.0 mW  1.96 / 2.88  13 of 13       28/30, 19/20
+revc           +32.6 ps     +4.9 ps    101.0 mW  1.96 / 2.88  15 of 15       28/30, 19/20
+1250           +38.5 ps     +5.3 ps    110.8 mW  2.09 / 2.62  14 of 14       28/30, 19/20
+1250d          +38.5 ps     +5.3 ps    110.8 mW  2.09 / 2.62  16 of 16       28/30, 19/20
+compact        +29.6 ps     +7.0 ps    101.0 mW  1.97 / 1.73  16 of 16       28/30, 19/20
+compact_lp     +43.7 ps     +6.9 ps    82.07 mW  1.23 / 1.29  20 of 20       27/30, 19/20
+compact_wide   +28.4 ps     +6.8 ps    75.20 mW  1.22 / 1.08  21 of 21       27/30, 19/20
+=============  ===========  =========  ========  ===========  =============  ============
+
+Power is the sign-off's: the whole workload for the first six, the window
+of the workload's data symbols for the gated two (goals 85.0 and 78.0 mW);
+the compact derivative draws 104.37 mW over that window, and the gated two
+70.41 and 64.63 mW over the whole run.
+
+Closed in 1.8
+~~~~~~~~~~~~~
+
+- The pairing order, in every configuration.
+- The speed grade's (and revision D's) loops on clock leaf nets: the speed
+  grade's route now takes the closing step.
+- The 15 global-route edges over capacity of the first two compact
+  layouts: every compact layout of release 1.8 routes globally with none.
+- Revision D's valid-register hold arc is now compared by the view check;
+  two of its setup arcs stay uncompared.
+
+Open in 1.8
+~~~~~~~~~~~
+
+Releases 1.0 to 1.7's open items hold, but for those closed above, with the
+figures of release 1.8 (README, "Closed and open"). Release 1.8 adds these:
+
+- The further DRC window draws (``--seed``) were not run on the new
+  layouts.
+- The interface's first-beat latency, the bound on empty cycles under a
+  toggling ``llr_ready`` and the reset-pulse rule have no bench assertion
+  of this project.
+- Hold at FF has 4.8 ps to spare in the base and revisions B and C (7.6 ps
+  in release 1.7), on ``scan_in[7]`` to a reset synchronizer's scan input.
+
+
 After release 1.7
 -----------------
 

@@ -1,6 +1,56 @@
 Releases
 ========
 
+Release 1.8
+-----------
+
+Release 1.8 makes all eight layouts again from the mended pairing
+(``runs/pairing.rst``). A clean clone of commit 21bfa91 with the locked
+limits beside it and an empty home folder built the eight layouts and their
+views with the layout steps of ``make signoff`` (18 minutes); every routed
+DEF equalled the working tree's by sha256, and the GDS, netlist and SPEF of
+each matched its committed manifest. The clone was then updated to commit
+e07d76b, which merges the rounding packets into the pairing run (the
+sign-off allows twelve bench runs, and revision D had thirteen) and changes
+no layout, and ran the sign-off's release bars for each of the eight, each
+with its own ``--out``, at 4 threads, two at a time. Revision C's and D's
+copies were made again (``make revc-source revd-source``) before their runs,
+which were repeated, since their first release runs had read the copies of
+commit 21bfa91 (revision D's then failed ``design``: 13 bench runs, at most
+12).
+
+===================================================  =======  ==========================================
+step                                                 time     result
+===================================================  =======  ==========================================
+``signoff run signoff/demap.toml --release``         13 min   SIGNOFF PASS demap-base, 31 passed, 12 of
+                                                              12 faults
+the same with ``-D variant=revb``                    13 min   SIGNOFF PASS demap-revb, 32 passed, 13 of
+                                                              13 faults
+the same with ``-D variant=revc``                    14 min   SIGNOFF PASS demap-revc, 32 passed, 15 of
+                                                              15 faults (repeated on the new copy)
+``signoff run signoff/demap_1250.toml --release``    14 min   SIGNOFF PASS demap-1250, 31 passed, 14 of
+                                                              14 faults
+``signoff run signoff/demap_1250d.toml --release``   15 min   SIGNOFF PASS demap-1250d, 32 passed, 16
+                                                              of 16 faults (repeated on the new copy)
+the same with ``signoff/demap_compact.toml``         13 min   SIGNOFF PASS demap-compact, 31 passed, 16
+                                                              of 16 faults
+the same with ``signoff/demap_compact_lp.toml``      13 min   SIGNOFF PASS demap-compact-lp, 31 passed,
+                                                              20 of 20 faults
+the same with ``signoff/demap_compact_wide.toml``    14 min   SIGNOFF PASS demap-compact-wide, 31
+                                                              passed, 21 of 21 faults
+===================================================  =======  ==========================================
+
+Each release run ended with nothing open, compared its record
+(``runs/signoff.csv``, written by the recorded runs of the same layouts)
+and held the committed views to those it built. ``make signoff`` was not
+run whole on either commit: a clean clone of 21bfa91 began it and passed
+the sign-off of base, revisions B and C, the speed grade and the compact
+derivative before revision D's failed ``design`` as above, and it was
+stopped. The own checks, power runs, power breakdowns, view checks,
+manifests and worst paths ran as make targets on the same layouts in the
+working tree, and passed. CI from a clean clone of e07d76b, empty home
+folder, 8 threads, beside the release runs: 39 passed, 0 failed, 8 minutes.
+
 Release 1.7
 -----------
 
